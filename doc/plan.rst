@@ -1,0 +1,360 @@
+Lillebaelt-OC design
+====================
+
+Lillebaelt-OC is the block-scaled operand collector of one tensor sub-partition. It stores 512 element registers of 1,024 bits, each with a 128-bit scale row, reads operand pairs A and B with their scales, and delivers complete operand sets of 2,304 bits to the tensor core. It is hardened as one level, ``lillebaelt_oc``, in ASAP7 with a main clock of 1.05 GHz (period 0.952 ns), and contains about 80,000 placed cells and 40 SRAM macros.
+
+The behaviour at the ports and registers is specified in doc/interface.rst and is not repeated here. This document describes the structure that implements it, the floorplan, the clocking, power and test, and the derivation of the main sizes and budgets. Unless a run is named, the figures below are hand estimates, and macro timing rests on the typical-only view of the SRAM macros.
+
+The collectors stay in the same level as the banks. The crossbar outputs converge on them, so a separate collector partition would carry the 4,608 crossbar output bits and the 2,304 feed bits as pins at ``NUM_COLLECTORS`` = 2.
+
+Units
+-----
+
+Each unit is one module, in a file of the same name under ``rtl/``. N stands for ``NUM_COLLECTORS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - unit
+     - count
+     - content
+   * - ``oc_request_queue``
+     - 1
+     - two-entry request buffer, so that ``req_ready`` is a register output
+   * - ``oc_dispatch``
+     - 1
+     - stage D: assigns each request to the next enabled collector in order, decodes bank one-hots and rows, compares its registers with those of waiting requests
+   * - ``oc_writeback``
+     - 1
+     - writeback input registers, with ``wb_reg`` decoded into bank one-hots ahead of its register and the data registers split by slice
+   * - ``oc_arbiter``
+     - 1
+     - stage G: grants banks to the write and the operands, drives address and enables of all twelve banks, registers the crossbar selects
+   * - ``oc_element_bank``
+     - 8
+     - four ``fakeram7_64x256`` behind ``oc_sram_64x256`` wrappers, 64 rows of 1,024 bits
+   * - ``oc_scale_bank``
+     - 4
+     - two ``fakeram7_128x64`` behind ``oc_sram_128x64`` wrappers, 128 rows of 128 bits
+   * - ``oc_read_crossbar``
+     - 1
+     - any element bank to any of 2N element slots (1,024 bits) and any scale bank to any of 2N scale slots (128 bits), with one-hot selects
+   * - ``oc_collector``
+     - N
+     - element and scale slots of A and B, slot state, clock gates
+   * - ``oc_feed``
+     - 1
+     - order record, set selection, scale placement and lane order, output and skid registers
+   * - ``oc_conflict_counters``
+     - 1
+     - twelve bank conflict counters and the delivered-set counter, with the copy taken for a snapshot
+   * - ``oc_ahb_regs``
+     - 1
+     - AHB-Lite slave and configuration registers in the fabric domain
+   * - ``oc_sync``
+     -
+     - two-flop synchronizer
+   * - ``oc_reset_sync``
+     -
+     - reset synchronizer of two plain flip-flops
+   * - ``oc_handshake``
+     -
+     - four-phase request and acknowledge crossing with held data
+   * - ``oc_clock_gate``
+     -
+     - integrated clock gate with a test enable
+
+Pipeline
+--------
+
+A request passes five stages. Edge q is the ``clk`` edge at which it is accepted.
+
+=====  ==========  ==========================================================================
+stage  ends at     action
+=====  ==========  ==========================================================================
+Q      edge q      request taken into ``oc_request_queue``
+D      edge q+1    assigned to a collector, bank one-hots, rows and scale placement decoded
+G      edge q+2    arbitration, granted address and enables sampled by the banks, selects registered
+R      edge q+3    macro access, crossbar, operand captured in its collector slot
+C      edge q+4    oldest complete set chosen, scales placed, feed output register loaded
+=====  ==========  ==========================================================================
+
+``feed_valid`` rises at edge q+4 and the set can be taken from edge q+5. The latency is therefore 4 cycles against the specification's limit of 6, and it is the same for all twelve banks because all reads pass the same stages. The two spare cycles are kept as margin for timing closure and are not used by the design.
+
+A writeback accepted at edge w waits in the writeback input registers, arbitrates in the next cycle with top priority, and is written at edge w+1.
+
+An operand slot is eligible for a grant again only in the cycle in which its collector hands its set to the feed stage. One collector is therefore granted every other cycle and delivers half a set per cycle. Two collectors alternate and deliver one set per cycle, 2,304 bits × 1.05 GHz = 2.42 Tb/s. One collector reaches half of that, so the throughput target needs ``NUM_COLLECTORS`` of at least 2. A third collector adds no peak bandwidth, because the feed stage takes one set per cycle, but it can hide some of the cycles lost to conflicts.
+
+Registers and banks
+-------------------
+
+The mapping of a register to its banks and rows is given in doc/interface.rst (Register file). The low register bits select the banks, so consecutive registers fall in different element banks and different scale banks. Macro m of an element bank holds element bits [256m+255:256m] of its 64 rows. The two macros of a scale bank hold scale bits [63:0] and [127:64] of its 128 rows.
+
+Element banks e and e+4 share scale bank e mod 4. The floorplan places those two element banks opposite each other across the center band, with the scale banks between them.
+
+Operands and formats
+--------------------
+
+The request word, the writeback and the feed word are given bit by bit in doc/interface.rst. Two properties of the feed format shape the logic. The lane order is a fixed wiring of element chunks to lanes and costs no cells. The scale byte of lane j is scale byte j, j/2 or j/4 (rounded down), chosen by the number of blocks in a row (16, 8 or 4), so scale placement is one 3:1 multiplexer of 8 bits per lane and operand, 32 in all. Dispatch decodes the format and block size into that three-way select. Lane j comes from slice j/4, so slice m needs scale bytes 4m to 4m+3, 2m and 2m+1, and m.
+
+Arbitration
+-----------
+
+The grant rules are stated in doc/interface.rst (Arbitration). The arbiter works on one-hot values prepared a stage ahead. Dispatch decodes each operand's element bank and scale bank into one-hots of 8 and 4 bits, and compares the new request's registers with those of the requests still waiting in other collectors. The grant stage then compares no register numbers. The writeback's register is decoded into the same form before its input register.
+
+In stage G the write takes its two banks first. The eligible operands follow in a chain, oldest request first and A before B, in which each granted operand removes its banks from a 12-bit free mask. An operand whose two banks are not both free is granted only when an operand granted before it in the same cycle names the same register, and it then shares that read. The chain has 2N+1 steps (five at ``NUM_COLLECTORS`` = 2). It is the deepest logic of the block and sets the arbitration budget.
+
+Eligibility is kept per operand slot. A slot is eligible when it is empty with no read in flight, or when its collector hands its set to the feed stage in that cycle. A refused operand is eligible again in the next cycle, so a conflict costs whole cycles and changes nothing else.
+
+Writes win all conflicts. Reads of a bank are held off for as long as writebacks to it keep arriving, and the block's users must leave gaps in that traffic. The value that a read returns when a writeback to its register comes close is stated by event in doc/interface.rst (Writeback and read of one register). A scheduler that needs the older value must hold a writeback to a register named by an outstanding request until that request's set is taken at the feed port. No bound in cycles can replace that rule, because a request can wait for its read behind a stalled feed for any length of time.
+
+Collectors and feed
+-------------------
+
+A collector holds an element slot and a scale slot for A and for B, 2,304 data flip-flops in all, with a state bit per slot. It also keeps its waiting request as bank one-hots, rows and the scale placement select. The slot bits of slice m (element bits [256m+255:256m] of A and B) are placed in the center band under slice m, beside the crossbar slice that loads them. The scale slots are placed near the scale banks.
+
+Slot data flip-flops load through clock gates and carry no reset. State and valid flip-flops are not gated and take the synchronous reset, so a reset reaches them whatever the gates do.
+
+The feed stage records the collector of each dispatched request in order and takes the set of the oldest one once it is complete. The 2N:1 set selection is made in each slice, and the selected lanes run east to the output register in the east strip. A skid register beside it takes the set already on its way when the tensor core lowers ``feed_ready``. The feed stage accepts a set only when its registered space flag allows, so ``feed_ready`` reaches the feed registers and that flag but not the arbiter.
+
+Configuration and counters
+--------------------------
+
+``oc_ahb_regs`` holds CTRL, STATUS and the snapshot registers in the fabric domain. The main domain works from a copy of CTRL, which arrives through one ``oc_handshake``. The 13 counters count in the main domain. A SNAPSHOT write asks the main domain, through a second ``oc_handshake``, to copy all counters at one ``clk`` edge into a held register, and the snapshot registers load that copy when the acknowledgement returns.
+
+The handshake is four-phase (request up, acknowledge up, request down, acknowledge down). The data are held stable until the receiving side has taken them. A CTRL or SNAPSHOT write that meets an earlier transfer still in flight holds ``ahb_hreadyout`` low until that transfer completes, so successive writes are neither lost nor merged. While the main domain is in reset, both writes complete at once.
+
+Resets
+------
+
+What is seen at the ports during and after each reset, and the minimum reset lengths, are specified in doc/interface.rst (Resets). No flip-flop of the block has an asynchronous clear, and both clocks run during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - synchronizer
+     - clock
+     - input
+     - use
+   * - ``oc_reset_sync``
+     - ``clk``
+     - ``rst_n``
+     - main synchronous reset, and the gate that holds ``req_ready``, ``wb_ready`` and ``feed_valid`` low
+   * - ``oc_sync``, main reset to fabric
+     - ``hclk``
+     - main reset
+     - STATUS[0], fabric ends of both crossings to idle
+   * - ``oc_sync``, fabric reset to main
+     - ``clk``
+     - ``hresetn``
+     - main copy of CTRL dropped, main ends of both crossings to idle
+   * - ``oc_sync`` in each ``oc_handshake``
+     - both
+     - request, acknowledge
+     - the crossing itself
+
+``rst_n`` reaches only the first stage of ``oc_reset_sync``, whose two plain flip-flops delay both its assertion and its release. Every main-domain register and port therefore enters and leaves reset at one ``clk`` edge. ``hresetn`` is synchronous to ``hclk`` and drives the fabric's synchronous reset directly, so a transfer in the first ``hclk`` cycle after its release is served.
+
+Each domain sees the other's reset through an ``oc_sync`` and returns its end of both crossings to idle. Either reset therefore leaves both crossings idle. After either release the fabric sends CTRL once it sees both domains out of reset, and ``req_ready`` stays low until that copy has arrived. The minimum lengths cover the synchronizer on each clock, so each domain has seen the other's reset before that reset ends.
+
+Sizing
+------
+
+``NUM_COLLECTORS`` (1 to 3) is set once, from the first synthesis and trial placement, to the value whose placed cell count comes nearest 80,000. It is never overridden at instantiation. The outline, the crossbar slices and the budgets are then derived again for that value. The figures in this document are for ``NUM_COLLECTORS`` = 2.
+
+Two hand estimates exist, about 52,000 cells in all with one collector, and about 12,000 shared cells plus 14,000 per collector before buffering. Both point to 3 rather than 2, so the choice is left to the counts below.
+
+==============  =================  =============  ==============  ================
+NUM_COLLECTORS  synthesized cells  placed cells   cell area um2   run
+==============  =================  =============  ==============  ================
+1               not yet run        not yet run    not yet run     not yet run
+2               not yet run        not yet run    not yet run     not yet run
+3               not yet run        not yet run    not yet run     not yet run
+==============  =================  =============  ==============  ================
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Data flows from west to east. Requests and writebacks enter on the west edge, operands are read from the banks in the north and south bands into the center band, and sets leave on the east edge.
+
+The element macros take 32 × 33.25 × 46.8 = 49,795 um2 and the scale macros 8 × 16.72 × 21.6 = 2,889 um2, 52,684 um2 in all. With about 13,000 um2 of cells at ``NUM_COLLECTORS`` = 2, scan included, and a starting utilization of 56% counted over cells and macros, the die needs (52,684 + 13,000) / 0.56 = 117,300 um2. The four slices and two strips fix the width at about 365 um, which leaves a height of 320 um and an aspect ratio of 1.14. The first estimate is therefore a die of 365 by 320 um (116,800 um2, 56.2%).
+
+When the first synthesis gives the cell area, the height is derived again with the width held. The aspect ratio limit of 1.0 to 1.25 allows heights from 292 to 365 um, which covers cell areas from about 7,000 to 21,900 um2. The extra height goes into the center band.
+
+==============  ================  ======================================================================
+region          size              content
+==============  ================  ======================================================================
+west strip      25 um wide        request queue, dispatch, and ``oc_ahb_regs`` at its north end
+north band      93.6 um high      element banks 0 to 3 in two rows
+center band     132.8 um high     arbiter and write control, scale banks, crossbar slices, collector slots, write data registers, feed set selection, counters
+south band      93.6 um high      element banks 4 to 7 in two rows
+east strip      25 um wide        feed output and skid registers beside their pins
+==============  ================  ======================================================================
+
+Slices and macros
+~~~~~~~~~~~~~~~~~
+
+The element macros form four slices, numbered 0 to 3 from west to east. Slice m holds macro m of all eight banks and carries element bits [256m+255:256m] of all registers. In each slice two macro columns face a shared pin channel of 10 um, which gives a slice width of 33.25 + 10 + 33.25 = 76.5 um. Four slices take 306 um and the strips 50 um, which leaves 9 um of the 365 um for gaps at the ends of the bands and between slices. Each band holds two rows of macros, so a band is 2 × 46.8 = 93.6 um high and the center band 320 − 2 × 93.6 = 132.8 um.
+
+The unrotated fakeram has its pins on its west edge on M4, with the read data at the bottom end and the address, enables and clock at the top end. Each macro is turned so that its pins face the slice channel and its address end faces the center band.
+
+==========  ==============  ==============
+band        western column  eastern column
+==========  ==============  ==============
+north       S               FS
+south       FN              N
+==========  ==============  ==============
+
+The address end faces the center band because the grant path is the tightest of the block. The read data pins are then at the far end of each macro, about 34 um further from the center band, and the read path has the slack to take that.
+
+A bank's four macros lie side by side in one row, one in each slice.
+
+===========================  ===============  ===============
+row                          western columns  eastern columns
+===========================  ===============  ===============
+north, far row               bank 2           bank 3
+north, next to center band   bank 0           bank 1
+south, next to center band   bank 4           bank 5
+south, far row               bank 6           bank 7
+===========================  ===============  ===============
+
+Banks e and e+4 mirror each other across the center band. The row changes only the wire length, and the far rows (banks 2, 3, 6 and 7) have the longest read and grant paths.
+
+Rows in the 10 um channels and in the narrower gaps would be too short to take a tap cell (a row beside a macro needs about 14 um), so channels and gaps carry a placement blockage. Hold buffers for macro inputs are placed in the center band. The macros block M1 to M4 only, so M5 to M7 cross them.
+
+Center band
+~~~~~~~~~~~
+
+The crossbar slice for element bits [256m+255:256m] and the slot bits that it loads lie in the center band between the two halves of slice m. Read and write data then run vertically, and the 4,096 element outputs of the crossbar at ``NUM_COLLECTORS`` = 2 are spread over four slices instead of converging on one spot. Each slice's write data registers sit under that slice.
+
+The four scale banks (eight macros) stand near the middle of the band, between slices 1 and 2, where the scale rows are closest to the scale slots and to the feed lanes of all four slices. The arbiter and the write control flip-flops sit beside them, at similar distance from the address pins of all four slices.
+
+The busiest boundaries are where the bands meet the center band and where the center band meets the east strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 12 12 20
+
+   * - boundary
+     - nets at NUM_COLLECTORS = 2
+     - length
+     - density
+     - share of tracks
+   * - one band into the center band, one slice
+     - 1,024 read, 256 write, 36 macro control
+     - 76.5 um
+     - 17.2 per um
+     - 47% of M5 and M7 (36.5 per um)
+   * - center band into the east strip
+     - 2,304 feed
+     - 132.8 um
+     - 17.3 per um
+     - 48% of M4 and M6 (36.5 per um)
+
+The remaining tracks are left for the power via stacks, the clock and local wiring. M2 and M3 add tracks outside the macros, and the feed nets can also pass over the bands on M6.
+
+Pins
+~~~~
+
+Pins are placed by script from the port lists, and macros by query from their bank and slice numbers. On the west and east edges pins alternate between M4 and M6, and on the north edge between M5 and M7.
+
+=================  =====================================  =====  =======  ============
+edge               ports                                  pins   length   mean spacing
+=================  =====================================  =====  =======  ============
+west               request (26), writeback (1,163)        1,189  320 um   0.27 um
+east               tensor feed                            2,306  320 um   0.139 um
+north              ``hclk``, ``hresetn``, AHB (86), scan  121    365 um   see below
+southwest corner   ``clk``, ``rst_n``                     2
+=================  =====================================  =====  =======  ============
+
+The east edge is the densest and uses its full height. Each of its two layers carries a pin every 0.28 um, which is 5.8 M4 tracks or 4.3 M6 tracks. The north pins stand on the western part of the edge, above ``oc_ahb_regs``. All 121 fit over the 25 um of the west strip at 0.41 um on each layer.
+
+Signals use M1 to M7 and power uses M8 and M9 with the cell rails below.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner, where the SM clock spine ends. The northeast corner is 365 + 320 = 685 um away, and a balanced tree brings all sinks to about that length. The tree builder balances the whole tree, gated branches included, with SLVT buffers and clock gates and with clock wires on M6 and M7 under a non-default rule. Macro clock pins are balanced with the flip-flops on the same tree. A hand-placed trunk with the builder balancing below it is used only if insertion is missed.
+
+Insertion delay must stay within 380 ps and skew within 60 ps over all registers and macro clock pins, measured by the project's clock script. Port registers (in the strips, and the write data registers of the slices) must lie within 30 ps of their mean arrival, because the port budgets are counted from that mean.
+
+Clock gates are placed on the collector slots and on the feed output and skid registers. Their test enable is ``scan_en``, so they are open during shift. ``hclk`` enters on the north edge and has a small separate tree for ``oc_ahb_regs`` and the fabric side of the crossings.
+
+=====  =========  ===========================  ===========
+mode   ``clk``    ``hclk``                     ``scan_en``
+=====  =========  ===========================  ===========
+func   0.952 ns   2.0 ns, asynchronous         0
+shift  5.0 ns     5.0 ns, in phase with clk    1
+=====  =========  ===========================  ===========
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks. OCV is 5% on cells and wires and 10% on the macros, whose timing view is typical only. Setup is closed at SS (0.63 V, 100 C) and hold at FF and SS. Paths between ``clk`` and ``hclk`` are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with their hold checks cut, and no clock group is used.
+
+Cells are LVT, with SLVT on at most 32% of the cells, the clock tree among them.
+
+Power
+-----
+
+The grid runs M8 straps east to west and M9 straps north to south over the whole die. Via stacks join M8 to the standard cell rails and, over each macro, to its M4 supply pins, which run east to west in all four orientations used.
+
+Static IR drop must stay within 2.5% of the supply on each rail, which is 17.5 mV at the nominal 0.7 V. The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro, all reading every cycle, so 32 × 3 + 8 × 1.5 = 108 mW, or 154 mA at 0.7 V. Each band draws 48 mW of it. Standard cell power is added from the activity of the workload run once that run exists. The 2.5% is the block's share, measured at its supply pins, and the levels above add their drops to it.
+
+Test
+----
+
+Full scan uses 16 chains, stitched by location after global placement and balanced within 10%. A lockup latch is inserted wherever a chain passes between ``clk`` and ``hclk`` flip-flops, because the two trees are built apart although they are timed together in shift. No chain ends on a synchronizer's first stage.
+
+A hand count at ``NUM_COLLECTORS`` = 2 gives about 11,800 flip-flops. There are 4,608 in the collector slots, 4,608 in the feed output and skid registers, about 1,170 at the writeback input, 1,248 in the counters, their copy and the snapshot registers, and about 200 elsewhere. A chain then holds about 740 flip-flops, and the 10% rule allows about 74 between the longest and the shortest. One load shifts in 3.7 us at 200 MHz.
+
+Budgets
+-------
+
+The budgets below are hand estimates at SS for ``NUM_COLLECTORS`` = 2, all in ps against the 952 ps period. Buffered data wire is taken at 0.6 ps per um with LVT repeaters, and clock wire at 0.45 ps per um with SLVT buffers. The macro figures are the typical view's 218 ps access and 50 ps setup with the 10% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 10 12
+
+   * - path
+     - items
+     - total
+     - slack
+   * - read
+     - macro access 240, 150 um from far-row read pins to the crossbar slice 90, 8:1 select and fanout to 2N slots 100, setup 25, uncertainty 30, skew 60, OCV 10
+     - 555
+     - 397
+   * - arbitration
+     - clock to output and the inverter after QN 60, priority chain over the write and 2N operands 360, address and enable select 90, 280 um to the farthest address pin 170, macro setup 55, uncertainty 30, skew 60, OCV 25
+     - 850
+     - 102
+   * - writeback input
+     - input delay 430, 300 um to the slice 3 write data registers 180, setup 25, uncertainty 30, port register offset 30, OCV 10
+     - 705
+     - 247
+   * - writeback
+     - clock to output 45, buffering to the eight macros of the slice 40, 100 um to the far row 60, macro setup 55, uncertainty 30, skew 60, OCV 10
+     - 300
+     - 652
+   * - feed
+     - clock to output 45, set selection and scale placement 100, 300 um east 180, setup 25, uncertainty 30, skew 60, OCV 15
+     - 455
+     - 497
+   * - feed port
+     - input delay 475, wire 15, space flag 60, setup 25, uncertainty 30, port register offset 30
+     - 635
+     - 317
+   * - clock
+     - 685 um × 0.45 with SLVT buffers and gates on M6 and M7 (about 400 with LVT)
+     - 310
+     - 70 of 380
+
+The 280 um to the farthest address pin starts from the Manhattan distance between the arbiter at the die center and the address pins of the top row in slice 0, about 120 um across and 120 um up. The remaining 40 um allow for detours around the scale macros and the slot flip-flops. The arbitration path has the least slack, and its priority chain grows to seven steps at ``NUM_COLLECTORS`` = 3, so all budgets are derived again after the first synthesis.
+
+Runs
+----
+
+No synthesis, placement, simulation or sign-off has been run yet. All figures in this document are estimates, and the sizing table stays empty until the first synthesis and trial placement.
