@@ -4,7 +4,7 @@ import traceback
 from fractions import Fraction
 
 from .figures import bank_latencies, gigabits_per_second, pattern, preload, run_stream, stream_throughput
-from .lillebaelt_oc import (CTRL_CLEAR, CTRL_ENABLE, ELEMENT_BANKS, LANE_BITS, LANES, SETS_COUNTER,
+from .lillebaelt_oc import (CTRL_CLEAR, CTRL_ENABLE, LANE_BITS, LANES, SETS_COUNTER,
                             LillebaeltOC, UnwrittenRegister, feed_word, request_word)
 
 TESTS = []
@@ -21,8 +21,22 @@ def check(condition, message):
         raise AssertionError(message)
 
 
+def show(value):
+    if isinstance(value, int) and value > 2**64:
+        return f'0x..{value & (2**128 - 1):032x}'
+    if isinstance(value, (tuple, list)):
+        return '(' + ', '.join(show(item) for item in value) + ')'
+    return repr(value)
+
+
 def equal(actual, expected, what):
-    check(actual == expected, f'{what}: got {actual!r}, expected {expected!r}')
+    check(actual == expected, f'{what}: got {show(actual)}, expected {show(expected)}')
+
+
+def equal_word(actual, expected, what):
+    for index in range(LANES):
+        check(lane(actual, index) == lane(expected, index),
+              f'{what}, lane {index}: got {lane(actual, index):036x}, expected {lane(expected, index):036x}')
 
 
 def new_model(num_collectors=3, ctrl=None):
@@ -155,7 +169,7 @@ def lane(word, index):
 def feed_word_per_format():
     for (fmt, block16) in BLOCKS:
         word = feed_word((A_DATA, A_SCALE), (B_DATA, B_SCALE), fmt, block16)
-        equal(word, expected_word(fmt, block16), f'feed word of format {fmt}, block bit {block16}')
+        equal_word(word, expected_word(fmt, block16), f'feed word of format {fmt}, block bit {block16}')
     e2m1_16 = feed_word((A_DATA, A_SCALE), (B_DATA, B_SCALE), 2, 1)
     equal(lane(e2m1_16, 5), 0x85AAAAAAAAAAAAAAAA455555555555555555, 'E2M1/16 lane 5')
     e4m3_32 = feed_word((A_DATA, A_SCALE), (B_DATA, B_SCALE), 0, 0)
@@ -172,7 +186,7 @@ def feed_word_through_the_pipeline():
         cycles = drive(model, {2: request(40, 77, fmt, block16, reserved=fmt + 4)}, 10)
         sets = delivered(cycles)
         equal(len(sets), 1, 'sets delivered')
-        equal(sets[0].feed_data, expected_word(fmt, block16), f'feed_data of format {fmt}, block bit {block16}')
+        equal_word(sets[0].feed_data, expected_word(fmt, block16), f'feed_data of format {fmt}, block bit {block16}')
         equal((sets[0].request.fmt, sets[0].request.block16), (fmt, block16), 'decoded request fields')
 
 
@@ -314,7 +328,7 @@ def back_pressure_keeps_order():
         for record in sets:
             request = record.request
             expected = feed_word(pattern(request.reg_a), pattern(request.reg_b), request.fmt, request.block16)
-            check(record.feed_data == expected, f'feed_data of set {request.seq} at N={count}')
+            equal_word(record.feed_data, expected, f'feed_data of set {request.seq} at N={count}')
             check(record.taken - request.accepted >= 5, f'set {request.seq} taken early')
         equal(model.counters[SETS_COUNTER], 150, f'delivered-set counter at N={count}')
         check(any(not cycle.req_ready for cycle in cycles), 'the stall never reached the request port')
