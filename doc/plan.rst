@@ -182,24 +182,24 @@ Outline
 
 Data flows from west to east. Requests and writebacks enter on the west edge, operands are read from the banks in the north and south bands into the center band, and sets leave on the east edge.
 
-The element macros take 32 × 33.25 × 46.8 = 49,795 um2 and the scale macros 8 × 16.72 × 21.6 = 2,889 um2, 52,684 um2 in all. With about 13,000 um2 of cells at ``NUM_COLLECTORS`` = 2, scan included, and a starting utilization of 56% counted over cells and macros, the die needs (52,684 + 13,000) / 0.56 = 117,300 um2. The four slices and two strips fix the width at about 365 um, which leaves a height of 320 um and an aspect ratio of 1.14. The first estimate is therefore a die of 365 by 320 um (116,800 um2, 56.2%).
+The element macros take 32 × 33.25 × 46.8 = 49,795 um2 and the scale macros 8 × 16.72 × 21.6 = 2,889 um2, 52,684 um2 in all. With about 13,000 um2 of cells at ``NUM_COLLECTORS`` = 2, scan included, and a starting utilization of 56% counted over cells and macros, the die needs (52,684 + 13,000) / 0.56 = 117,300 um2. The four slices and two strips of at least 25 um need 356 um of width, and the two bands with a center band of at least 130 um need 317 um of height. The first estimate, a die of 365 by 320 um, meets both with 116,800 um2 (56.2%) and an aspect ratio of 1.14.
 
-When the first synthesis gives the cell area, the height is derived again with the width held. The aspect ratio limit of 1.0 to 1.25 allows heights from 292 to 365 um, which covers cell areas from about 7,000 to 21,900 um2. The extra height goes into the center band.
+When the first synthesis gives the cell area, the outline is derived again from the same conditions. At a width of 365 um the aspect ratio limit of 1.0 to 1.25 lets the height grow to 365 um, which covers cell areas up to about 21,900 um2, and the extra height goes into the center band. Below about 10,600 um2 of cells the minimum outline of 356 by 317 um sets the size, and the starting utilization falls below 56%.
 
 ==============  ================  ======================================================================
 region          size              content
 ==============  ================  ======================================================================
-west strip      25 um wide        request queue, dispatch, and ``oc_ahb_regs`` at its north end
+west strip      29.5 um wide      request queue, dispatch, and ``oc_ahb_regs`` at its north end
 north band      93.6 um high      element banks 0 to 3 in two rows
 center band     132.8 um high     arbiter and write control, scale banks, crossbar slices, collector slots, write data registers, feed set selection, counters
 south band      93.6 um high      element banks 4 to 7 in two rows
-east strip      25 um wide        feed output and skid registers beside their pins
+east strip      29.5 um wide      feed output and skid registers beside their pins
 ==============  ================  ======================================================================
 
 Slices and macros
 ~~~~~~~~~~~~~~~~~
 
-The element macros form four slices, numbered 0 to 3 from west to east. Slice m holds macro m of all eight banks and carries element bits [256m+255:256m] of all registers. In each slice two macro columns face a shared pin channel of 10 um, which gives a slice width of 33.25 + 10 + 33.25 = 76.5 um. Four slices take 306 um and the strips 50 um, which leaves 9 um of the 365 um for gaps at the ends of the bands and between slices. Each band holds two rows of macros, so a band is 2 × 46.8 = 93.6 um high and the center band 320 − 2 × 93.6 = 132.8 um.
+The element macros form four slices, numbered 0 to 3 from west to east. Slice m holds macro m of all eight banks and carries element bits [256m+255:256m] of all registers. In each slice two macro columns face a shared pin channel of 10 um, which gives a slice width of 33.25 + 10 + 33.25 = 76.5 um. The slices abut, so four of them take 306 um. The two strips take 50 um, and the remaining 9 um of the 365 um widen the strips equally. Each band holds two rows of macros, so a band is 2 × 46.8 = 93.6 um high and the center band 320 − 2 × 93.6 = 132.8 um.
 
 The unrotated fakeram has its pins on its west edge on M4, with the read data at the bottom end and the address, enables and clock at the top end. Each macro is turned so that its pins face the slice channel and its address end faces the center band.
 
@@ -225,14 +225,14 @@ south, far row               bank 6           bank 7
 
 Banks e and e+4 mirror each other across the center band. The row changes only the wire length, and the far rows (banks 2, 3, 6 and 7) have the longest read and grant paths.
 
-Rows in the 10 um channels and in the narrower gaps would be too short to take a tap cell (a row beside a macro needs about 14 um), so channels and gaps carry a placement blockage. Hold buffers for macro inputs are placed in the center band. The macros block M1 to M4 only, so M5 to M7 cross them.
+Rows in the 10 um channels would be too short to take a tap cell (a row beside a macro needs about 14 um), so the channels carry a placement blockage and no rows. Each blockage reaches a few rows into the center band so that no sliver of row is left at the channel mouth. Hold buffers for macro inputs are placed in the center band. The macros block M1 to M4 only, so M5 to M7 cross them.
 
 Center band
 ~~~~~~~~~~~
 
 The crossbar slice for element bits [256m+255:256m] and the slot bits that it loads lie in the center band between the two halves of slice m. Read and write data then run vertically, and the 4,096 element outputs of the crossbar at ``NUM_COLLECTORS`` = 2 are spread over four slices instead of converging on one spot. Each slice's write data registers sit under that slice.
 
-The four scale banks (eight macros) stand near the middle of the band, between slices 1 and 2, where the scale rows are closest to the scale slots and to the feed lanes of all four slices. The arbiter and the write control flip-flops sit beside them, at similar distance from the address pins of all four slices.
+The four scale banks (eight macros) stand near the middle of the band, between slices 1 and 2, so that the scale rows are close to the scale slots and to the feed lanes of all four slices. Like the element macros, they form two pairs of columns that face 10 um pin channels. The arbiter and the write control flip-flops sit beside them, at similar distance from the address pins of all four slices.
 
 The busiest boundaries are where the bands meet the center band and where the center band meets the east strip.
 
@@ -263,16 +263,16 @@ Pins
 
 Pins are placed by script from the port lists, and macros by query from their bank and slice numbers. On the west and east edges pins alternate between M4 and M6, and on the north edge between M5 and M7.
 
-=================  =====================================  =====  =======  ============
-edge               ports                                  pins   length   mean spacing
-=================  =====================================  =====  =======  ============
-west               request (26), writeback (1,163)        1,189  320 um   0.27 um
-east               tensor feed                            2,306  320 um   0.139 um
-north              ``hclk``, ``hresetn``, AHB (86), scan  121    365 um   see below
-southwest corner   ``clk``, ``rst_n``                     2
-=================  =====================================  =====  =======  ============
+=================  =====================================  =====  ========  ============  =================
+edge               ports                                  pins   length    mean spacing  tracks per pin
+=================  =====================================  =====  ========  ============  =================
+west               request (26), writeback (1,163)        1,189  132.8 um  0.112 um      4.6 M4 or 3.5 M6
+east               tensor feed                            2,306  320 um    0.139 um      5.8 M4 or 4.3 M6
+north              ``hclk``, ``hresetn``, AHB (86), scan  121    62 um     0.52 um       22 M5 or 16 M7
+south              ``clk``, ``rst_n``                     2      4 um
+=================  =====================================  =====  ========  ============  =================
 
-The east edge is the densest and uses its full height. Each of its two layers carries a pin every 0.28 um, which is 5.8 M4 tracks or 4.3 M6 tracks. The north pins stand on the western part of the edge, above ``oc_ahb_regs``. All 121 fit over the 25 um of the west strip at 0.41 um on each layer.
+Tracks per pin are counted on one layer, which carries every other pin of its edge. The west pins are confined to the height of the center band, where the writeback data registers and the write control sit, so writeback wires run straight east without crossing a macro band. That makes the west edge the densest, with a pin every 0.22 um on each layer. The east pins use the full height and climb the edge in slice order. The north pins stand on the western part of the edge, over the west strip and the first macro column of slice 0, above ``oc_ahb_regs``. ``clk`` and ``rst_n`` stand on the south edge within 4 um of the southwest corner.
 
 Signals use M1 to M7 and power uses M8 and M9 with the cell rails below.
 
@@ -299,7 +299,7 @@ Cells are LVT, with SLVT on at most 32% of the cells, the clock tree among them.
 Power
 -----
 
-The grid runs M8 straps east to west and M9 straps north to south over the whole die. Via stacks join M8 to the standard cell rails and, over each macro, to its M4 supply pins, which run east to west in all four orientations used.
+M9 straps run north to south over the whole die, and via stacks join them to the M1 rails of the standard cells. Over each macro, M8 straps lie along the macro's M4 supply stripes, which run east to west in all four orientations used, and via stacks join each M8 strap to the stripes below and to M9 above. The M9 straps are also the block's supply pins.
 
 Static IR drop must stay within 2.5% of the supply on each rail, which is 17.5 mV at the nominal 0.7 V. The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro, all reading every cycle, so 32 × 3 + 8 × 1.5 = 108 mW, or 154 mA at 0.7 V. Each band draws 48 mW of it. Standard cell power is added from the activity of the workload run once that run exists. The 2.5% is the block's share, measured at its supply pins, and the levels above add their drops to it.
 
