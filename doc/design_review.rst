@@ -60,7 +60,7 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
    * - DR-8
      - A 10 um pin channel leaves rows shorter than the 14 um that a row beside a macro needs to take a tap cell, so cells placed there break the 30 um tap rule.
      - minor
-     - Channels and the gaps between slices carry a placement blockage. Hold buffers for macro inputs are placed in the center band.
+     - Channels carry a placement blockage and no rows. Hold buffers for macro inputs are placed in the center band.
      - signoff early tap check on the placed DEF
      - not yet run
    * - DR-9
