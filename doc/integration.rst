@@ -52,7 +52,7 @@ AHB-Lite      ``ahb_*``, ``hresetn``                           hclk    800 ps  n
 scan          ``scan_en``, ``scan_in``, ``scan_out``           shift           north
 ============  ===============================================  ======  ======  =================
 
-Each budget holds for inputs and outputs alike. The west edge carries 1,189 pins and the east edge 2,306 over the full 320 um height, on M4 and M6. The north pins (121) stand on the western part of the edge on M5 and M7. Exact pin positions will be in the LEF abstract. The shift-mode budgets of the scan pins are set in the shift constraints.
+Each budget holds for inputs and outputs alike. The west edge carries 1,189 pins over the height of the block's center band, and the east edge 2,306 pins over its full height, both on M4 and M6. The 121 north pins stand on the western part of that edge on M5 and M7, and ``clk`` and ``rst_n`` on the south edge next to the southwest corner. Exact pin positions will be in the LEF abstract. The shift-mode budgets of the scan pins are set in the shift constraints.
 
 Scheduler duties
 ----------------
@@ -69,7 +69,7 @@ The scheduler and the tensor core must keep to the following rules. Each is stat
 Power
 -----
 
-The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro with all macros reading every cycle, 108 mW in all (154 mA at 0.7 V). Standard cell power will be taken from the activity of the testbench's sustained workload run, which has not yet been made. Supply straps use M8 and M9, and the parent grid connects to the block on M9.
+The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro with all macros reading every cycle, 108 mW in all (154 mA at 0.7 V). Standard cell power will be taken from the activity of the testbench's sustained workload run, which has not yet been made. Supply straps use M8 and M9, and the block's supply pins are its M9 straps, where the parent grid connects.
 
 The block keeps its static IR drop within 2.5% of the supply on each rail, measured at its own supply pins. Drops at the levels above add to it, so the chip's IR-drop budget must be shared out between the block, the SM and the chip grid, with the block's 2.5% counted as one share.
 
