@@ -35,7 +35,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/interface.rst",
-  "model": "model/oc_model.py",
+  "model": "model/lillebaelt_oc.py",
   "macros": ["fakeram7_64x256", "fakeram7_128x64"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},

@@ -111,7 +111,7 @@ Sets leave in the order in which their requests were accepted.
 Timing without contention
 -------------------------
 
-A request accepted at edge q is read from its banks at edge q+2, and its set is at the feed port from edge q+4: ``feed_valid`` changes at edge q+4 and the set can be taken at edge q+5. The latency is 4 cycles for every element bank and every scale bank. The limit in the requirements is 6 cycles.
+A request accepted at edge q is read from its banks at edge q+2, and its set is at the feed port from edge q+4: ``feed_valid`` changes at edge q+4 and the set can be taken at edge q+5. The latency is 4 cycles for every element bank and every scale bank. The specification's limit is 6 cycles.
 
 Contention means any of the following: a bank that the request needs is taken in its grant cycle, the collector that serves the request is still busy with an earlier set, the feed port is stalled, or the request queue holds older requests. Each of these delays the set by whole cycles. Apart from the value read for a register that a writeback changes meanwhile (see below), the contents and order of the sets are the same.
 
