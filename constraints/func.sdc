@@ -43,6 +43,14 @@ set_input_delay {*}$outside -min 0 [get_ports feed_ready]
 set_output_delay {*}$outside -max 475 [get_ports {feed_valid feed_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {feed_valid feed_data*}]
 
+# clk: scan pins
+# they carry no data while scan_en is low but keep the shift mode's 40% of the period,
+# so that the chain ends are constrained in both modes once the chains are stitched
+set_input_delay {*}$outside -max 380 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 380 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
 # hclk: AHB slave and its reset
 set fabric [at_mean_arrival hclk]
 set_input_delay {*}$fabric -max 800 [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
@@ -61,10 +69,3 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # bounded like a crossing rather than timed against clk
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# the scan pins carry no data while scan_en is low. they are bounded like asynchronous
-# pins to avoid unconstrained chain ends once the chains are stitched
-set_max_delay 952 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 952 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
