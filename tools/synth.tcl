@@ -39,10 +39,17 @@ flow_source $platform/setRC.tcl
 # registers pair by name and value with the rtl for the equivalence and rtl checks
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_reset_inputs {rst_n hresetn}
+
+# choices whose arms agree are built as gates where a four-state simulation of the
+# netlist would otherwise show x at feed_data that the rtl does not have
+set_design_rules -same_polarity -needed_arms
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
+
+# a late derate 5% over that of the layout, as margin for placement and the clock tree
+set_layout_estimate -figures {derate 0.05}
 
 # design
 read_rtl -top $design -parameter NUM_COLLECTORS=$::env(NUM_COLLECTORS) {*}$::env(RTL_FILES)
