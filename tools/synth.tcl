@@ -55,6 +55,11 @@ set_layout_estimate -figures {derate 0.05}
 read_rtl -top $design -parameter NUM_COLLECTORS=$::env(NUM_COLLECTORS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# the port budgets count from the mean clock arrival at the registers. synthesis counts
+# port delays on a real clock from its source unless the clocks are given a latency, and
+# a latency of 0 makes both count from the register clock pins
+set_clock_latency 0 [all_clocks]
+
 # instantiated gates and macros must all come through. the gates are held by dont_touch
 # because a gate whose enable is constant would otherwise be dissolved
 set gates {}
