@@ -1,0 +1,69 @@
+source flow/setup.tcl
+
+read_db $build_dir/1_floorplan.odb
+design_settings
+set db [ord::get_db]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: m1 rails joined to the m9 straps by via stacks, m9 gives the block pins.
+# The m9 pitch holds the rail drop to its share of the budget (flow/README.rst derives it).
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 4
+
+# centers of a macro's m4 supply stripes, from its bottom edge as placed
+proc stripe_centers {master net flipped} {
+    set height [expr {[$master getHeight] / double($::dbu)}]
+    set centers {}
+    foreach mpin [[$master findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set center [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+            lappend centers [expr {$flipped ? $height - $center : $center}]
+        }
+    }
+    lsort -real $centers
+}
+
+# macro grids: m8 straps over each macro, each centered on m4 stripes of its own net, so that
+# every overlap is a whole stripe wide. The stripes of a flipped macro lie at another phase.
+# Note that pdngen counts the offset of a strap to its center line.
+set m8_width 0.4
+set m8_pitch 2.304
+foreach master_name $macro_masters {
+    set master [$db findMaster $master_name]
+    foreach {group orientations flipped} {upright {R0 MY} 0 flipped {MX R180} 1} {
+        set power [stripe_centers $master VDD $flipped]
+        set ground [stripe_centers $master VSS $flipped]
+        set first [lindex $power 0]
+        set second [lindex $ground 0]
+        foreach center $ground {
+            if {abs($center - $first - $m8_pitch / 2) < abs($second - $first - $m8_pitch / 2)} {
+                set second $center
+            }
+        }
+        define_pdn_grid -name ${master_name}_$group -voltage_domains CORE -macro \
+            -cells $master_name -orient $orientations
+        add_pdn_stripe -grid ${master_name}_$group -layer M8 -width $m8_width -pitch $m8_pitch \
+            -offset $first -spacing [expr {$second - $first - $m8_width}] -starts_with POWER
+        add_pdn_connect -grid ${master_name}_$group -layers {M4 M8} -cut_pitch 0.078 -max_columns 8
+        add_pdn_connect -grid ${master_name}_$group -layers {M8 M9} -cut_pitch 0.114
+    }
+}
+
+set failed_vias $build_dir/pdn_failed_vias.rpt
+file delete $failed_vias
+pdngen -failed_via_report $failed_vias
+if {[file exists $failed_vias]} {
+    error "pdngen left out vias, see $failed_vias"
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/2_pdn.odb
