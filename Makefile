@@ -19,8 +19,9 @@ export PLATFORM_DIR THREADS
 
 all: place
 
-# A stamp holds the sha256 of a stage's inputs and settings and is rewritten only when
-# that changes, so a stage runs again on new content and never on a new date alone.
+# a stamp holds the sha256 of a stage's inputs and settings and is rewritten only when
+# that changes. stages depend on stamps, which reruns them on new content but not on
+# new dates alone
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
