@@ -165,7 +165,7 @@ offset          name             access  content
 ==============  ===============  ======  =================================================
 0x000           ID               RO      [31:16] 0x4F43, [15:8] revision 0x01, [7:0] ``NUM_COLLECTORS``
 0x004           CTRL             RW      [0] counter enable, [1] counter clear, [10:8] collector enable mask
-0x008           STATUS           RO      [0] main domain out of reset, [1] snapshot busy, [2] CTRL copy in flight
+0x008           STATUS           RO      [0] main domain out of reset, [1] snapshot busy, [2] CTRL copy in flight or waiting to be sent
 0x00C           SNAPSHOT         WO      any write copies every counter into the snapshot registers
 0x040 + 4i      BANK_CONFLICT i  RO      snapshot of the conflict counter of element bank i (i = 0 to 7, 0x040 to 0x05C)
 0x040 + 4i      BANK_CONFLICT i  RO      snapshot of the conflict counter of scale bank i−8 (i = 8 to 11, 0x060 to 0x06C)
