@@ -238,7 +238,7 @@ module lillebaelt_oc #(
   );
 
   // arbiter and banks
-  logic [NUM_COLLECTORS-1:0][1:0]      operand_eligible;
+  logic [NUM_COLLECTORS-1:0][1:0][3:0] operand_eligible_bank;
   logic [NUM_COLLECTORS-1:0][1:0][7:0] operand_element_bank;
   logic [NUM_COLLECTORS-1:0][1:0][3:0] operand_scale_bank;
   logic [NUM_COLLECTORS-1:0][1:0][6:0] operand_row;
@@ -261,9 +261,8 @@ module lillebaelt_oc #(
     .write_element    (write_element),
     .write_scale      (write_scale),
     .write_row        (write_row),
-    .eligible         (operand_eligible),
+    .eligible_bank    (operand_eligible_bank),
     .element_bank     (operand_element_bank),
-    .scale_bank       (operand_scale_bank),
     .row              (operand_row),
     .grant            (operand_grant),
     .element_enable   (element_enable),
@@ -303,10 +302,11 @@ module lillebaelt_oc #(
   logic [NUM_COLLECTORS-1:0][1:0][127:0]  scale_read_slot;
   logic [NUM_COLLECTORS-1:0][1:0][1023:0] element_slot;
   logic [NUM_COLLECTORS-1:0][1:0][127:0]  scale_slot;
-  logic [NUM_COLLECTORS-1:0]              set_complete;
+  logic [NUM_COLLECTORS-1:0]              complete_next;
   logic [NUM_COLLECTORS-1:0]              set_fp4;
   logic [NUM_COLLECTORS-1:0]              set_short_block;
   logic [NUM_COLLECTORS-1:0]              hand_off;
+  logic [NUM_COLLECTORS-1:0]              hand_off_next;
 
   oc_read_crossbar #(
     .NUM_COLLECTORS (NUM_COLLECTORS)
@@ -332,13 +332,14 @@ module lillebaelt_oc #(
       .load_fp4          (load_fp4),
       .load_short_block  (load_short_block),
       .busy              (collector_busy[c]),
-      .eligible          (operand_eligible[c]),
+      .eligible_bank     (operand_eligible_bank[c]),
       .element_bank      (operand_element_bank[c]),
       .scale_bank        (operand_scale_bank[c]),
       .row               (operand_row[c]),
       .grant             (operand_grant[c]),
       .hand_off          (hand_off[c]),
-      .complete          (set_complete[c]),
+      .hand_off_next     (hand_off_next[c]),
+      .complete_next     (complete_next[c]),
       .element_read      (element_read_slot[c]),
       .scale_read        (scale_read_slot[c]),
       .element_slot      (element_slot[c]),
@@ -354,19 +355,20 @@ module lillebaelt_oc #(
   oc_feed #(
     .NUM_COLLECTORS (NUM_COLLECTORS)
   ) u_feed (
-    .clk          (clk),
-    .reset        (main_reset),
-    .test_enable  (scan_en),
-    .dispatched   (collector_load),
-    .complete     (set_complete),
-    .hand_off     (hand_off),
-    .element_slot (element_slot),
-    .scale_slot   (scale_slot),
-    .fp4          (set_fp4),
-    .short_block  (set_short_block),
-    .feed_ready   (feed_ready),
-    .out_valid    (feed_out_valid),
-    .out_data     (feed_data)
+    .clk           (clk),
+    .reset         (main_reset),
+    .test_enable   (scan_en),
+    .dispatched    (collector_load),
+    .complete_next (complete_next),
+    .hand_off      (hand_off),
+    .hand_off_next (hand_off_next),
+    .element_slot  (element_slot),
+    .scale_slot    (scale_slot),
+    .fp4           (set_fp4),
+    .short_block   (set_short_block),
+    .feed_ready    (feed_ready),
+    .out_valid     (feed_out_valid),
+    .out_data      (feed_data)
   );
 
   assign feed_valid = ~main_reset & feed_out_valid;

@@ -9,9 +9,8 @@ module oc_arbiter #(
   input  logic [3:0]                          write_scale,
   input  logic [6:0]                          write_row,
 
-  input  logic [NUM_COLLECTORS-1:0][1:0]      eligible,
+  input  logic [NUM_COLLECTORS-1:0][1:0][3:0] eligible_bank,
   input  logic [NUM_COLLECTORS-1:0][1:0][7:0] element_bank,
-  input  logic [NUM_COLLECTORS-1:0][1:0][3:0] scale_bank,
   input  logic [NUM_COLLECTORS-1:0][1:0][6:0] row,
   output logic [NUM_COLLECTORS-1:0][1:0]      grant,
 
@@ -55,15 +54,14 @@ module oc_arbiter #(
   end
 
   // operands in one list, A of a collector before its B
+  logic [OPERANDS-1:0][3:0]            operand_eligible_bank;
   logic [OPERANDS-1:0]                 operand_eligible;
   logic [OPERANDS-1:0][7:0]            operand_element;
-  logic [OPERANDS-1:0][3:0]            operand_scale;
   logic [OPERANDS-1:0][6:0]            operand_row;
   logic [OPERANDS-1:0][OPERANDS-1:0]   ahead;
 
-  assign operand_eligible = eligible;
+  assign operand_eligible_bank = eligible_bank;
   assign operand_element = element_bank;
-  assign operand_scale = scale_bank;
   assign operand_row = row;
 
   for (genvar k = 0; k < OPERANDS; k++) begin : ahead_of
@@ -78,24 +76,31 @@ module oc_arbiter #(
 
   // Every conflict between reads is a conflict on a scale bank, because element banks e and
   // e+4 share scale bank e mod 4. Each scale bank therefore reads the row of its oldest
-  // candidate, and every candidate of the same register shares that read.
-  logic [3:0][OPERANDS-1:0] candidate;
-  logic [3:0][OPERANDS-1:0] first;
+  // eligible operand, and every eligible operand of the same register shares that read. A
+  // write on the bank overrides the read at the end, away from the priority logic.
+  logic [3:0][OPERANDS-1:0] eligible_on;
+  logic [3:0][OPERANDS-1:0] lead;
   logic [3:0][6:0]          read_row;
   logic [7:0]               element_read;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < OPERANDS; k++) begin
-        candidate[s][k] = operand_eligible[k] & operand_scale[k][s] & ~write_scale[s];
+        eligible_on[s][k] = operand_eligible_bank[k][s];
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < OPERANDS; k++) begin
+      operand_eligible[k] = |operand_eligible_bank[k];
     end
   end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < OPERANDS; k++) begin
-        first[s][k] = candidate[s][k] & ~|(ahead[k] & candidate[s]);
+        lead[s][k] = eligible_on[s][k] & ~|(ahead[k] & eligible_on[s]);
       end
     end
   end
@@ -104,7 +109,7 @@ module oc_arbiter #(
     for (int s = 0; s < 4; s++) begin
       read_row[s] = '0;
       for (int k = 0; k < OPERANDS; k++) begin
-        read_row[s] = read_row[s] | ({7{first[s][k]}} & operand_row[k]);
+        read_row[s] = read_row[s] | ({7{lead[s][k]}} & operand_row[k]);
       end
     end
   end
@@ -113,39 +118,50 @@ module oc_arbiter #(
     for (int e = 0; e < 8; e++) begin
       element_read[e] = 1'b0;
       for (int k = 0; k < OPERANDS; k++) begin
-        element_read[e] = element_read[e] | (first[e % 4][k] & operand_element[k][e]);
+        element_read[e] = element_read[e] | (lead[e % 4][k] & operand_element[k][e]);
       end
+      element_read[e] = element_read[e] & ~write_scale[e % 4];
     end
   end
 
-  // bank pins, the write first
+  // bank pins, banks e and e+4 taking one row because they never both read in one cycle
   assign element_enable = write_element | element_read;
   assign element_write = write_element;
   assign scale_write = write_scale;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      scale_enable[s] = write_scale[s] | |first[s];
+      scale_enable[s] = write_scale[s] | |lead[s];
       scale_row[s] = write_scale[s] ? write_row : read_row[s];
     end
   end
 
-  // banks e and e+4 never both read in one cycle, so they take one row
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      element_row[e] = write_scale[e % 4] ? write_row[6:1] : read_row[e % 4][6:1];
+      element_row[e] = scale_row[e % 4][6:1];
     end
   end
 
-  // grants and refusals
-  logic [OPERANDS-1:0] operand_grant;
-  logic [OPERANDS-1:0] refused;
+  // grants and refusals, comparing rows directly so that no grant waits for the row select
+  logic [OPERANDS-1:0][OPERANDS-1:0] differ;
+  logic [OPERANDS-1:0]               operand_grant;
+  logic [OPERANDS-1:0]               refused;
+
+  for (genvar k = 0; k < OPERANDS; k++) begin : row_of
+    for (genvar j = 0; j < OPERANDS; j++) begin : operand
+      if (j == k) begin : own
+        assign differ[k][j] = 1'b0;
+      end else begin : other
+        assign differ[k][j] = operand_row[k] != operand_row[j];
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < OPERANDS; k++) begin
       operand_grant[k] = 1'b0;
       for (int s = 0; s < 4; s++) begin
-        operand_grant[k] = operand_grant[k] | (candidate[s][k] & (read_row[s] == operand_row[k]));
+        operand_grant[k] = operand_grant[k] | (eligible_on[s][k] & ~write_scale[s] & ~|(lead[s] & differ[k]));
       end
     end
   end
@@ -157,7 +173,7 @@ module oc_arbiter #(
     for (int s = 0; s < 4; s++) begin
       scale_conflict[s] = 1'b0;
       for (int k = 0; k < OPERANDS; k++) begin
-        scale_conflict[s] = scale_conflict[s] | (refused[k] & operand_scale[k][s]);
+        scale_conflict[s] = scale_conflict[s] | (refused[k] & eligible_on[s][k]);
       end
     end
   end

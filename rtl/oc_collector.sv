@@ -11,14 +11,15 @@ module oc_collector (
   input  logic               load_short_block,
   output logic               busy,
 
-  output logic [1:0]         eligible,
+  output logic [1:0][3:0]    eligible_bank,
   output logic [1:0][7:0]    element_bank,
   output logic [1:0][3:0]    scale_bank,
   output logic [1:0][6:0]    row,
   input  logic [1:0]         grant,
 
   input  logic               hand_off,
-  output logic               complete,
+  input  logic               hand_off_next,
+  output logic               complete_next,
   input  logic [1:0][1023:0] element_read,
   input  logic [1:0][127:0]  scale_read,
   output logic [1:0][1023:0] element_slot,
@@ -27,11 +28,15 @@ module oc_collector (
   output logic               short_block
 );
 
-  logic [1:0] pending;
-  logic [1:0] in_flight;
-  logic [1:0] full;
-  logic       waiting_fp4;
-  logic       waiting_short_block;
+  logic [1:0]      pending;
+  logic [1:0]      in_flight;
+  logic [1:0]      full;
+  logic [1:0]      pending_next;
+  logic [1:0]      full_next;
+  logic [1:0]      eligible_next;
+  logic [1:0][3:0] scale_bank_next;
+  logic            waiting_fp4;
+  logic            waiting_short_block;
 
   // waiting request
   always_ff @(posedge clk) begin
@@ -45,21 +50,31 @@ module oc_collector (
   end
 
   // operand state
+  assign pending_next = (pending & ~grant) | {2{load}};
+  assign full_next = in_flight | (full & ~{2{hand_off}});
+  assign complete_next = &full_next;
+
+  // Eligibility is registered from the next state, one bit for each scale bank, so that the
+  // arbiter starts from flip-flops.
+  assign eligible_next = pending_next & ((~grant & ~full_next) | {2{hand_off_next}});
+  assign scale_bank_next = load ? load_scale_bank : scale_bank;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= '0;
       in_flight <= '0;
       full <= '0;
+      eligible_bank <= '0;
     end else begin
-      pending <= (pending & ~grant) | {2{load}};
+      pending <= pending_next;
       in_flight <= grant;
-      full <= in_flight | (full & ~{2{hand_off}});
+      full <= full_next;
+      eligible_bank[0] <= scale_bank_next[0] & {4{eligible_next[0]}};
+      eligible_bank[1] <= scale_bank_next[1] & {4{eligible_next[1]}};
     end
   end
 
   assign busy = |pending;
-  assign complete = &full;
-  assign eligible = pending & ((~full & ~in_flight) | {2{hand_off}});
 
   // format of the set in the slots
   always_ff @(posedge clk) begin
