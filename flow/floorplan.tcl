@@ -75,28 +75,33 @@ set utilization 0.56
 set channel 10.0
 set strip 25.0
 set center_band 130.0
+set least_center_band 100.0
 set core_margin [expr {8 * $row_height}]
 set pair_width [expr {2 * $element_width + $channel}]
 
-# the smallest core that holds the slices, the strips and the center band sets the aspect ratio
+# the core holds the cells and macros at the utilization. Its width is at least that of the
+# slices and strips, and its aspect ratio follows the nominal floorplan unless that is narrower.
 set min_width [expr {4 * $pair_width + 2 * $strip}]
-set min_height [expr {4 * $element_height + $center_band}]
-set aspect [expr {min(1.25, max(1.0, $min_width / $min_height))}]
+set aspect [expr {$min_width / (4 * $element_height + $center_band)}]
 set core_needed [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {max($min_width, sqrt($core_needed * $aspect))}]
-set core_height [expr {max($min_height, $core_width / $aspect)}]
+set core_height [expr {max(4 * $element_height + $least_center_band, $core_needed / $core_width)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+if {$core_width / $core_height < 1.0 || $core_width / $core_height > 1.25} {
+    error "core aspect ratio [format %.3f [expr {$core_width / $core_height}]] lies outside 1.0 to 1.25"
+}
 
 puts "die: cells [format %.1f $cell_area] um2 + macros [format %.1f $macro_area] um2 at [format %.0f [expr {$utilization * 100}]]% = [format %.1f $core_needed] um2 of core"
-puts "die: slices and strips need [format %.2f $min_width] x [format %.2f $min_height] um, aspect [format %.3f $aspect]"
+puts "die: slices and strips need [format %.2f $min_width] um of width, nominal aspect [format %.3f $aspect]"
 puts "die: core $sites sites x $rows rows = [format %.3f $core_width] x [format %.3f $core_height] um,\
-    die [format %.3f $die_width] x [format %.3f $die_height] um,\
-    utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
+    aspect [format %.3f [expr {$core_width / $core_height}]],\
+    utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%,\
+    die [format %.3f $die_width] x [format %.3f $die_height] um"
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -395,25 +400,48 @@ if {[llength $unplaced]} {
 }
 puts "pins: west [llength $west_ports], east [llength $east_ports], north [llength $north_ports], southwest 2"
 
-# the feed output registers are fenced into the east strip, next to their pins
-set feed_registers [get_fanin -to [get_ports {feed_valid feed_data*}] -startpoints_only -only_cells]
-set east_strip [list [expr {round(($slices_x0 + 4 * $pair_width) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]
-set region [odb::dbRegion_create $block feed_registers]
+# the feed output stage is fenced into the east strip beside its pins: the output registers, the
+# cells between them and the ports, the skid registers and the cells from these to the output
+# registers. The logic that selects the collector ahead of the skid stays outside, so that one
+# net a bit crosses into the strip.
+proc names {objects} {
+    lsort -unique [lmap object $objects { get_full_name $object }]
+}
+proc common {first second} {
+    set known [dict create {*}[concat {*}[lmap name $second { list $name 1 }]]]
+    set found {}
+    foreach name $first {
+        if {[dict exists $known $name]} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+set feed_ports [get_ports {feed_valid feed_data*}]
+set output_registers [get_fanin -to $feed_ports -startpoints_only -only_cells]
+set output_data [get_pins -of_objects $output_registers -filter "direction == input && name == D"]
+set output_q [get_pins -of_objects $output_registers -filter "direction == output"]
+set skid_registers [get_cells -filter "ref_name =~ SDFH*" *skid*]
+set skid_q [get_pins -of_objects $skid_registers -filter "direction == output"]
+if {[llength $skid_registers] < [llength [get_ports feed_data*]]} {
+    error "found [llength $skid_registers] skid registers for [llength [get_ports feed_data*]] feed bits"
+}
+set stage [concat [names $output_registers] [names $skid_registers] \
+    [common [names [get_fanout -from $output_q -only_cells]] [names [get_fanin -to $feed_ports -only_cells]]] \
+    [common [names [get_fanout -from $skid_q -only_cells]] [names [get_fanin -to $output_data -only_cells]]]]
+
+set region [odb::dbRegion_create $block feed_output]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}$east_strip
-set group [odb::dbGroup_create $region feed_registers]
-set fenced 0
-foreach register $feed_registers {
-    set inst [$block findInst [get_full_name $register]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+odb::dbBox_create $region [expr {round(($slices_x0 + 4 * $pair_width) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region feed_output]
+foreach name [lsort -unique $stage] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
         $group addInst $inst
-        incr fenced
     }
 }
-if {$fenced != [llength [get_ports {feed_valid feed_data*}]]} {
-    error "only $fenced feed output registers found for the east strip"
-}
-puts "floorplan: $fenced feed output registers fenced into the east strip"
+puts "floorplan: [llength [$group getInsts]] cells of the feed output stage fenced into the east strip,\
+    [llength $output_registers] output and [llength $skid_registers] skid registers among them"
 
 report_design_area
 write_db $build_dir/1_floorplan.odb
