@@ -2,6 +2,7 @@ module oc_handshake #(
   parameter int WIDTH = 1
 ) (
   input  logic             source_clk,
+  input  logic             source_reset,
   input  logic             source_clear,
   input  logic             source_send,
   input  logic [WIDTH-1:0] source_data,
@@ -31,8 +32,12 @@ module oc_handshake #(
 
   // a clear refuses new sends but leaves a raised request up until its acknowledge is seen, because dropping it
   // early would let that late acknowledge complete the next request, or change held_data while it is captured
+  // request is reset only while both domains are in reset: the destination end is then in its clear, and a falling
+  // request is never delivered, so this start from a known state costs no transfer
   always_ff @(posedge source_clk) begin
-    if (send_taken)
+    if (source_reset)
+      request <= 1'b0;
+    else if (send_taken)
       request <= 1'b1;
     else if (acknowledge_seen)
       request <= 1'b0;
