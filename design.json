@@ -22,23 +22,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "lillebaelt_oc_tb",
-    "files": ["tb/lillebaelt_oc_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/lillebaelt_oc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=latency",
+      "+test=conflicts",
+      "+test=order",
+      "+test=random",
+      "+test=ahb",
+      "+test=mask",
+      "+test=reset_main",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lillebaelt_oc.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_feed_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_feed_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

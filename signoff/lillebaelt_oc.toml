@@ -27,3 +27,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# budgets the locked limits leave to the project
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "feed_*"
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
