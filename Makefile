@@ -13,7 +13,7 @@ NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan pdn place count clean FORCE
+.PHONY: all synth floorplan pdn place count clean FORCE model bench early check-floorplan check-floorplan-faults tools-check ci
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
 
@@ -84,6 +84,32 @@ $(eval $(call flow_stage,place,3_place,$(BUILD_DIR)/2_pdn.odb))
 place: $(BUILD_DIR)/3_place.def
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+# checks
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PYTHON := python3
+
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) signoff verilator openroad $(PYTHON); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+model:
+	$(PYTHON) -m model.selftest
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_bench
+
+early: $(BUILD_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+
+check-floorplan: $(BUILD_DIR)/3_place.def
+	openroad -python -exit checks/floorplan_check.py --floorplan $(BUILD_DIR)/1_floorplan.def --placed $(BUILD_DIR)/3_place.def
+
+# the floorplan check must fail on a layout that breaks its rules
+check-floorplan-faults: $(BUILD_DIR)/3_place.def
+	bash tests/cases/floorplan_faults.sh $(BUILD_DIR)
+
+ci: model bench place early check-floorplan check-floorplan-faults
 
 clean:
 	rm -rf $(BUILD_DIR)/synth build/count_*
