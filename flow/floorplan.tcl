@@ -445,3 +445,4 @@ puts "floorplan: [llength [$group getInsts]] cells of the feed output stage fenc
 
 report_design_area
 write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def
