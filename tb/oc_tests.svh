@@ -1,0 +1,1128 @@
+  // pacing
+  task automatic tick();
+    @(posedge clk);
+    #(period_ns * 0.1);
+  endtask
+
+  task automatic ticks(int n);
+    repeat (n) tick();
+  endtask
+
+  task automatic htick();
+    @(posedge hclk);
+    #(0.1);
+  endtask
+
+  function automatic int popcount3(logic [2:0] bits);
+    return int'(bits[0]) + int'(bits[1]) + int'(bits[2]);
+  endfunction
+
+  function automatic logic [31:0] full_mask();
+    return {21'b0, 3'((1 << ncoll) - 1), 8'b0};
+  endfunction
+
+  function automatic bit near_hclk_edge(real t);
+    real x;
+    x = t - (hclk_phase_ns + hperiod_ns / 2.0);
+    x = x - hperiod_ns * $floor(x / hperiod_ns);
+    return x < 0.05 || x > hperiod_ns - 0.05;
+  endfunction
+
+  task automatic wait_quiet_body();
+    int start;
+    start = cyc;
+    while (req_q.size() > 0 || req_on || wb_q.size() > 0 || wb_on || sets_q.size() > 0) begin
+      tick();
+      if (cyc - start == 600) fr_mode = FR_ON;
+      if (cyc - start > 3000) begin
+        miss($sformatf("traffic did not drain, %0d sets outstanding", sets_q.size()));
+        finish_run();
+      end
+    end
+    tick();
+  endtask
+
+  task automatic wait_ready_body();
+    int start;
+    start = cyc;
+    while (!rr_up || mstate != M_UP) begin
+      tick();
+      if (cyc - start > 150) begin
+        miss("req_ready did not rise after the reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic push_wb(int r, int not_before);
+    wb_item_t it;
+    it.r = r;
+    it.not_before = not_before;
+    it.must_edge = not_before;
+    wb_q.push_back(it);
+  endtask
+
+  task automatic fill(int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++)
+      for (int bank = 0; bank < 8; bank++) push_wb(bank + 8 * row, 0);
+    wait_quiet();
+  endtask
+
+  // isolated requests with a predicted grant sequence
+  int iso_nw = 0;
+  int iso_wrel [8];
+  int iso_wreg [8];
+  int iso_count = 0;
+
+  task automatic iso_add_wb(int rel, int r);
+    iso_wrel[iso_nw] = rel;
+    iso_wreg[iso_nw] = r;
+    iso_nw++;
+  endtask
+
+  task automatic iso_body(int a, int b, int fmt, int bs);
+    pred_t p;
+    req_item_t it;
+    int t0;
+    int target;
+    bit any;
+    wait_quiet_body();
+    p = predict_iso(a, b, iso_nw, iso_wrel, iso_wreg);
+    t0 = cyc + 2;
+    it = free_item(a, b, fmt, bs);
+    it.not_before = t0;
+    it.must_q = t0;
+    it.lat = p.lat;
+    it.grant_a = p.grant_a;
+    it.grant_b = p.grant_b;
+    it.predicted = 1'b1;
+    any = 1'b0;
+    for (int i = 0; i < 12; i++) if (p.conf[i] != 0) any = 1'b1;
+    it.plain = p.lat == 4 && !any;
+    req_q.push_back(it);
+    for (int rel = -1; rel < 8; rel++)
+      for (int i = 0; i < iso_nw; i++)
+        if (iso_wrel[i] == rel) push_wb(iso_wreg[i], t0 + rel);
+    add_conflicts(p);
+    iso_nw = 0;
+    iso_count++;
+    target = taken_total + 1;
+    while (taken_total < target) begin
+      tick();
+      if (cyc - t0 > 80) begin
+        miss($sformatf("isolated request (A r%0d, B r%0d) presented for edge %0d not delivered", a, b, t0));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic req_item_t pool_request(int pool_first, int pool_size);
+    int a;
+    int b;
+    a = pool_first + pick(rand_test(), pool_size);
+    b = pick(rand_test(), 10) == 0 ? a : pool_first + pick(rand_test(), pool_size);
+    return free_item(a, b, pick(rand_test(), 4), pick(rand_test(), 2));
+  endfunction
+
+  // eight requests on consecutive banks, which never meet on a bank in one cycle
+  task automatic probe_body(int collectors);
+    int acc0;
+    int taken0;
+    int gap;
+    int start;
+    int saved;
+    req_item_t it;
+    wait_quiet_body();
+    saved = fr_mode;
+    fr_mode = FR_ON;
+    take_log.delete();
+    log_takes = 1'b1;
+    acc0 = accepted_total;
+    taken0 = taken_total;
+    for (int k = 0; k < 8; k++) begin
+      it = free_item(k + 8 * pick(rand_test(), 4), (k + 1) % 8 + 8 * pick(rand_test(), 4), pick(rand_test(), 4), pick(rand_test(), 2));
+      it.predicted = 1'b1;
+      req_q.push_back(it);
+    end
+    start = cyc;
+    if (collectors == 0) begin
+      while (cyc - start < 40) begin
+        tick();
+        if (accepted_total - acc0 == 2 && req_fire_edge < cyc && req_ready !== 1'b0)
+          miss("req_ready high with two requests queued and no collector enabled");
+      end
+      if (accepted_total - acc0 != 2)
+        miss($sformatf("with no collector enabled the queue took %0d requests, expected 2", accepted_total - acc0));
+      if (taken_total != taken0) miss("a set was delivered with no collector enabled");
+      log_takes = 1'b0;
+      fr_mode = saved;
+      return;
+    end
+    while (taken_total - taken0 < 8) begin
+      tick();
+      if (cyc - start > 200) begin
+        miss("probe requests not delivered");
+        finish_run();
+      end
+    end
+    log_takes = 1'b0;
+    for (int i = 1; i < take_log.size(); i++) begin
+      gap = take_log[i] - take_log[i - 1];
+      if (gap != (collectors >= 2 ? 1 : 2))
+        miss($sformatf("stream with %0d collectors enabled: sets %0d cycles apart, expected %0d",
+                       collectors, gap, collectors >= 2 ? 1 : 2));
+    end
+    fr_mode = saved;
+  endtask
+
+  // the mask read back is the one in force, and counting follows the enable bit
+  task automatic after_reset_body();
+    logic [31:0] value;
+    wait_ready_body();
+    ahb_read(A_CTRL, value);
+    status_wait(32'h4);
+    probe_body(popcount3(value[10:8] & full_mask()[10:8]));
+    if ((value[10:8] & full_mask()[10:8]) == 3'b0) begin
+      ctrl_set(value | full_mask());
+      wait_quiet_body();
+    end
+    snapshot_check();
+  endtask
+
+  // main service, for the same reason as the AHB service
+  localparam int S_QUIET = 11;
+  localparam int S_READY = 12;
+  localparam int S_ISO = 13;
+  localparam int S_PROBE = 14;
+  localparam int S_AFTER_RESET = 15;
+
+  int main_svc_op = 0;
+  int main_svc_arg [4];
+  int main_svc_req = 0;
+  int main_svc_ack = 0;
+
+  initial
+    forever begin
+      wait (main_svc_req != main_svc_ack);
+      case (main_svc_op)
+        S_QUIET: wait_quiet_body();
+        S_READY: wait_ready_body();
+        S_ISO: iso_body(main_svc_arg[0], main_svc_arg[1], main_svc_arg[2], main_svc_arg[3]);
+        S_PROBE: probe_body(main_svc_arg[0]);
+        S_AFTER_RESET: after_reset_body();
+        default: ;
+      endcase
+      main_svc_ack = main_svc_req;
+    end
+
+  task automatic main_call(int op, int a0, int a1, int a2, int a3);
+    main_svc_op = op;
+    main_svc_arg[0] = a0;
+    main_svc_arg[1] = a1;
+    main_svc_arg[2] = a2;
+    main_svc_arg[3] = a3;
+    main_svc_req++;
+    wait (main_svc_ack == main_svc_req);
+  endtask
+
+  task automatic wait_quiet();
+    main_call(S_QUIET, 0, 0, 0, 0);
+  endtask
+
+  task automatic wait_ready();
+    main_call(S_READY, 0, 0, 0, 0);
+  endtask
+
+  task automatic iso(int a, int b, int fmt, int bs);
+    main_call(S_ISO, a, b, fmt, bs);
+  endtask
+
+  task automatic probe(int collectors);
+    main_call(S_PROBE, collectors, 0, 0, 0);
+  endtask
+
+  task automatic after_reset_check();
+    main_call(S_AFTER_RESET, 0, 0, 0, 0);
+  endtask
+
+  // resets
+  task automatic bring_up(bit exact_min);
+    rst_change_t = 0.0;
+    hrst_fall_t = 0.0;
+    fork
+      begin
+        #(exact_min ? 8.0 * period_ns : 12.0 * period_ns + 0.3);
+        rst_n = 1'b1;
+        rst_change_t = $realtime;
+      end
+      begin
+        #(exact_min ? 4.0 : 6.3);
+        hresetn = 1'b1;
+        hrst_rise_t = $realtime;
+        fab_ready_t = hrst_rise_t + fabric_settle_ns() + 40.0 * period_ns;
+      end
+    join
+    wait_ready();
+    id_learn = 1'b1;
+    begin
+      logic [31:0] value;
+      ahb_read(A_ID, value);
+      ahb_read(A_CTRL, value);
+      ahb_read(A_STATUS, value);
+    end
+    ctrl_set(full_mask() | 32'h1);
+    glitch_checks = 1'b1;
+  endtask
+
+  task automatic main_reset(int len_cycles);
+    real offset;
+    tick();
+    offset = period_ns * (0.05 + 0.6 * real'(pick(rand_test(), 1000)) / 1000.0);
+    while (near_hclk_edge($realtime + offset) || near_hclk_edge($realtime + offset + len_cycles * period_ns))
+      offset = offset + 0.07;
+    #(offset);
+    rst_n = 1'b0;
+    rst_change_t = $realtime;
+    #(len_cycles * period_ns);
+    rst_n = 1'b1;
+    rst_change_t = $realtime;
+  endtask
+
+  task automatic fabric_reset(int low_edges);
+    @(posedge hclk);
+    #(0.3);
+    hresetn = 1'b0;
+    hrst_fall_t = $realtime;
+    fab_ready_t = 1.0e9;
+    if (mstate == M_UP && rr_up) rr_need_low = 1'b1;
+    rr_up = 1'b0;
+    fab_drop_pending = 1'b1;
+    repeat (low_edges) @(posedge hclk);
+    #(0.3);
+    hresetn = 1'b1;
+    hrst_rise_t = $realtime;
+    fab_ready_t = hrst_rise_t + fabric_settle_ns() + 40.0 * period_ns;
+  endtask
+
+  // traffic
+  int pool_first = 0;
+  int pool_size = 16;
+  int req_pct = 50;
+  int wb_pct = 20;
+  bit traffic_on = 1'b0;
+  bit storm_on = 1'b0;
+  bit ahb_storm_on = 1'b0;
+
+  task automatic traffic(int cycles);
+    wb_item_t w;
+    for (int i = 0; i < cycles; i++) begin
+      tick();
+      if (req_q.size() < 2 && pick(rand_test(), 100) < req_pct) req_q.push_back(pool_request(pool_first, pool_size));
+      if (wb_q.size() < 1 && pick(rand_test(), 100) < wb_pct) begin
+        w.r = pool_first + pick(rand_test(), pool_size);
+        w.not_before = 0;
+        w.must_edge = 0;
+        wb_q.push_back(w);
+      end
+    end
+  endtask
+
+  // valid held high on every port in every cycle
+  task automatic storm();
+    wb_item_t w;
+    while (storm_on) begin
+      tick();
+      if (wb_q.size() == 0) begin
+        w.r = pool_first + pick(rand_test(), pool_size);
+        w.not_before = 0;
+        w.must_edge = 0;
+        wb_q.push_back(w);
+      end
+      if (req_q.size() < 2) req_q.push_back(pool_request(pool_first, pool_size));
+    end
+  endtask
+
+  // a transfer offered in every hclk cycle
+  task automatic ahb_storm(bit with_writes);
+    int tag;
+    int choice;
+    logic [31:0] value;
+    while (ahb_storm_on) begin
+      if (ahb_q.size() < 2) begin
+        choice = pick(rand_ahb(), with_writes ? 5 : 3);
+        case (choice)
+          0: tag = ahb_post(1'b1, 2'b10, 1'b0, A_CTRL, 32'h0);
+          1: tag = ahb_post(1'b1, 2'b10, 1'b0, A_STATUS, 32'h0);
+          2: tag = ahb_post(1'b1, 2'b10, 1'b0, A_ID, 32'h0);
+          default: begin
+            value = 32'h1 | {21'b0, 3'(1 + pick(rand_ahb(), (1 << ncoll) - 1)), 8'b0};
+            tag = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, value | (rand_ahb() & 32'hFFFF_F8FC));
+          end
+        endcase
+      end
+      htick();
+    end
+  endtask
+
+  // random register reads and mask changes while traffic runs
+  task automatic ahb_random(int count, bit mask_changes);
+    logic [31:0] value;
+    int choice;
+    for (int i = 0; i < count; i++) begin
+      choice = pick(rand_ahb(), 8);
+      case (choice)
+        0, 1: ahb_read(A_STATUS, value);
+        2: ahb_read(12'(pick(rand_ahb(), 4096)), value);
+        3: ahb_read(counter_addr(pick(rand_ahb(), 13)), value);
+        4: begin
+          if (mask_changes) begin
+            value = 32'h1 | {21'b0, 3'(pick(rand_ahb(), 1 << ncoll)), 8'b0};
+            ahb_write(A_CTRL, value);
+          end else ahb_read(A_CTRL, value);
+        end
+        5: if (mask_changes) begin
+          ahb_write(A_CTRL, 32'h1 | full_mask());
+          ahb_gap(pick(rand_ahb(), 4));
+        end
+        6: ahb_read(A_ID, value);
+        default: ahb_gap(1 + pick(rand_ahb(), 6));
+      endcase
+    end
+    ahb_write(A_CTRL, 32'h1 | full_mask());
+  endtask
+
+  task automatic latency_figures();
+    int worst;
+    worst = 0;
+    for (int e = 0; e < 8; e++) begin
+      $display("FIGURE latency_element_bank_%0d_cycles %0d", e, plain_lat_e[e]);
+      if (plain_lat_e[e] < 0) miss($sformatf("no uncontended request measured on element bank %0d", e));
+      if (plain_lat_e[e] > worst) worst = plain_lat_e[e];
+    end
+    for (int s = 0; s < 4; s++) begin
+      $display("FIGURE latency_scale_bank_%0d_cycles %0d", s, plain_lat_s[s]);
+      if (plain_lat_s[s] < 0) miss($sformatf("no uncontended request measured on scale bank %0d", s));
+      if (plain_lat_s[s] > worst) worst = plain_lat_s[s];
+    end
+    $display("FIGURE latency_max_cycles %0d", worst);
+  endtask
+
+  // tests
+  task automatic test_latency();
+    int a;
+    int b;
+    int e;
+    int role;
+    int w;
+    logic [31:0] value;
+    max_cycles = 5000;
+    for (int i = 0; i < 32; i++) ahb_read(12'(4 * i), value);
+    fill(0, 3);
+    for (int i = 0; i < 96; i++) begin
+      e = i % 8;
+      role = (i / 8 + i) % 3;
+      case (role)
+        0: begin
+          a = e + 8 * pick(rand_test(), 4);
+          b = (e + 1) % 8 + 8 * pick(rand_test(), 4);
+        end
+        1: begin
+          b = e + 8 * pick(rand_test(), 4);
+          a = (e + 3) % 8 + 8 * pick(rand_test(), 4);
+        end
+        default: begin
+          a = e + 8 * pick(rand_test(), 4);
+          b = a;
+        end
+      endcase
+      // writebacks that touch neither bank of the request
+      if (i >= 64) begin
+        w = (a % 4 + 1) % 4;
+        while (w == b % 4) w = (w + 1) % 4;
+        iso_add_wb(i % 5 - 1, w + 4 * pick(rand_test(), 2) + 8 * pick(rand_test(), 4));
+      end
+      iso(a, b, (i / 8) % 4, (i / 32) % 2);
+    end
+    snapshot_check();
+    latency_figures();
+    summary = $sformatf("%0d isolated requests on all 8 element and 4 scale banks, every format and block size, exact latency and data, %0d sets checked, counters exact",
+                        iso_count, sets_checked);
+  endtask
+
+  task automatic conflict_case(int kind, int target, int rel, int e);
+    int a;
+    int b;
+    int w;
+    case (kind)
+      0: begin
+        a = e + 8;
+        b = (e + 1) % 8 + 16;
+      end
+      1: begin
+        a = e;
+        b = e + 8;
+      end
+      2: begin
+        a = e;
+        b = (e ^ 4) + 8;
+      end
+      default: begin
+        a = e + 8;
+        b = a;
+      end
+    endcase
+    case (target)
+      0: w = a;
+      1: w = b;
+      2: w = e + 24;
+      3: w = (e ^ 4) + 24;
+      default: begin
+        w = (a % 4 + 1) % 4;
+        while (w == b % 4 || w == a % 4) w = (w + 1) % 4;
+        w = w + 4 * pick(rand_test(), 2) + 16;
+      end
+    endcase
+    if (rel > -9) iso_add_wb(rel, w);
+    iso(a, b, pick(rand_test(), 4), pick(rand_test(), 2));
+  endtask
+
+  task automatic test_conflicts();
+    int n;
+    max_cycles = 8000;
+    fill(0, 3);
+    n = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int e = 0; e < 8; e += 3) conflict_case(kind, 0, -9, e);
+      for (int target = 0; target < 5; target++)
+        for (int rel = -1; rel <= 3; rel++) begin
+          conflict_case(kind, target, rel, n % 8);
+          n++;
+        end
+      snapshot_check();
+    end
+
+    // writes that hold a read off for several cycles
+    for (int e = 0; e < 8; e += 2) begin
+      iso_add_wb(1, e + 24);
+      iso_add_wb(2, e + 16);
+      iso(e, (e + 1) % 8 + 8, 0, 0);
+      iso_add_wb(1, (e ^ 4) + 24);
+      iso_add_wb(2, e + 24);
+      iso_add_wb(3, e + 16);
+      iso(e, (e + 1) % 8 + 8, 2, 1);
+      iso_add_wb(1, e + 24);
+      iso_add_wb(2, (e + 1) % 8 + 24);
+      iso(e, (e + 1) % 8 + 8, 1, 0);
+      iso_add_wb(2, e + 8);
+      iso(e, e + 8, 3, 1);
+      iso_add_wb(0, e + 8);
+      iso_add_wb(1, e + 8);
+      iso_add_wb(2, e + 8);
+      iso(e + 8, e + 8, 2, 0);
+    end
+    snapshot_check();
+
+    // a different count on every counter
+    ctrl_set(full_mask() | 32'h3);
+    ctrl_set(full_mask() | 32'h1);
+    for (int e = 0; e < 8; e++)
+      for (int i = 0; i <= e; i++) iso(e, e + 8, pick(rand_test(), 4), pick(rand_test(), 2));
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < s + 9; i++) iso(s + 16, s + 4 + 8, pick(rand_test(), 4), pick(rand_test(), 2));
+    snapshot_check();
+    summary = $sformatf("%0d isolated requests with bank conflicts and writebacks at q-1 to q+3, exact grant order, latency, data and conflict counts, %0d sets checked",
+                        iso_count, sets_checked);
+  endtask
+
+  task automatic push_free(int a, int b);
+    req_q.push_back(free_item(a, b, pick(rand_test(), 4), pick(rand_test(), 2)));
+  endtask
+
+  task automatic order_round(int e, int first_wb);
+    int start;
+    start = cyc + 2;
+    push_free(e, e + 8);
+    push_free(e, (e ^ 4) + 8);
+    push_free(e + 16, (e + 1) % 8 + 24);
+    push_free((e + 2) % 8 + 32, (e + 2) % 8 + 32);
+    push_free(e + 16, (e + 3) % 8 + 40);
+    push_free((e + 5) % 8 + 48, e + 16);
+    for (int i = 0; i < 6; i++) begin
+      req_q[req_q.size() - 6 + i].not_before = start;
+    end
+    if (first_wb >= -1) begin
+      push_wb(e, start + first_wb);
+      push_wb(e + 8 + 8 * (first_wb % 2), start + first_wb + 1);
+      push_wb((e ^ 4) + 8, start + first_wb + 2);
+      push_wb(e + 16, start + first_wb + 3);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_order();
+    max_cycles = 9000;
+    fill(0, 7);
+
+    for (int e = 0; e < 8; e++) order_round(e, -9);
+    for (int d = -1; d <= 4; d++)
+      for (int e = 0; e < 8; e += 3) order_round(e, d);
+
+    // one register named by several requests
+    for (int e = 0; e < 8; e++) begin
+      push_free(e + 56, (e + 1) % 8 + 8);
+      push_free(e + 56, (e + 2) % 8 + 16);
+      push_free((e + 1) % 8 + 8, e + 56);
+      push_free(e + 56, e + 56);
+      wait_quiet();
+    end
+
+    // A r5 with B r5 next to a writeback to r5 in every nearby cycle
+    for (int d = -1; d <= 5; d++) begin
+      int start;
+      start = cyc + 2;
+      for (int i = 0; i < 3; i++) begin
+        push_free(5, 5);
+        req_q[req_q.size() - 1].not_before = start;
+      end
+      if (d >= -1) push_wb(5, start + d);
+      wait_quiet();
+    end
+
+    // the same rounds against a stalled feed
+    fr_mode = FR_TOGGLE;
+    for (int e = 0; e < 8; e += 2) order_round(e, e % 3);
+    fr_mode = FR_SHORT;
+    for (int e = 1; e < 8; e += 2) order_round(e, -1);
+    fr_mode = FR_LONG;
+    for (int e = 0; e < 8; e++) order_round(e, e % 4);
+    fr_mode = FR_RANDOM;
+    fr_pct = 40;
+    for (int e = 0; e < 8; e++) order_round(e, 1);
+    fr_mode = FR_ON;
+    wait_quiet();
+    snapshot_check();
+    summary = $sformatf("directed streams with bank conflicts, shared registers, writebacks racing reads and a stalled feed, in-order delivery of %0d sets",
+                        sets_checked);
+  endtask
+
+  task automatic test_random();
+    int phases;
+    max_cycles = 12000;
+    fill(0, 5);
+    pool_first = 8 * pick(rand_test(), 2);
+    pool_size = 12 + pick(rand_test(), 20);
+    phases = 8;
+    for (int phase = 0; phase < phases; phase++) begin
+      case ((phase + seed) % 6)
+        0: fr_mode = FR_ON;
+        1: begin
+          fr_mode = FR_RANDOM;
+          fr_pct = 30 + pick(rand_test(), 60);
+        end
+        2: fr_mode = FR_TOGGLE;
+        3: fr_mode = FR_SHORT;
+        4: fr_mode = FR_LONG;
+        default: begin
+          fr_mode = FR_RANDOM;
+          fr_pct = 90;
+        end
+      endcase
+      req_pct = 30 + pick(rand_test(), 71);
+      wb_pct = pick(rand_test(), 45);
+      fork
+        traffic(900);
+        ahb_random(40, phase % 2 == 1);
+      join
+    end
+    fr_mode = FR_ON;
+    wait_quiet();
+    status_wait(32'h4);
+    snapshot_check();
+    summary = $sformatf("random traffic on %0d registers with conflicts, writebacks, feed stalls and mask changes, %0d sets checked, %0d read a newer value, %0d writebacks",
+                        pool_size, sets_checked, sets_newer, wb_total);
+  endtask
+
+  task automatic counter_traffic(int rounds);
+    for (int i = 0; i < rounds; i++) begin
+      iso(i % 8, i % 8 + 8, pick(rand_test(), 4), pick(rand_test(), 2));
+      iso(i % 4 + 16, (i % 4 ^ 4) + 24, pick(rand_test(), 4), pick(rand_test(), 2));
+    end
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [11:0] mapped [13];
+    int tag;
+    int tags [4];
+    int choice;
+    max_cycles = 14000;
+    fill(0, 3);
+    mapped[0] = A_ID;
+    mapped[1] = A_CTRL;
+    mapped[2] = A_STATUS;
+    mapped[3] = A_SNAPSHOT;
+    for (int i = 4; i < 13; i++) mapped[i] = counter_addr(i - 4);
+
+    // the whole low map and every address bit flipped from each register
+    for (int word = 0; word < 64; word++) ahb_read(12'(4 * word + pick(rand_ahb(), 4)), value);
+    for (int i = 0; i < 13; i++)
+      for (int bit_no = 2; bit_no < 12; bit_no++) ahb_read(mapped[i] ^ 12'(1 << bit_no), value);
+    for (int i = 8; i < 17; i++) ahb_read(counter_addr(i - 4) ^ 12'h010, value);
+
+    // writes that must change nothing
+    for (int bit_no = 2; bit_no < 12; bit_no++) begin
+      ahb_write(A_CTRL ^ 12'(1 << bit_no), 32'h0);
+      ahb_write(A_SNAPSHOT ^ 12'(1 << bit_no), rand_ahb());
+      ahb_read(A_STATUS, value);
+    end
+    ahb_write(A_ID, 32'h0);
+    ahb_write(A_STATUS, 32'hFFFF_FFFF);
+    for (int i = 0; i < 13; i++) ahb_write(counter_addr(i), rand_ahb());
+    tag = ahb_post(1'b1, 2'b00, 1'b1, A_CTRL, 32'h0);
+    tag = ahb_post(1'b1, 2'b01, 1'b1, A_CTRL, 32'h0);
+    tag = ahb_post(1'b0, 2'b10, 1'b1, A_CTRL, 32'h0);
+    tag = ahb_post(1'b1, 2'b00, 1'b1, A_SNAPSHOT, 32'h0);
+    tag = ahb_post(1'b1, 2'b01, 1'b1, A_SNAPSHOT, 32'h0);
+    tag = ahb_post(1'b0, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
+    ahb_wait(tag);
+    ahb_read(A_STATUS, value);
+    for (int i = 0; i < 20; i++) begin
+      choice = pick(rand_ahb(), 13);
+      ahb_read(mapped[choice], value);
+    end
+
+    // CTRL takes every bit pattern, at any byte address and size
+    for (int i = 0; i < 24; i++) begin
+      ahb_write(A_CTRL | 12'(pick(rand_ahb(), 4)), rand_ahb());
+      ahb_read(A_CTRL | 12'(pick(rand_ahb(), 4)), value);
+    end
+    ahb_write(A_CTRL, 32'hFFFF_FFFF);
+    ahb_read(A_CTRL, value);
+    ahb_write(A_CTRL, 32'h0000_0700);
+    ahb_read(A_CTRL, value);
+    ctrl_set(full_mask() | 32'h1);
+
+    // transfers held off by another slave's wait states
+    other_wait_pct = 80;
+    for (int i = 0; i < 12; i++) begin
+      tag = ahb_post(1'b0, 2'b10, pick(rand_ahb(), 2) == 1, A_CTRL, rand_ahb());
+      choice = pick(rand_ahb(), 13);
+      tag = ahb_post(1'b1, 2'b10, 1'b0, mapped[choice], 32'h0);
+      tag = ahb_post(1'b0, 2'b10, 1'b1, A_CTRL, 32'h0);
+      tag = ahb_post(1'b1, 2'b10, 1'b0, A_CTRL, 32'h0);
+      ahb_wait(tag);
+    end
+    for (int i = 0; i < 6; i++) begin
+      tag = ahb_post(1'b0, 2'b10, 1'b0, A_ID, 32'h0);
+      tag = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, full_mask() | 32'h1 | (rand_ahb() & 32'hF8FC));
+      ahb_wait(tag);
+      status_wait(32'h4);
+      ahb_read(A_CTRL, value);
+    end
+    other_wait_pct = 30;
+    ctrl_set(full_mask() | 32'h1);
+
+    // back-to-back CTRL and SNAPSHOT writes wait for the earlier copy
+    for (int i = 0; i < 3; i++) tags[i] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, full_mask() | 32'h1);
+    ahb_wait(tags[2]);
+    if (ahb_waits[tags[1]] == 0 || ahb_waits[tags[2]] == 0) miss("back-to-back CTRL writes completed without wait states");
+    status_wait(32'h4);
+    for (int i = 0; i < 2; i++) tags[i] = ahb_post(1'b1, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
+    ahb_wait(tags[1]);
+    if (ahb_waits[tags[1]] == 0) miss("back-to-back SNAPSHOT writes completed without wait states");
+    status_wait(32'h2);
+    for (int i = 0; i < 13; i++) ahb_read(counter_addr(i), value);
+
+    // counter enable and clear
+    counter_traffic(6);
+    snapshot_check();
+    ctrl_set(full_mask());
+    counter_traffic(3);
+    snapshot_check();
+    ctrl_set(full_mask() | 32'h3);
+    counter_traffic(3);
+    snapshot_check();
+    ctrl_set(full_mask() | 32'h1);
+    counter_traffic(4);
+    snapshot_check();
+    ctrl_set(full_mask() | 32'h2);
+    counter_traffic(2);
+    snapshot_check();
+    ctrl_set(full_mask() | 32'h1);
+    counter_traffic(5);
+    snapshot_check();
+
+    // three CTRL values back to back, each in force in turn
+    tags[0] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, full_mask());
+    tags[1] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, full_mask() | 32'h2);
+    tags[2] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, full_mask() | 32'h1);
+    ahb_wait(tags[2]);
+    status_wait(32'h4);
+    counter_traffic(3);
+    snapshot_check();
+    tags[0] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, full_mask() | 32'h3);
+    tags[1] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, full_mask() | 32'h1);
+    ahb_wait(tags[1]);
+    status_wait(32'h4);
+    counter_traffic(2);
+    snapshot_check();
+    summary = $sformatf("%0d AHB reads and %0d writes over the map, aliases, IDLE and BUSY transfers, wait states, CTRL and SNAPSHOT sequences, counters after enable and clear",
+                        ahb_reads, ahb_writes);
+  endtask
+
+  task automatic mask_sweep_round(logic [31:0] mask_value, int delay);
+    int tag;
+    tag = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, 32'h1 | mask_value);
+    ahb_wait(tag);
+    tick();
+    ticks(delay);
+    for (int i = 0; i < 3; i++) push_free(pick(rand_test(), 32), pick(rand_test(), 32));
+    if (mask_value[10:8] == 3'b0) begin
+      ticks(30);
+      ahb_write(A_CTRL, 32'h1 | full_mask());
+    end
+    wait_quiet();
+    status_wait(32'h4);
+  endtask
+
+  task automatic test_mask();
+    logic [31:0] value;
+    max_cycles = 12000;
+    fill(0, 3);
+    probe(ncoll);
+    for (int m = 1; m < (1 << ncoll); m++) begin
+      ctrl_set(32'h1 | {21'b0, 3'(m), 8'b0});
+      probe(popcount3(3'(m)));
+    end
+
+    // no collector enabled, then restored
+    ctrl_set(32'h1);
+    probe(0);
+    ctrl_set(32'h1 | full_mask());
+    wait_quiet();
+    ctrl_set(32'h1 | 32'h0000_0700 & ~full_mask());
+    ahb_read(A_CTRL, value);
+    probe(0);
+    ctrl_set(32'h1 | 32'h0000_0700);
+    wait_quiet();
+    probe(ncoll);
+
+    // the mask changes in every cycle around the requests
+    for (int d = 0; d < 26; d++) mask_sweep_round({21'b0, 3'(1 + d % ((1 << ncoll) - 1)), 8'b0}, d);
+    for (int d = 0; d < 26; d += 2) mask_sweep_round(32'h0, d);
+    for (int d = 0; d < 26; d += 3) mask_sweep_round(full_mask(), d);
+
+    // masks toggling under a stream
+    pool_first = 0;
+    pool_size = 32;
+    req_pct = 90;
+    wb_pct = 10;
+    fr_mode = FR_RANDOM;
+    fr_pct = 85;
+    fork
+      traffic(1500);
+      ahb_random(60, 1'b1);
+    join
+    fr_mode = FR_ON;
+    wait_quiet();
+    status_wait(32'h4);
+    snapshot_check();
+    summary = $sformatf("stream rate for every collector mask, requests held with no collector, mask changes in every cycle around requests, %0d sets checked",
+                        sets_checked);
+  endtask
+
+  // a writeback accepted at the edge the reset takes hold and one in the first cycle after
+  task automatic reread_reset_edges();
+    int r0_reg;
+    int r1_reg;
+    r0_reg = -1;
+    r1_reg = -1;
+    for (int r = 0; r < 512; r++)
+      for (int i = 0; i < hist_edge[r].size(); i++) begin
+        if (hist_edge[r][i] == edge_r0) r0_reg = r;
+        if (hist_edge[r][i] == edge_r1 + 1) r1_reg = r;
+      end
+    if (r1_reg < 0) miss($sformatf("no writeback accepted in the first cycle after the reset (edge %0d)", edge_r1 + 1));
+    if (r0_reg >= 0) iso(r0_reg, r0_reg, 0, 0);
+    if (r1_reg >= 0) iso(r1_reg, r1_reg, 2, 1);
+  endtask
+
+  task automatic reset_in_traffic(int len_cycles, bit fabric_too, int order);
+    storm_on = 1'b1;
+    ahb_storm_on = 1'b1;
+    fr_mode = FR_ON;
+    fork
+      storm();
+      ahb_storm(1'b0);
+      begin
+        ticks(20 + pick(rand_test(), 60));
+        if (!fabric_too) main_reset(len_cycles);
+        else begin
+          fork
+            main_reset(len_cycles);
+            begin
+              if (order > 0) ticks(order);
+              fabric_reset(order == 2 ? 8 : 2);
+            end
+          join
+        end
+        ticks(40);
+        storm_on = 1'b0;
+        ahb_storm_on = 1'b0;
+      end
+    join
+    wait_quiet();
+    if (first_req_after_reset != first_ready_after_reset)
+      miss($sformatf("request held over the reset accepted at edge %0d, req_ready rose at edge %0d",
+                     first_req_after_reset, first_ready_after_reset));
+    reread_reset_edges();
+    after_reset_check();
+  endtask
+
+  task automatic test_reset_main();
+    logic [31:0] value;
+    logic [31:0] values [4];
+    int tag;
+    int tags [2];
+    max_cycles = 14000;
+    fill(0, 5);
+    pool_first = 0;
+    pool_size = 48;
+
+    for (int i = 0; i < 5; i++) reset_in_traffic(i == 2 ? 30 : 8, 1'b0, 0);
+
+    // accesses deep inside a long main reset
+    fork
+      main_reset(60);
+      begin
+        ticks(30);
+        tags[0] = ahb_post(1'b1, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
+        tags[1] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, 32'h1 | {21'b0, 3'(1), 8'b0});
+        ahb_wait(tags[1]);
+        if (ahb_waits[tags[0]] != 0 || ahb_waits[tags[1]] != 0) miss("SNAPSHOT or CTRL write held while the main domain is in reset");
+        ahb_read(A_STATUS, value);
+      end
+    join
+    after_reset_check();
+    ctrl_set(32'h1 | full_mask());
+
+    // main reset in every cycle of a CTRL copy
+    values[0] = 32'h1 | full_mask();
+    values[1] = {21'b0, 3'(1), 8'b0};
+    values[2] = 32'h1 | {21'b0, 3'((1 << ncoll) - 1) & 3'b110, 8'b0};
+    values[3] = full_mask();
+    for (int d = 0; d < 22; d++) begin
+      tag = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, values[d % 4]);
+      ahb_wait(tag);
+      ticks(d);
+      main_reset(8);
+      after_reset_check();
+    end
+    for (int d = 0; d < 4; d++) begin
+      tags[0] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, values[(d + 1) % 4]);
+      tags[1] = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, values[d % 4]);
+      ahb_wait(tags[0]);
+      ticks(d);
+      main_reset(8);
+      ahb_wait(tags[1]);
+      after_reset_check();
+    end
+    ctrl_set(32'h1 | full_mask());
+
+    // main reset in every cycle of a snapshot
+    for (int d = 0; d < 18; d++) begin
+      snapshot_check();
+      counter_traffic(1 + d % 3);
+      tag = ahb_post(1'b1, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
+      ahb_wait(tag);
+      ticks(d);
+      main_reset(8);
+      wait_ready();
+      status_wait(32'h2);
+      for (int i = 0; i < 13; i++) ahb_read(counter_addr(i), value);
+      if (ctrl_model[0] !== 1'b1) ctrl_set(32'h1 | full_mask());
+    end
+    summary = $sformatf("%0d main resets: in traffic with every port offered in every cycle, at the minimum length, in every cycle of a CTRL copy and of a snapshot, %0d sets checked, %0d lost to resets",
+                        main_resets, sets_checked, lost_total);
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [31:0] value;
+    int tag;
+    max_cycles = 14000;
+    fill(0, 5);
+    pool_first = 0;
+    pool_size = 48;
+
+    // fabric reset under traffic, with a transfer in every hclk cycle around it
+    for (int i = 0; i < 5; i++) begin
+      storm_on = 1'b1;
+      ahb_storm_on = 1'b1;
+      fork
+        storm();
+        ahb_storm(1'b1);
+        begin
+          ticks(20 + pick(rand_test(), 40));
+          fabric_reset(i == 2 ? 10 : 2);
+          repeat (6) htick();
+          ahb_storm_on = 1'b0;
+          ticks(30);
+          storm_on = 1'b0;
+        end
+      join
+      wait_quiet();
+      status_wait(32'h4);
+      after_reset_check();
+      ctrl_set(32'h1 | full_mask());
+    end
+
+    // counters survive a fabric reset, snapshot registers do not
+    counter_traffic(4);
+    snapshot_check();
+    fabric_reset(2);
+    for (int i = 0; i < 13; i++) ahb_read(counter_addr(i), value);
+    wait_ready();
+    snapshot_check();
+    ctrl_set(32'h1 | full_mask());
+
+    // fabric reset in every hclk cycle of a CTRL copy
+    for (int d = 0; d < 12; d++) begin
+      tag = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, d % 2 == 0 ? {21'b0, 3'(1), 8'b0} : 32'h3 | full_mask());
+      ahb_wait(tag);
+      repeat (d) htick();
+      fabric_reset(2);
+      after_reset_check();
+      ctrl_set(32'h1 | full_mask());
+    end
+
+    // fabric reset in every hclk cycle of a snapshot
+    for (int d = 0; d < 10; d++) begin
+      counter_traffic(1);
+      tag = ahb_post(1'b1, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
+      ahb_wait(tag);
+      repeat (d) htick();
+      fabric_reset(2);
+      ahb_read(A_STATUS, value);
+      for (int i = 0; i < 13; i++) ahb_read(counter_addr(i), value);
+      wait_ready();
+      snapshot_check();
+      ctrl_set(32'h1 | full_mask());
+    end
+
+    // fabric reset while the first CTRL copy after a main reset is on its way
+    for (int d = 0; d < 12; d++) begin
+      fork
+        main_reset(8);
+        begin
+          ticks(12);
+          repeat (d) htick();
+          fabric_reset(2);
+        end
+      join
+      after_reset_check();
+      ctrl_set(32'h1 | full_mask());
+    end
+    summary = $sformatf("fabric resets in traffic with AHB transfers in every cycle, at the minimum length, in every cycle of a CTRL copy, of a snapshot and of the first copy after a main reset, %0d sets checked",
+                        sets_checked);
+  endtask
+
+  task automatic test_reset_both();
+    int tag;
+    max_cycles = 12000;
+    fill(0, 5);
+    pool_first = 0;
+    pool_size = 48;
+
+    for (int i = 0; i < 6; i++) begin
+      reset_in_traffic(8, 1'b1, i % 3);
+      ctrl_set(32'h1 | full_mask());
+    end
+
+    for (int d = 0; d < 22; d += 2) begin
+      tag = ahb_post(1'b1, 2'b10, 1'b1, A_CTRL, d % 4 == 0 ? {21'b0, 3'(1), 8'b0} : 32'h1 | full_mask());
+      ahb_wait(tag);
+      ticks(d);
+      fork
+        main_reset(8);
+        fabric_reset(2);
+      join
+      after_reset_check();
+      ctrl_set(32'h1 | full_mask());
+    end
+
+    for (int d = 0; d < 18; d += 2) begin
+      counter_traffic(1);
+      tag = ahb_post(1'b1, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
+      ahb_wait(tag);
+      ticks(d);
+      fork
+        main_reset(8);
+        fabric_reset(2);
+      join
+      after_reset_check();
+      ctrl_set(32'h1 | full_mask());
+    end
+    summary = $sformatf("%0d resets of both domains from a random start, in traffic, in each order of release, at the minimum length, during CTRL copies and snapshots, %0d sets checked",
+                        main_resets, sets_checked);
+  endtask
+
+  int window_first = 0;
+  int window_sets = 0;
+
+  task automatic test_workload();
+    int window_len;
+    int start;
+    real gbps;
+    max_cycles = 9000;
+    window_len = 3000;
+    fill(0, 15);
+    fill(32, 47);
+
+    // a short warm-up with writebacks to the registers the stream reads
+    pool_first = 0;
+    pool_size = 128;
+    req_pct = 80;
+    wb_pct = 30;
+    fr_mode = FR_RANDOM;
+    fr_pct = 85;
+    traffic(300);
+    fr_mode = FR_ON;
+    wait_quiet();
+    ctrl_set(full_mask() | 32'h3);
+    ctrl_set(full_mask() | 32'h1);
+
+    glitch_checks = 1'b0;
+    quiet_idle = 1'b1;
+    wl_on = 1'b1;
+    ticks(12);
+    window_first = cyc + 1;
+    start = taken_total;
+    ticks(window_len);
+    window_sets = taken_total - start;
+    wl_on = 1'b0;
+    wait_quiet();
+    snapshot_check();
+    gbps = real'(window_sets) * 2304.0 / (real'(window_len) * period_ns);
+    $display("FIGURE feed_gbps %0.1f", gbps);
+    if (ncoll >= 2 && window_sets != window_len)
+      miss($sformatf("%0d sets in a conflict-free window of %0d cycles, expected one per cycle", window_sets, window_len));
+    summary = $sformatf("sustained stream of %0d sets over %0d cycles with writebacks to other registers, %0.1f Gb/s, no conflicts counted, %0d sets checked",
+                        window_sets, window_len, gbps, sets_checked);
+  endtask
+
+  task automatic run_test();
+    bring_up(test_name == "reset_both");
+    case (test_name)
+      "latency": test_latency();
+      "conflicts": test_conflicts();
+      "order": test_order();
+      "random": test_random();
+      "ahb": test_ahb();
+      "mask": test_mask();
+      "reset_main": test_reset_main();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "workload": test_workload();
+      default: miss({"unknown test ", test_name});
+    endcase
+  endtask
