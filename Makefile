@@ -13,7 +13,7 @@ NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan pdn place count clean FORCE model bench early check-floorplan check-floorplan-faults tools-check ci
+.PHONY: all synth floorplan pdn place count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing tools-check ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
 
@@ -85,6 +85,11 @@ place: $(BUILD_DIR)/3_place.def
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
+# the README's layout picture, drawn from the placed DEF and scaled down
+picture: $(BUILD_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl
+	convert $(BUILD_DIR)/3_place.png -resize 560x doc/layout.png
+
 # checks
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON := python3
@@ -109,7 +114,12 @@ check-floorplan: $(BUILD_DIR)/3_place.def
 check-floorplan-faults: $(BUILD_DIR)/3_place.def
 	bash tests/cases/floorplan_faults.sh $(BUILD_DIR)
 
-ci: model bench place early check-floorplan check-floorplan-faults
+# negative placed slack passes only while signoff/pending lists it, and a made-up negative log must fail
+check-place-timing: $(BUILD_DIR)/3_place.def
+	! $(PYTHON) checks/place_timing.py tests/cases/place_negative.log /dev/null > /dev/null
+	$(PYTHON) checks/place_timing.py $(BUILD_DIR)/3_place.log signoff/pending
+
+ci: model bench place early check-floorplan check-floorplan-faults check-place-timing
 
 clean:
 	rm -rf $(BUILD_DIR)/synth build/count_*
