@@ -3,7 +3,7 @@ Lillebaelt-OC design review
 
 The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, and DR-13 to DR-16 from a second reading of the fixed plan.
 
-Figures are hand estimates that rest on simple wire models and the typical-only view of the macros. Bench runs are named ``test=NAME``. No test or run has been made yet, so every status is "not yet run" until the named test or run lands.
+Figures are hand estimates that rest on simple wire models and the typical-only view of the macros. Bench runs are named ``test=NAME``. The status column gives the outcome of the named test or run on the design as committed, from the run named in runs/README.rst, or "not yet run" where that test or run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -20,94 +20,103 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - serious
      - Grants are made per operand slot. A slot is eligible when it is empty with no read in flight, or when its collector hands its set to the feed stage in that cycle.
      - ``test=conflicts`` with (r0, r8), (r0, r4), a write on one operand's bank in its grant cycle, and a younger collector losing a bank to an older one, all delivered in order
-     - not yet run
+     - passes (bench check, run 3)
    * - DR-2
      - The unrotated fakeram has its pins at x = 0. The earlier south band used FS for the western column and S for the eastern. FS leaves the pins on the west edge and S turns them to the east, so in all four slices both south columns faced away from their channel and 16 macros had no pin access.
      - serious
      - North band S (western column) and FS (eastern), south band FN (western) and N (eastern). Pins face the channel and address ends face the center band.
      - floorplan check of each macro's pin edge against its channel, trial placement layout picture
-     - not yet run
+     - passes (floorplan check, run 4)
    * - DR-3
      - The crossings were toggle handshakes whose ends were reset only by their own domain. After ``rst_n`` alone and an even number of CTRL writes, both toggles agreed, so the main domain kept its reset mask of all ones while CTRL read back the written mask, and dispatch used collectors that software had disabled. After an odd number it took a copy at once, so the outcome depended on the count. A main reset with a snapshot in flight could return an acknowledgement for a copy that was never made, and the snapshot registers loaded a mix of old and cleared counts.
      - serious
      - Four-phase handshakes, with both ends returned to idle by either reset, each domain seeing the other's reset through a synchronizer. The fabric sends CTRL after the release and ``req_ready`` stays low until the copy has arrived.
-     - ``test=resets_main`` and ``test=resets_fabric`` after even and odd numbers of CTRL writes, ``test=ctrl_crossing`` with a reset in each cycle of a CTRL transfer and of a snapshot and CTRL read back against the mask in force
-     - not yet run
+     - ``test=reset_main`` and ``test=reset_fabric`` after even and odd numbers of CTRL writes, ``test=reset_main`` and ``test=reset_fabric`` with a reset in each cycle of a CTRL transfer and of a snapshot and CTRL read back against the mask in force
+     - passes (bench check, run 3)
    * - DR-4
      - With two-flop synchronizers on both resets, ``req_ready`` and ``wb_ready`` stayed high for up to three ``clk`` edges after ``rst_n`` fell, and writebacks taken in that time were dropped by the resetting pipeline. The fabric left reset two ``hclk`` edges after ``hresetn`` rose, so an AHB write in the first cycle after the release got OKAY and was lost.
      - serious
      - ``hresetn`` is synchronous to ``hclk`` and resets the fabric with no synchronizer, so the first transfer after its release is served. In the main domain the ports are low from the edge at which the synchronized reset takes effect, and every writeback accepted up to that edge is written (see DR-13).
-     - ``test=resets_main`` with a handshake attempted in each cycle around assertion and release, ``test=resets_fabric`` with an AHB write and read in the first ``hclk`` cycle after ``hresetn`` rises
-     - not yet run
+     - ``test=reset_main`` with a handshake attempted in each cycle around assertion and release, ``test=reset_fabric`` with an AHB write and read in the first ``hclk`` cycle after ``hresetn`` rises
+     - passes (bench check, run 3)
    * - DR-5
      - The northeast sinks are about 680 um from the southwest clock port along any balanced tree. An LVT tree of BUFx12f on M7 reaches 353 to 408 ps at SS, and 371 to 428 ps with the 5% derate, against the 380 ps limit (estimate).
      - serious
      - SLVT clock buffers and gates, clock wires on M6 and M7 with a non-default rule, about 300 to 320 ps (estimate).
      - clock insertion and skew script at SS after the tree is built, signoff clocks
-     - not yet run
+     - not yet run (no clock tree yet)
    * - DR-6
      - A hand-built trunk leaves the gated branches unbalanced, because the tree builder then balances only below the trunk. The collector and feed clock gates add about 28 ps (estimate) that the ungated port registers lack, against 60 ps of skew and 30 ps at the port registers.
      - serious
      - The tree builder balances the whole tree, gated branches included. A trunk is used only if insertion is missed.
      - clock insertion and skew script at each corner with the west and east strip port registers listed, signoff clocks
-     - not yet run
+     - not yet run (no clock tree yet)
    * - DR-7
      - The arbitration budget left out the write request's trip from the west strip and the inverter after the scan flip-flop's QN output, which bring it to about 850 of 952 ps. Writeback data from the west strip to the farthest macro of slice 3 took 410 to 480 ps against 350 ps available (estimates).
      - minor
      - ``wb_reg`` is decoded before its register, the write control flip-flops sit beside the arbiter, and each slice's write data registers sit in the center band under that slice.
      - run record of the first synthesis, with the worst path of each group (read, grant, write, feed, ports) after trial placement at SS
-     - not yet run
+     - worst paths recorded at placement (run 4): feed path misses, see runs/README.rst
    * - DR-8
      - A 10 um pin channel leaves rows shorter than the 14 um that a row beside a macro needs to take a tap cell, so cells placed there break the 30 um tap rule.
      - minor
      - Channels carry a placement blockage and no rows. Hold buffers for macro inputs are placed in the center band.
      - signoff early tap check on the placed DEF
-     - not yet run
+     - passes (early tap check, run 4)
    * - DR-9
      - A = r5 with B = r5 conflicted with itself on element bank 5 and was read in two cycles. With a writeback to r5 between the two reads, the set carried the old A and the new B, a pair that r5 never held.
      - minor
      - Operands that name one register share one read, which the crossbar sends to every slot that asked for it.
-     - ``test=conflicts`` with (r5, r5), ``test=hazards`` with (r5, r5) and a writeback to r5 in each nearby cycle
-     - not yet run
+     - ``test=conflicts`` with (r5, r5), ``test=order`` and ``test=random`` with (r5, r5) and a writeback to r5 in each nearby cycle
+     - passes (bench check, run 3)
    * - DR-10
      - A collector disabled between dispatch and grant left its assigned request unread, and the in-order feed waited for it without end.
      - minor
      - The enable mask is read at dispatch only, and assigned requests complete. An all-zero mask stops dispatch until a mask with an enabled collector arrives.
      - ``test=mask`` with mask changes in each cycle between dispatch and grant, and to zero and back
-     - not yet run
+     - passes (bench check, run 3)
    * - DR-11
      - State flip-flops behind clock gates that opened only on a load never saw their synchronous reset. From a random start a collector kept a valid flag, and a phantom set left after reset.
      - minor
      - State and valid flip-flops are ungated and take the synchronous reset. Pure data flip-flops carry no reset.
      - signoff gatesim from random and all-ones starts, four-state reset simulation
-     - not yet run
+     - bench passes from reset; gate-level and four-state runs not yet run
    * - DR-12
      - The plan's own estimate of 12,000 shared cells and 14,000 per collector before buffering makes the sizing rule choose 3 collectors, while the plan and its outline were drawn for 2.
      - minor
      - Cells are counted at ``NUM_COLLECTORS`` = 1, 2 and 3 at the first synthesis and trial placement. The collector count, the outline and the crossbar slices follow the counts.
      - run record of the first synthesis, with the counts for each value
-     - not yet run
+     - counted (runs 1 and 4), see runs/README.rst
    * - DR-13
      - ``rst_n`` dropped the port readies at once but reached the state flip-flops through the synchronizer. If ``rst_n`` falls 200 ps before a ``clk`` edge with ``wb_valid`` and ``wb_ready`` high, ``wb_ready`` falls inside the scheduler's input budget. The scheduler can count the writeback as taken while the input register does not load it, or the reverse, and a set at the feed port can likewise be lost or taken twice.
      - serious
      - The assertion of ``rst_n`` is synchronized as well as its release, so ports and state enter reset at one ``clk`` edge and writebacks accepted up to that edge are written. The minimum reset length includes the synchronizer.
-     - ``test=resets_main`` and ``test=resets_both`` with a handshake attempted in each cycle around the assertion, four-state reset simulation
-     - not yet run
+     - ``test=reset_main`` and ``test=reset_both`` with a handshake attempted in each cycle around the assertion, four-state reset simulation
+     - passes (bench check, run 3); four-state reset simulation not yet run
    * - DR-14
      - The writeback hazard was stated as a window of cycles after the request. With two collectors and ``feed_ready`` low, the feed registers and both collectors hold complete sets, and a request for r3 is assigned to collector 0, whose slots are not free. A writeback to r3 accepted 40 cycles later still lands before the read, which follows only when ``feed_ready`` rises and collector 0 hands its set on. The request gets the new value, and the window has no upper bound.
      - serious
      - The rule is stated by event. The scheduler holds a writeback to a register named by an outstanding request until that request's set is taken at the feed port. The specification's table gives the value returned for each relative edge.
-     - ``test=hazards``, ``test=backpressure``
-     - not yet run
+     - ``test=conflicts`` (writebacks at q-1 to q+3), ``test=order`` and ``test=random`` (writebacks racing reads behind a stalled feed)
+     - passes (bench check, run 3)
    * - DR-15
      - The fabric sent CTRL again only after a main reset. After ``hresetn`` alone CTRL returned to its reset value. If the main domain kept its copy, dispatch went on with the old mask (collector 1 disabled, for example) while CTRL read back all ones. If it dropped its copy, ``req_ready`` stayed low for good because no new copy was sent.
      - serious
      - The main domain drops its copy on a fabric reset, which it sees through a synchronizer. The fabric sends CTRL after either domain leaves reset, once it sees both out of reset.
-     - ``test=resets_fabric``, ``test=resets_both``, ``test=ctrl_crossing``
-     - not yet run
+     - ``test=reset_fabric`` (in each cycle of the first copy after a main reset), ``test=reset_both``
+     - passes (bench check, run 3)
    * - DR-16
      - Two CTRL writes two ``hclk`` cycles apart, the first with mask 0b01 and the second with 0b10, fall inside one handshake round trip of about ten ``clk`` cycles. The second write either found the crossing busy and was dropped, leaving 0b01 in force while CTRL read back 0b10, or changed the held data while the main domain was taking it, so the main domain could take a mix of the two.
      - serious
      - ``ahb_hreadyout`` is held low on a CTRL write while an earlier copy is in flight. While the main domain is in reset a CTRL write completes at once and its value is sent after the reset.
-     - ``test=ahb``, ``test=ctrl_crossing``
-     - not yet run
+     - ``test=ahb`` (back-to-back CTRL and SNAPSHOT writes, each value in force in turn), ``test=reset_main``
+     - passes (bench check, run 3)
+
+Open weaknesses
+---------------
+
+These were found by reasoning, by unit benches of the crossings or by the sign-off's mutants, and are not yet closed.
+
+- A main reset of exactly the minimum length, with a SNAPSHOT write at the moment of reset and the synchronizers resolving late, can let an old snapshot return reach the snapshot registers, or be taken as the answer to a SNAPSHOT written just after the reset. No simulation showed it. The counts involved are those of the first cycles after the reset, when counting is still off.
+- In the same worst case a CTRL copy sent as the main reset starts can arrive just after it ends, so ``req_ready`` rises with the current CTRL value before the fabric's repeated send. No simulation showed it.
+- Four mutants survive the bench (runs 3 and 5): the dispatch start pointer after reset stuck at collector 3 (bit 1 of ``u_dispatch.start``), the snapshot return's ``destination_valid`` held while the request is seen, the CTRL crossing's destination register loaded while no copy arrives, and the snapshot return's held data loaded without a send. Each needs a directed test that makes its effect visible at a port, and none has been written yet.
