@@ -1066,7 +1066,6 @@
                         main_resets, sets_checked);
   endtask
 
-  int window_first = 0;
   int window_sets = 0;
 
   task automatic test_workload();
@@ -1095,7 +1094,6 @@
     quiet_idle = 1'b1;
     wl_on = 1'b1;
     ticks(12);
-    window_first = cyc + 1;
     start = taken_total;
     ticks(window_len);
     window_sets = taken_total - start;
