@@ -50,7 +50,6 @@
   bit hrs_prev = 1'b0;
   int ahb_reads = 0;
   int ahb_writes = 0;
-  int ahb_wait_cycles = 0;
   bit id_learn = 1'b0;
 
   // events behind STATUS and the wait states
@@ -197,7 +196,6 @@
   endtask
 
   task automatic complete_dp(bit hrs);
-    bit ctrl_or_snap;
     if (dp.tag != 0) ahb_waits[dp.tag] = dp_waits;
     if (dp_ours && dp_taken) begin
       if (dp.write) begin
@@ -212,8 +210,6 @@
       ahb_rdata[dp.tag] = ahb_hrdata;
       ahb_done_tag = dp.tag;
     end
-    ctrl_or_snap = dp.addr[11:2] == A_CTRL[11:2] || dp.addr[11:2] == A_SNAPSHOT[11:2];
-    if (dp_ours && dp_taken && dp.write && ctrl_or_snap) ahb_wait_cycles += dp_waits;
   endtask
 
   task automatic ahb_sample();

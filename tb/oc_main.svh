@@ -261,13 +261,11 @@
         if (s.lat > 0 && lat != s.lat)
           miss($sformatf("request q=%0d (A r%0d, B r%0d): latency %0d cycles, expected %0d", s.q, s.a, s.b, lat, s.lat));
         if (s.plain) begin
-          plain_count++;
           if (lat > plain_lat_e[s.a % 8]) plain_lat_e[s.a % 8] = lat;
           if (lat > plain_lat_e[s.b % 8]) plain_lat_e[s.b % 8] = lat;
           if (lat > plain_lat_s[s.a % 4]) plain_lat_s[s.a % 4] = lat;
           if (lat > plain_lat_s[s.b % 4]) plain_lat_s[s.b % 4] = lat;
         end
-        if (s.grant_a > 0) sets_exact++;
       end
       if (feed_hold && feed_data !== feed_prev) miss("feed_data changed while the set waited for feed_ready");
       if (feed_ready === 1'b1) begin
@@ -327,8 +325,8 @@
       miss("req_ready high while the fabric domain is in reset");
     must_high = outstanding <= 1 && !in_fabric_reset && (rr_up || (cyc >= ready_deadline && now >= fab_ready_t));
     if (must_high && req_ready !== 1'b1) begin
-      if (!rr_up) miss($sformatf("req_ready still low %0d cycles after the main domain left reset", cyc - 1 - edge_r1));
-      else miss($sformatf("req_ready low with %0d sets outstanding", outstanding));
+      if (!rr_up) miss($sformatf("req_ready still %b %0d cycles after the main domain left reset", req_ready, cyc - 1 - edge_r1));
+      else miss($sformatf("req_ready %b with %0d sets outstanding", req_ready, outstanding));
       rr_up = 1'b1;
       ready_deadline = cyc + 1;
     end
@@ -350,14 +348,14 @@
 
     case (mstate)
       M_INIT: begin
-        if (cyc >= 4) begin
-          expect_wb = 0;
-          quiet = 1'b1;
-        end
         if (rst_n === 1'b1) begin
           edge_g = cyc;
           mstate = M_LEAVE;
         end
+        // outputs are judged once the reset has acted
+        if (cyc < 4) return;
+        expect_wb = 0;
+        quiet = 1'b1;
       end
       M_UP: begin
         expect_wb = 1;

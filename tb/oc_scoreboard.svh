@@ -85,11 +85,9 @@
 
   int sets_checked = 0;
   int sets_newer = 0;
-  int sets_exact = 0;
   int lat_max = 0;
   int plain_lat_e [8];
   int plain_lat_s [4];
-  int plain_count = 0;
 
   initial begin
     for (int i = 0; i < 8; i++) plain_lat_e[i] = -1;

@@ -33,6 +33,7 @@
     start = cyc;
     while (req_q.size() > 0 || req_on || wb_q.size() > 0 || wb_on || sets_q.size() > 0) begin
       tick();
+      // release a stalled feed so that a long stall pattern cannot outlast the drain
       if (cyc - start == 600) fr_mode = FR_ON;
       if (cyc - start > 3000) begin
         miss($sformatf("traffic did not drain, %0d sets outstanding", sets_q.size()));
@@ -116,11 +117,11 @@
     end
   endtask
 
-  function automatic req_item_t pool_request(int pool_first, int pool_size);
+  function automatic req_item_t pool_request(int first, int size);
     int a;
     int b;
-    a = pool_first + pick(rand_test(), pool_size);
-    b = pick(rand_test(), 10) == 0 ? a : pool_first + pick(rand_test(), pool_size);
+    a = first + pick(rand_test(), size);
+    b = pick(rand_test(), 10) == 0 ? a : first + pick(rand_test(), size);
     return free_item(a, b, pick(rand_test(), 4), pick(rand_test(), 2));
   endfunction
 
@@ -309,7 +310,6 @@
   int pool_size = 16;
   int req_pct = 50;
   int wb_pct = 20;
-  bit traffic_on = 1'b0;
   bit storm_on = 1'b0;
   bit ahb_storm_on = 1'b0;
 
@@ -346,10 +346,14 @@
   task automatic ahb_storm(bit with_writes);
     int tag;
     int choice;
+    int count;
     logic [31:0] value;
+    count = 0;
     while (ahb_storm_on) begin
       if (ahb_q.size() < 2) begin
-        choice = pick(rand_ahb(), with_writes ? 5 : 3);
+        count++;
+        choice = pick(rand_ahb(), 3);
+        if (with_writes && count % 2 == 0) choice = 3;
         case (choice)
           0: tag = ahb_post(1'b1, 2'b10, 1'b0, A_CTRL, 32'h0);
           1: tag = ahb_post(1'b1, 2'b10, 1'b0, A_STATUS, 32'h0);
@@ -500,6 +504,14 @@
         end
       snapshot_check();
     end
+
+    // A r5 with B r5, alone and next to a writeback to r5 in each cycle
+    iso(5, 5, 0, 0);
+    for (int rel = -1; rel <= 3; rel++) begin
+      iso_add_wb(rel, 5);
+      iso(5, 5, rel + 1, rel % 2);
+    end
+    snapshot_check();
 
     // writes that hold a read off for several cycles
     for (int e = 0; e < 8; e += 2) begin
@@ -842,7 +854,6 @@
         if (hist_edge[r][i] == edge_r0) r0_reg = r;
         if (hist_edge[r][i] == edge_r1 + 1) r1_reg = r;
       end
-    if (r1_reg < 0) miss($sformatf("no writeback accepted in the first cycle after the reset (edge %0d)", edge_r1 + 1));
     if (r0_reg >= 0) iso(r0_reg, r0_reg, 0, 0);
     if (r1_reg >= 0) iso(r1_reg, r1_reg, 2, 1);
   endtask
@@ -872,6 +883,9 @@
       end
     join
     wait_quiet();
+    if (first_wb_after_reset != edge_r1 + 1)
+      miss($sformatf("writeback held over the reset accepted at edge %0d, wb_ready rose at edge %0d",
+                     first_wb_after_reset, edge_r1 + 1));
     if (first_req_after_reset != first_ready_after_reset)
       miss($sformatf("request held over the reset accepted at edge %0d, req_ready rose at edge %0d",
                      first_req_after_reset, first_ready_after_reset));
