@@ -322,13 +322,13 @@
   // composite AHB steps, run by the AHB service below
   task automatic ahb_write_body(logic [11:0] addr, logic [31:0] data);
     int tag;
-    tag = ahb_post(1'b1, 2'b10, 1'b1, addr, data);
+    tag = ahb_post(1'b1, {1'b1, 1'(rand_ahb())}, 1'b1, addr, data);
     ahb_wait(tag);
   endtask
 
   task automatic ahb_read_body(logic [11:0] addr, output logic [31:0] data);
     int tag;
-    tag = ahb_post(1'b1, 2'b10, 1'b0, addr, 32'h0);
+    tag = ahb_post(1'b1, {1'b1, 1'(rand_ahb())}, 1'b0, addr, 32'h0);
     ahb_wait(tag);
     data = ahb_rdata[tag];
   endtask
