@@ -58,7 +58,9 @@
       "+test=latency",
       "+test=conflicts",
       "+test=order",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=ahb",
       "+test=mask",
       "+test=reset_main",

@@ -120,3 +120,4 @@ These were found by reasoning, by unit benches of the crossings or by the sign-o
 - A main reset of exactly the minimum length, with a SNAPSHOT write at the moment of reset and the synchronizers resolving late, can let an old snapshot return reach the snapshot registers, or be taken as the answer to a SNAPSHOT written just after the reset. No simulation showed it. The counts involved are those of the first cycles after the reset, when counting is still off.
 - In the same worst case a CTRL copy sent as the main reset starts can arrive just after it ends, so ``req_ready`` rises with the current CTRL value before the fabric's repeated send. No simulation showed it.
 - Four mutants survive the bench (runs 3 and 5): the dispatch start pointer after reset stuck at collector 3 (bit 1 of ``u_dispatch.start``), the snapshot return's ``destination_valid`` held while the request is seen, the CTRL crossing's destination register loaded while no copy arrives, and the snapshot return's held data loaded without a send. Each needs a directed test that makes its effect visible at a port, and none has been written yet.
+- In a four-state simulation of the bench, the CTRL crossing's request flip-flop stays unknown when the first ``hresetn`` pulse is of minimum length and ends before the main reset, seen through its synchronizer, is known in the fabric domain. The flip-flop is cleared only while both domains are in reset, so its unknown start is never cleared and ``req_ready`` never rises. Two-state runs from random and all-ones starts pass. DR-11's four-state check therefore fails until the power-up reset sequence or the clearing rule is changed.

@@ -78,6 +78,15 @@ Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unl
      - not measured
      -
      - 58,680 cells, 9,405 um2
+   * - 8 as run 4 with one copy of the feed head register per lane
+     - db88737 plus a working-copy change of oc_feed / 86569fa
+     - placement
+     - -207.7
+     - -3,145
+     - -7.3
+     - not measured
+     -
+     - 60,902 cells, 9,295 um2
    * - 7 as run 6 with setup repair after design repair
      - db88737 / 86569fa less the fence, plus repair_timing
      - placement
@@ -137,6 +146,6 @@ AHB port in / out               79.4 / 193.1
 reset in                        362.6
 ==============================  ==========
 
-Only the feed path misses. In run 6 its worst path leaves ``u_feed.slice[0].head[1]`` at 63 ps, reaches the select gate at 279 ps after a buffer tree of fanout 576, and then spends 780 ps on the way to the output register, most of it in two BUFx2 cells driving long wires (263 ps and 202 ps each). The select is placed beside the collector slots and the output register in the east strip, so the set crosses the center band after its select. The same flow gave -247.9 ps in run 4 and -145.6 ps in run 4b, so placements of this netlist differ by about 100 ps from run to run. Against that spread, leaving out the fence of the east strip (run 6, -155.6 ps) and adding setup repair at placement (run 7, -208.0 ps) decided nothing, and neither was adopted. Global routing of run 4b overflowed on 10,208 edges (0.1% of the die above capacity, worst spot 109%). The cause is structural: the slice 0 and 1 data must cross most of the center band after the select in the same cycle. The next step is in the RTL (more copies of the head register, to cut the select's buffer tree of about 220 ps) and in placement (the output stage of each slice placed along the path rather than all in the east strip). The miss is listed in ``signoff/pending`` as ``place_setup_slack``.
+Only the feed path misses. In run 6 its worst path leaves ``u_feed.slice[0].head[1]`` at 63 ps, reaches the select gate at 279 ps after a buffer tree of fanout 576, and then spends 780 ps on the way to the output register, most of it in two BUFx2 cells driving long wires (263 ps and 202 ps each). The select is placed beside the collector slots and the output register in the east strip, so the set crosses the center band after its select. The same flow gave -247.9 ps in run 4 and -145.6 ps in run 4b, so placements of this netlist differ by about 100 ps from run to run. Against that spread, leaving out the fence of the east strip (run 6, -155.6 ps) and adding setup repair at placement (run 7, -208.0 ps) decided nothing, and neither was adopted. Sixteen copies of the head register in place of four (run 8, -207.7 ps) did not help either, so the select's buffer tree is not the cause; the time goes into the wire after the select. Global routing of run 4b overflowed on 10,208 edges (0.1% of the die above capacity, worst spot 109%). The cause is structural: the slice 0 and 1 data must cross most of the center band after the select in the same cycle. The next step is to place the output stage of each slice along its path rather than all in the east strip, or to give the set a register stage on its way east at the cost of one cycle of latency (5 against the limit of 6). The miss is listed in ``signoff/pending`` as ``place_setup_slack``.
 
-What was not run: clock tree, routing, the whole sign-off, gate-level simulation, equivalence, the four-state reset simulation and the scan shift simulation.
+What was not run: clock tree, routing, the whole sign-off, gate-level simulation, equivalence and the scan shift simulation. The bench was run once under the four-state simulator, where every run fails because the CTRL crossing starts unknown (doc/design_review.rst, open weaknesses).
