@@ -4,7 +4,7 @@ DESIGN := lillebaelt_oc
 BUILD_DIR := build/$(DESIGN)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
-NUM_COLLECTORS := 2
+NUM_COLLECTORS := 3
 COUNT_SIZES := 1 2 3
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))

@@ -167,6 +167,10 @@ set bank_places {
 set orientations {north,west R180 north,east MX south,west MY south,east R0}
 set pin_faces {west east east west}
 
+# the outer macros keep clear of the core's edge rails, whose via stacks would otherwise
+# touch a macro that the track snapping leaves flush with the edge
+set rail_clearance [expr {$row_height / 2}]
+
 set expected {}
 set channel_macros {}
 dict for {bank place} $bank_places {
@@ -178,11 +182,11 @@ dict for {bank place} $bank_places {
             set x [expr {$x + $element_width + $channel}]
         }
         if {$band eq "north"} {
-            set y [expr {$core_y1 - (1 + $inner) * $element_height}]
+            set y [expr {$core_y1 - $rail_clearance - (1 + $inner) * $element_height}]
             place_block $inst $x $y [dict get $orientations $band,$column] down
             dict set expected $inst [list [dict get $pin_faces $column] south]
         } else {
-            set y [expr {$core_y0 + $inner * $element_height}]
+            set y [expr {$core_y0 + $rail_clearance + $inner * $element_height}]
             place_block $inst $x $y [dict get $orientations $band,$column] up
             dict set expected $inst [list [dict get $pin_faces $column] north]
         }

@@ -1,5 +1,5 @@
 module lillebaelt_oc #(
-  parameter int NUM_COLLECTORS = 2
+  parameter int NUM_COLLECTORS = 3
 ) (
   input  logic          clk,
   input  logic          rst_n,
