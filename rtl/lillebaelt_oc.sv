@@ -42,8 +42,6 @@ module lillebaelt_oc #(
   logic main_reset_seen;
   logic main_clear;
   logic fabric_clear;
-  logic main_both_reset;
-  logic fabric_both_reset;
 
   oc_reset_sync u_reset_sync (
     .clk   (clk),
@@ -65,8 +63,6 @@ module lillebaelt_oc #(
 
   assign main_clear = main_reset | fabric_reset_seen;
   assign fabric_clear = ~hresetn | main_reset_seen;
-  assign main_both_reset = main_reset & fabric_reset_seen;
-  assign fabric_both_reset = ~hresetn & main_reset_seen;
 
   // configuration and counters
   logic                      ctrl_send;
@@ -92,7 +88,7 @@ module lillebaelt_oc #(
     .WIDTH (5)
   ) u_ctrl_crossing (
     .source_clk        (hclk),
-    .source_reset      (fabric_both_reset),
+    .source_reset      (~hresetn),
     .source_clear      (fabric_clear),
     .source_send       (ctrl_send),
     .source_data       (ctrl_data),
@@ -107,7 +103,7 @@ module lillebaelt_oc #(
     .WIDTH (1)
   ) u_snapshot_request (
     .source_clk        (hclk),
-    .source_reset      (fabric_both_reset),
+    .source_reset      (~hresetn),
     .source_clear      (fabric_clear),
     .source_send       (snapshot_request_send),
     .source_data       (1'b1),
@@ -122,7 +118,7 @@ module lillebaelt_oc #(
     .WIDTH (416)
   ) u_snapshot_return (
     .source_clk        (clk),
-    .source_reset      (main_both_reset),
+    .source_reset      (main_reset),
     .source_clear      (main_clear),
     .source_send       (snapshot_return_send),
     .source_data       (snapshot_return_data),

@@ -30,10 +30,10 @@ module oc_handshake #(
   assign source_busy = request | acknowledge_seen;
   assign send_taken = source_send & ~source_busy & ~source_clear;
 
-  // a clear refuses new sends but leaves a raised request up until its acknowledge is seen, because dropping it
-  // early would let that late acknowledge complete the next request, or change held_data while it is captured
-  // request is reset only while both domains are in reset: the destination end is then in its clear, and a falling
-  // request is never delivered, so this start from a known state costs no transfer
+  // a clear from the other domain leaves a raised request up until its acknowledge is seen, because dropping it
+  // early would let that late acknowledge complete the next request, or change held_data while it is captured.
+  // the source domain's own reset drops it at once, which is safe because that reset's minimum length and the
+  // wait for the first send after it outlast the acknowledge of the dropped request
   always_ff @(posedge source_clk) begin
     if (source_reset)
       request <= 1'b0;
