@@ -196,8 +196,8 @@ Main domain
 ``rst_n`` is asynchronous. Its assertion and its release are both synchronized to ``clk`` by two flip-flops, so that every main-domain register and every main-domain port enters and leaves reset at one ``clk`` edge. The main domain enters reset at the second or third ``clk`` edge after ``rst_n`` falls (edge R0) and leaves it at the second or third ``clk`` edge after ``rst_n`` rises (edge R1).
 
 - From edge R0, ``req_ready``, ``wb_ready`` and ``feed_valid`` are low. No request, writeback or set is transferred at any edge after R0 until R1.
-- At the first edge after R0 every queue, collector, feed register, counter and the main copy of CTRL are cleared. Requests and sets in flight are lost. Register contents are kept, and every writeback accepted at or before R0 is written.
-- From edge R1, ``wb_ready`` is high. ``req_ready`` stays low until the fabric has sent CTRL again and the copy has arrived, which takes at most 24 ``clk`` cycles at the nominal clock periods while ``hresetn`` is high.
+- At the first edge after R0 every queue, collector, feed register and counter, the main end of each crossing and the main copy of CTRL are cleared. Requests and sets in flight are lost. Register contents are kept, and every writeback accepted at or before R0 is written.
+- From edge R1, ``wb_ready`` is high. ``req_ready`` stays low until the fabric has sent CTRL again and the copy has arrived (see Both).
 - The fabric domain sees the main reset through a synchronizer (STATUS[0] low). It abandons any CTRL copy or snapshot in flight, completes CTRL and SNAPSHOT writes at once while the main domain is in reset, keeps its CTRL value, and sends it when the main domain is out of reset. A snapshot abandoned in this way leaves the snapshot registers unchanged.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and at least 3 ``hclk`` cycles, so that the main reset clears every pipeline and is seen by the fabric domain.
@@ -214,7 +214,9 @@ The main domain sees the fabric reset through a synchronizer. It then drops its 
 Both
 ~~~~
 
-With both resets asserted, each domain behaves as above. The block is ready for requests once both are out of reset and the CTRL copy sent after the later release has arrived. After either reset, CTRL as read over AHB equals the copy in force in the main domain once STATUS[2] is low.
+With both resets asserted, each domain behaves as above. The block is ready for requests once both are out of reset and the CTRL copy sent after the later release has arrived. At the nominal clock periods ``req_ready`` rises at most 24 ``clk`` cycles after the later of edge R1 and the rise of ``hresetn``. After either reset, CTRL as read over AHB equals the copy in force in the main domain once STATUS[2] is low.
+
+No register needs a known value before the reset of its own domain, so at power-up the two resets can be applied in either order, with or without overlap, each at its minimum length. ``wb_ready`` and ``feed_valid`` are known from edge R0, and the AHB outputs from the fall of ``hresetn``, whatever the other domain does. ``req_ready`` is known once both domains have been in reset, and the block must not be used before then.
 
 Scan
 ----
