@@ -78,9 +78,9 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
    * - DR-11
      - State flip-flops behind clock gates that opened only on a load never saw their synchronous reset. From a random start a collector kept a valid flag, and a phantom set left after reset.
      - minor
-     - State and valid flip-flops are ungated and take the synchronous reset. Pure data flip-flops carry no reset.
-     - signoff gatesim from random and all-ones starts, four-state reset simulation
-     - bench passes from reset; gate-level and four-state runs not yet run
+     - State and valid flip-flops are ungated and take the synchronous reset. Pure data flip-flops carry no reset. The request flip-flop of each crossing takes the reset of its own domain, so that every power-up order leaves it known.
+     - signoff gatesim from random and all-ones starts, four-state reset simulation from X (``tests/cases/reset_four_state_tb.sv``) with the resets together, main first, fabric first and at random, and two bad inputs that it must fail on
+     - four-state reset simulation passes in all four orders and fails on both bad inputs. The bench passes from reset, in four states and from random starts. Gate-level runs not yet run.
    * - DR-12
      - The plan's own estimate of 12,000 shared cells and 14,000 per collector before buffering makes the sizing rule choose 3 collectors, while the plan and its outline were drawn for 2.
      - minor
