@@ -71,7 +71,7 @@ foreach cell [get_cells -hierarchical -filter {defined(liberty_cell)}] {
 }
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -removed $out/synth_removed.tsv
+synthesize -removed $out/synth_removed.tsv -stages $out/stages
 
 # reports
 write_netlist $out/$design.v
