@@ -11,3 +11,7 @@ PNR_VERSION = $(shell $(PNR_TOOL) --version)
 # synthesis takes its settings from the environment
 SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+# equivalence of a netlist and the rtl, run in a work folder with a wall-clock budget
+EQUIV_WALL_S := 900
+EQUIV_RUN = EQUIV_WALL_S=$(EQUIV_WALL_S) tools/eqcheck.sh
