@@ -943,8 +943,10 @@
     end
     ctrl_set(32'h1 | full_mask());
 
-    // main reset in every cycle of a snapshot
+    // main reset in every cycle of a snapshot, with the old snapshot, the new copy and
+    // the cleared counters all different
     for (int d = 0; d < 18; d++) begin
+      counter_traffic(1);
       snapshot_check();
       counter_traffic(1 + d % 3);
       tag = ahb_post(1'b1, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
