@@ -190,12 +190,67 @@
     snapshot_check();
   endtask
 
+  // a writeback to r in every cycle holds off reads of its banks
+  bit bank_hold_on = 1'b0;
+
+  task automatic bank_hold(int r);
+    wb_item_t w;
+    while (bank_hold_on) begin
+      if (wb_q.size() < 2) begin
+        w.r = r;
+        w.not_before = 0;
+        w.must_edge = 0;
+        wb_q.push_back(w);
+      end
+      tick();
+    end
+  endtask
+
+  // call before any request after a reset. with collector 0 disabled the first request
+  // must go to collector 1, where writes to its banks hold it. once collector 1 alone is
+  // enabled the next request waits for it and the queue takes exactly two more
+  task automatic start_pointer_body();
+    int acc0;
+    int start;
+    if (ncoll < 2) return;
+    wait_quiet_body();
+    ctrl_set({21'b0, full_mask()[10:8] & 3'b110, 8'b0});
+    bank_hold_on = 1'b1;
+    fork
+      bank_hold(24);
+    join_none
+    ticks(3);
+    acc0 = accepted_total;
+    req_q.push_back(free_item(0, 1, 0, 0));
+    while (accepted_total == acc0) tick();
+    ticks(4);
+    ctrl_set(32'h0000_0200);
+    acc0 = accepted_total;
+    req_q.push_back(free_item(2, 3, 1, 0));
+    req_q.push_back(free_item(5, 6, 2, 1));
+    req_q.push_back(free_item(7, 9, 0, 1));
+    req_q.push_back(free_item(10, 11, 3, 0));
+    start = cyc;
+    while (cyc - start < 30) begin
+      tick();
+      if (accepted_total - acc0 == 2 && req_fire_edge < cyc && req_ready !== 1'b0)
+        miss("req_ready high with two requests queued behind the first collector after reset");
+    end
+    if (accepted_total - acc0 != 2)
+      miss($sformatf("first request after reset not held in collector 1: the queue took %0d more requests, expected 2",
+                     accepted_total - acc0));
+    bank_hold_on = 1'b0;
+    wait_quiet_body();
+    ctrl_set(32'h1 | full_mask());
+  endtask
+
   // main service, for the same reason as the AHB service
   localparam int S_QUIET = 11;
   localparam int S_READY = 12;
   localparam int S_ISO = 13;
   localparam int S_PROBE = 14;
   localparam int S_AFTER_RESET = 15;
+  localparam int S_START = 16;
 
   int main_svc_op = 0;
   int main_svc_arg [4];
@@ -211,6 +266,7 @@
         S_ISO: iso_body(main_svc_arg[0], main_svc_arg[1], main_svc_arg[2], main_svc_arg[3]);
         S_PROBE: probe_body(main_svc_arg[0]);
         S_AFTER_RESET: after_reset_body();
+        S_START: start_pointer_body();
         default: ;
       endcase
       main_svc_ack = main_svc_req;
@@ -244,6 +300,10 @@
 
   task automatic after_reset_check();
     main_call(S_AFTER_RESET, 0, 0, 0, 0);
+  endtask
+
+  task automatic start_pointer_check();
+    main_call(S_START, 0, 0, 0, 0);
   endtask
 
   // resets
@@ -801,6 +861,7 @@
     logic [31:0] value;
     max_cycles = 12000;
     fill(0, 3);
+    start_pointer_check();
     probe(ncoll);
     for (int m = 1; m < (1 << ncoll); m++) begin
       ctrl_set(32'h1 | {21'b0, 3'(m), 8'b0});
@@ -839,7 +900,7 @@
     wait_quiet();
     status_wait(32'h4);
     snapshot_check();
-    summary = $sformatf("stream rate for every collector mask, requests held with no collector, mask changes in every cycle around requests, %0d sets checked",
+    summary = $sformatf("dispatch start after reset, stream rate for every collector mask, requests held with no collector, mask changes in every cycle around requests, %0d sets checked",
                         sets_checked);
   endtask
 
@@ -958,7 +1019,12 @@
       for (int i = 0; i < 13; i++) ahb_read(counter_addr(i), value);
       if (ctrl_model[0] !== 1'b1) ctrl_set(32'h1 | full_mask());
     end
-    summary = $sformatf("%0d main resets: in traffic with every port offered in every cycle, at the minimum length, in every cycle of a CTRL copy and of a snapshot, %0d sets checked, %0d lost to resets",
+
+    // dispatch order after a main reset
+    main_reset(8);
+    wait_ready();
+    start_pointer_check();
+    summary = $sformatf("%0d main resets: in traffic with every port offered in every cycle, at the minimum length, in every cycle of a CTRL copy and of a snapshot, dispatch start after reset, %0d sets checked, %0d lost to resets",
                         main_resets, sets_checked, lost_total);
   endtask
 
