@@ -244,6 +244,41 @@
     ctrl_set(32'h1 | full_mask());
   endtask
 
+  // a request queued under an empty mask waits through a fabric reset. the reset mask
+  // arrives with the copy that raises req_ready, and the set must leave no earlier than
+  // that of a request accepted at the edge where req_ready rose
+  task automatic queued_mask_body();
+    int acc0;
+    int taken0;
+    int rise;
+    int first;
+    int start;
+    wait_quiet_body();
+    ctrl_set(32'h0);
+    acc0 = accepted_total;
+    taken0 = taken_total;
+    req_q.push_back(free_item(3, 12, 2, 0));
+    while (accepted_total == acc0) tick();
+    ticks(6);
+    fabric_reset(2);
+    rise = -1;
+    first = -1;
+    start = cyc;
+    while (taken_total == taken0) begin
+      tick();
+      if (rise < 0 && req_ready === 1'b1) rise = cyc;
+      if (first < 0 && feed_valid === 1'b1) first = cyc;
+      if (cyc - start > 300) begin
+        miss("request queued under an empty mask not delivered after the fabric reset");
+        finish_run();
+      end
+    end
+    if (rise < 0 || first - rise < 4)
+      miss($sformatf("set queued under an empty mask left %0d cycles after req_ready rose, expected at least 4",
+                     first - rise));
+    ctrl_set(32'h1 | full_mask());
+  endtask
+
   // main service, for the same reason as the AHB service
   localparam int S_QUIET = 11;
   localparam int S_READY = 12;
@@ -251,6 +286,7 @@
   localparam int S_PROBE = 14;
   localparam int S_AFTER_RESET = 15;
   localparam int S_START = 16;
+  localparam int S_QUEUED = 17;
 
   int main_svc_op = 0;
   int main_svc_arg [4];
@@ -267,6 +303,7 @@
         S_PROBE: probe_body(main_svc_arg[0]);
         S_AFTER_RESET: after_reset_body();
         S_START: start_pointer_body();
+        S_QUEUED: queued_mask_body();
         default: ;
       endcase
       main_svc_ack = main_svc_req;
@@ -304,6 +341,10 @@
 
   task automatic start_pointer_check();
     main_call(S_START, 0, 0, 0, 0);
+  endtask
+
+  task automatic queued_mask_check();
+    main_call(S_QUEUED, 0, 0, 0, 0);
   endtask
 
   // resets
@@ -1066,6 +1107,7 @@
     wait_ready();
     snapshot_check();
     ctrl_set(32'h1 | full_mask());
+    queued_mask_check();
 
     // fabric reset in every hclk cycle of a CTRL copy
     for (int d = 0; d < 12; d++) begin
@@ -1104,7 +1146,7 @@
       after_reset_check();
       ctrl_set(32'h1 | full_mask());
     end
-    summary = $sformatf("fabric resets in traffic with AHB transfers in every cycle, at the minimum length, in every cycle of a CTRL copy, of a snapshot and of the first copy after a main reset, %0d sets checked",
+    summary = $sformatf("fabric resets in traffic with AHB transfers in every cycle, at the minimum length, in every cycle of a CTRL copy, of a snapshot and of the first copy after a main reset, a request queued under an empty mask, %0d sets checked",
                         sets_checked);
   endtask
 
