@@ -767,6 +767,7 @@
     logic [11:0] mapped [13];
     int tag;
     int tags [4];
+    real nominal_ns;
     int choice;
     max_cycles = 14000;
     fill(0, 3);
@@ -846,6 +847,33 @@
     status_wait(32'h2);
     for (int i = 0; i < 13; i++) ahb_read(counter_addr(i), value);
 
+    // back-to-back snapshots under one set per cycle, with clk slower than hclk so that
+    // the second request goes out while the first return is still up. the two copies
+    // come from different clk edges and must differ in SETS
+    nominal_ns = period_ns;
+    wl_rows = 4;
+    wl_on = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      period_ns = nominal_ns * (1.5 + 0.25 * real'(i));
+      ticks(3 + i % 4);
+      tags[0] = ahb_post(1'b1, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
+      tags[1] = ahb_post(1'b1, 2'b10, 1'b1, A_SNAPSHOT, 32'h0);
+      tags[2] = ahb_post(1'b1, 2'b10, 1'b0, A_SETS, 32'h0);
+      ahb_wait(tags[2]);
+      status_wait(32'h2);
+      ahb_read(A_SETS, value);
+      if (value <= ahb_rdata[tags[2]])
+        miss($sformatf("clk at %0.3f ns: SETS 0x%08h after the second of two snapshots under a stream, first 0x%08h",
+                       period_ns, value, ahb_rdata[tags[2]]));
+    end
+    period_ns = nominal_ns;
+    wl_on = 1'b0;
+    wait_quiet();
+
+    // with one collector the stream leaves conflicts that the bench does not predict
+    ctrl_set(full_mask() | 32'h3);
+    ctrl_set(full_mask() | 32'h1);
+
     // counter enable and clear
     counter_traffic(6);
     snapshot_check();
@@ -879,7 +907,7 @@
     status_wait(32'h4);
     counter_traffic(2);
     snapshot_check();
-    summary = $sformatf("%0d AHB reads and %0d writes over the map, aliases, IDLE and BUSY transfers, wait states, CTRL and SNAPSHOT sequences, counters after enable and clear",
+    summary = $sformatf("%0d AHB reads and %0d writes over the map, aliases, IDLE and BUSY transfers, wait states, CTRL and SNAPSHOT sequences, snapshot pairs under a stream with clk slower than hclk, counters after enable and clear",
                         ahb_reads, ahb_writes);
   endtask
 
