@@ -14,7 +14,50 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The m9 pitch holds the rail drop to its share of the budget (flow/README.rst derives it).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
+# A strap across a macro edge that faces rows has rail via stacks beside the macro, where the
+# macro grid's m8 straps run out to meet it, and the two sets of cuts collide. The offset is
+# chosen so that every such edge (the strips' sides of the slices, the sides of the scale
+# bank cluster) lies as far as can be from the straps.
+set block [ord::get_db_block]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set row_height [expr {[[[$db findMaster $tap_master] getSite] getHeight] / double($dbu)}]
+set edges {}
+foreach master_name $macro_masters {
+    set low 1e30
+    set high -1e30
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            set low [expr {min($low, [[$inst getBBox] xMin] / double($dbu))}]
+            set high [expr {max($high, [[$inst getBBox] xMax] / double($dbu))}]
+        }
+    }
+    lappend edges $low $high
+}
+set m9_width 1.6
+set m9_pitch 10.8
+set needed [expr {$m9_width / 2 + 4 * $row_height + 0.5}]
+set m9_offset ""
+set best -1
+for {set step 0} {$step < 200} {incr step} {
+    set offset [expr {$step * $m9_pitch / 200}]
+    set nearest 1e30
+    foreach edge $edges {
+        set phase [expr {fmod($edge - $core_x0 - $offset, $m9_pitch)}]
+        if {$phase < 0} {
+            set phase [expr {$phase + $m9_pitch}]
+        }
+        set nearest [expr {min($nearest, $phase, $m9_pitch - $phase)}]
+    }
+    if {$nearest > $best} {
+        set best $nearest
+        set m9_offset [expr {round($offset * 1000) / 1000.0}]
+    }
+}
+if {$best < $needed} {
+    error "no m9 offset keeps the straps [format %.2f $needed] um from the macro edges, best [format %.2f $best] um"
+}
+puts "pdn: m9 straps at offset $m9_offset um, [format %.2f $best] um from the nearest macro edge that faces rows"
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 4
 
 # centers of a macro's m4 supply stripes, from its bottom edge as placed

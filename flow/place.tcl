@@ -11,6 +11,7 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 1.0 */$tie_low_master/L
 repair_tie_fanout -separation 1.0 */$tie_high_master/H
 repair_design
+repair_timing -setup -setup_margin 10
 detailed_placement
 improve_placement
 optimize_mirroring
@@ -105,12 +106,12 @@ foreach inst [$block getInsts] {
         fakeram7_128x64 { set_pdnsim_inst_power -inst [$inst getName] -power 1.5e-3 }
     }
 }
-report_power > $reports/3_place_power.rpt
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0
+report_power -corner slow > $reports/3_place_power.rpt
+set_pdnsim_net_voltage -corner slow -net VDD -voltage $supply
+set_pdnsim_net_voltage -corner slow -net VSS -voltage 0
 foreach net {VDD VSS} {
     set voltages $reports/3_place_ir_$net.csv
-    analyze_power_grid -net $net -source_type FULL -voltage_file $voltages
+    analyze_power_grid -corner slow -net $net -source_type FULL -voltage_file $voltages
     set file [open $voltages]
     gets $file
     set worst {macro {0 none} cell {0 none}}
