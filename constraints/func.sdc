@@ -65,6 +65,11 @@ set_max_delay 952 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# hresetn enters the clk domain only at the first stage of its synchronizer. Its 800 ps
+# input budget leaves too little of one clk period for the wire to that flop, so this
+# single bit is bounded by two clk periods from the hclk edge instead
+set_max_delay 1904 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+
 # rst_n is asynchronous and reaches only the first stage of its synchronizer, so it is
 # bounded like a crossing rather than timed against clk
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
