@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/lillebaelt_oc/synth/lillebaelt_oc.v"
-def = "build/lillebaelt_oc/6_final.def"
-gds = "build/lillebaelt_oc/6_final.gds"
+def = "build/lillebaelt_oc/9_final.def"
+gds = "build/lillebaelt_oc/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,6 +27,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk flip-flops to the hclk ones, added by the scan stitching stage"
 
 # budgets the locked limits leave to the project
 [[timing.port]]
