@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
 parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
 parser.add_argument("--scripts", default="flow", help="folder of the stage scripts")
+parser.add_argument("--scan", help="DEF written by the scan stage")
+parser.add_argument("--chains", help="chain listing written by the scan stage")
 parser.add_argument("--pending", default="signoff/pending")
 arguments = parser.parse_args(sys.argv[1:])
 
@@ -220,40 +222,127 @@ for name in sorted(os.listdir(arguments.scripts)):
 record("routing_setting", bool(settings) and all(int(high) <= 7 for _, high in settings),
        f"set_routing_layers -signal in the stage scripts: {['M%s-M%s' % pair for pair in settings] or 'none found'}")
 
-# scan chains: every scan flop's SI driven by a chain, 16 chains within 10% of each other
+# scan flops after the swap
 scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
 plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"DFF[HL]Q", inst.getMaster().getName())]
 record("scan_flops", scan_flops and not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops left")
-drivers = {}
-for inst in scan_flops:
-    si = inst.findITerm("SI")
-    net = si.getNet() if si else None
-    drivers[inst.getName()] = net
-chain_of = {}
-lengths = []
-for index in range(16):
-    port = block.findBTerm(f"scan_in[{index}]")
-    if port is None or port.getNet() is None:
-        lengths.append(0)
-        continue
-    length, net, seen = 0, port.getNet(), set()
-    while True:
-        loads = [iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"
-                 and iterm.getInst().getMaster().getName().startswith("SDF")]
-        if len(loads) != 1 or loads[0].getName() in seen:
-            break
-        flop = loads[0]
-        seen.add(flop.getName())
-        length += 1
-        output = flop.findITerm("QN")
-        net = output.getNet() if output else None
-        if net is None:
-            break
-    lengths.append(length)
-stitched = sum(lengths)
-spread = (max(lengths) - min(lengths)) / max(1, max(lengths))
-record("scan_chains", stitched == len(scan_flops) and len(scan_flops) > 0 and spread <= 0.10,
-       f"{stitched} of {len(scan_flops)} scan flops on 16 chains from scan_in to their next flop, lengths {min(lengths)} to {max(lengths)}")
+
+
+# the port or cell behind a net, past buffers, and the inverters passed
+def driver(net):
+    inversions = 0
+    while net is not None:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName(), inversions
+        outputs = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(outputs) != 1:
+            return None, inversions
+        inst = outputs[0].getInst()
+        kind = re.match(r"(BUF|HB|INV)", inst.getMaster().getName())
+        if not kind:
+            return inst, inversions
+        inversions += kind[1] == "INV"
+        net = inst.findITerm("A").getNet()
+    return None, inversions
+
+
+def clock_domain(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(100):
+        source, inversions = driver(net)
+        if isinstance(source, str):
+            return source if inversions % 2 == 0 else f"inverted {source}"
+        if source is None or not source.getMaster().getName().startswith("ICG"):
+            return "unknown"
+        net = source.findITerm("CLK").getNet()
+    return "unknown"
+
+
+# scan chains on the stitched DEF, traced back from each scan_out to its scan_in
+chain_count = 16
+if not arguments.scan or not arguments.chains:
+    record("scan_chains", False, "no stitched DEF and chain listing given (--scan, --chains), so no chain was traced")
+else:
+    if not os.path.isfile(arguments.chains):
+        raise SystemExit(f"FAIL {arguments.chains} is missing")
+    scan_db, scan_block = load(arguments.scan)
+    stitched_flops = {inst.getName() for inst in scan_block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    chains, faults, seen = [], [], {}
+    for index in range(chain_count):
+        port = scan_block.findBTerm(f"scan_out[{index}]")
+        net = port.getNet() if port else None
+        elements = []
+        while True:
+            source, inversions = driver(net)
+            if inversions % 2:
+                faults.append(f"chain {index} has an odd number of inverters between two elements")
+            if isinstance(source, str) or source is None:
+                if source != f"scan_in[{index}]":
+                    faults.append(f"chain {index} reaches {source or 'no driver'} instead of scan_in[{index}]")
+                break
+            name, master = source.getName(), source.getMaster().getName()
+            if name in seen:
+                faults.append(f"{name} is on chains {seen[name]} and {index}")
+                break
+            seen[name] = index
+            if master.startswith("SDFH"):
+                net = source.findITerm("SI").getNet()
+            elif master.startswith("DLL"):
+                net = source.findITerm("D").getNet()
+            else:
+                faults.append(f"chain {index} passes through {master} {name}")
+                break
+            elements.insert(0, (name, clock_domain(source), "lockup" if master.startswith("DLL") else "flop"))
+        chains.append(elements)
+    lengths = [sum(kind == "flop" for _, _, kind in elements) for elements in chains]
+    missing = len(stitched_flops - set(seen))
+    record("scan_chains", not faults and not missing,
+           "; ".join(faults[:3]) or f"{len(seen)} elements on {chain_count} chains from scan_in to scan_out" +
+           (f", {missing} of {len(stitched_flops)} scan flops on no chain" if missing else f", all {len(stitched_flops)} scan flops"))
+    spread = (max(lengths) - min(lengths)) / max(1, max(lengths))
+    record("scan_balance", min(lengths) > 0 and spread <= 0.10,
+           f"chain lengths {min(lengths)} to {max(lengths)} flops, {100 * spread:.1f}% apart (10%)")
+
+    # clock changes need a lockup latch on the clock of the flop before it, and hclk flops come last
+    crossings = []
+    lockups = 0
+    for index, elements in enumerate(chains):
+        domains = [domain for _, domain, _ in elements]
+        if any(domain not in ("clk", "hclk") for domain in domains):
+            crossings.append(f"chain {index} has a flop of clock {next(d for d in domains if d not in ('clk', 'hclk'))}")
+        for position, (name, domain, kind) in enumerate(elements):
+            before = elements[position - 1] if position else None
+            if kind == "lockup":
+                lockups += 1
+                after = elements[position + 1] if position + 1 < len(elements) else None
+                if not before or before[2] != "flop" or before[1] != domain or not after or after[1] == domain:
+                    crossings.append(f"lockup latch {name} of chain {index} is not between a flop of its clock and one of the other")
+            elif before and before[2] == "flop" and before[1] != domain:
+                crossings.append(f"chain {index} passes from {before[0]} ({before[1]}) to {name} ({domain}) without a lockup latch")
+        flops = [domain for domain, (_, _, kind) in zip(domains, elements) if kind == "flop"]
+        if "hclk" in flops and "clk" in flops[flops.index("hclk"):]:
+            crossings.append(f"chain {index} has clk flops after its hclk flops")
+    record("scan_lockups", not crossings, "; ".join(crossings[:3]) or
+           f"{lockups} lockup latches, one at every change of clock, hclk flops at the end of their chains")
+
+    ends = [f"chain {index} ends on {elements[-1][0]}" for index, elements in enumerate(chains)
+            if elements and "first_stage" in elements[-1][0]]
+    record("scan_chain_ends", not ends, "; ".join(ends[:3]) or "no chain ends on a synchronizer's first stage")
+
+    listed = {}
+    unparsed = []
+    with open(arguments.chains) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if len(fields) != 4 or not fields[0].isdigit():
+                unparsed.append(number)
+                continue
+            listed.setdefault(int(fields[0]), []).append(tuple(fields[1:]))
+    differing = [index for index in range(chain_count) if listed.get(index, []) != chains[index]]
+    record("scan_listing", not unparsed and not differing and sorted(listed) == list(range(chain_count)),
+           f"{arguments.chains}: " + (f"lines {unparsed[:3]} unparsed" if unparsed else
+                                      f"chains {differing[:4]} differ from the DEF" if differing else "agrees with the DEF"))
 
 # verdict, with the project's open rows
 pending = set()
