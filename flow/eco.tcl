@@ -1,0 +1,97 @@
+source flow/setup.tcl
+
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+design_settings
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# the routed design's last misses: timing and limits on extracted wires, then router markers
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts "eco: before, setup worst slack [format %.1f $setup_before] ps, hold worst slack [format %.1f $hold_before] ps"
+
+if {$setup_before < 0 || $hold_before < 0} {
+    remove_fillers
+    repair_routed_timing -extract_args "-ext_model_file $extraction_rules" -more_rounds -all_gains
+    filler_placement $filler_masters
+    global_connect
+}
+set markers [finish_route]
+
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $reports/8_eco_drc.rpt -verbose 0
+set markers_file [open $reports/8_eco_drc.rpt]
+set drc_count [regexp -all -line {^violation type:} [read $markers_file]]
+close $markers_file
+check_placement -verbose
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "check: [llength $unrouted] unrouted nets[expr {[llength $unrouted] ? ", first [lindex $unrouted 0]" : ""}]"
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/8_eco.odb
+
+# constraint gaps. Unloaded input ports (reserved request bits, unused write data bits), pins
+# held by a tie cell and the rst_n synchronizer's input, which a set_max_delay alone bounds,
+# have no clocked path and are counted apart.
+check_setup -verbose > $reports/8_eco_check_setup.rpt
+set gaps [open $reports/8_eco_check_setup.rpt]
+set section ""
+set unconstrained {}
+set unloaded 0
+set tied 0
+set bounded 0
+while {[gets $gaps line] >= 0} {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
+        continue
+    }
+    if {$section ne "unconstrained endpoints" || ![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        if {[llength [[$bterm getNet] getITerms]] == 0} {
+            incr unloaded
+            continue
+        }
+    } else {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL"} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                incr tied
+                continue
+            }
+        }
+    }
+    set paths [find_timing_paths -path_delay max -to [get_pins $name]]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e29} {
+        incr bounded
+        continue
+    }
+    lappend unconstrained $name
+}
+close $gaps
+puts "check: [llength $unconstrained] unconstrained endpoints ($unloaded unloaded input ports, $tied tied pins and $bounded pins bounded by set_max_delay alone apart)[expr {[llength $unconstrained] ? ", first [lindex $unconstrained 0]" : ""}]"
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/8_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $reports/8_eco_hold.rpt
+puts "timing: setup wns [format %.1f [expr {min(0, [worst_slack -max])}]] ps, tns [format %.1f [total_negative_slack -max]] ps,\
+    hold worst slack [format %.1f [worst_slack -min]] ps (extracted)"
+puts "check: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count] limit violations"
+puts "check: $drc_count router violations, $wiring_faults wiring faults, $markers markers left"

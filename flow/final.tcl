@@ -1,0 +1,20 @@
+source flow/setup.tcl
+
+read_db $build_dir/8_eco.odb
+set ::clock_tree_built 1
+design_settings
+set views $build_dir/views
+file mkdir $views
+
+# layout, netlist without the physical-only cells, and constraints as the flow saw them
+write_def $build_dir/9_final.def
+write_verilog -remove_cells [concat $tap_master $filler_masters] \
+    $views/$design.v
+write_sdc $views/$design.sdc
+
+# the kit has one set of extraction rules, so one parasitics file serves every corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/$design.spef
+
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_db $build_dir/9_final.odb
