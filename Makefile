@@ -13,7 +13,7 @@ NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan pdn place count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing tools-check ci picture
+.PHONY: all synth floorplan pdn place scan_stitch cts grt route eco final views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-route reset-four-state eqcheck eqcheck-fault tools-check ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
 
@@ -62,8 +62,9 @@ build/count_%/$(DESIGN).v: build/count_%/inputs.sha256
 	$(call synthesis,$*)
 
 # layout stages, each a script of flow/ run from the repository root
-FLOW_STAGES := floorplan pdn place
-FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+FLOW_STAGES := floorplan pdn place scan_stitch cts grt route eco final
+FLOW_OWN := $(FLOW_STAGES:%=flow/%.tcl) flow/views.tcl flow/picture.tcl
+FLOW_SHARED = $(filter-out $(FLOW_OWN),$(wildcard flow/*.tcl))
 FLOW_ENV := DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 define flow_stage
@@ -80,10 +81,39 @@ endef
 $(eval $(call flow_stage,floorplan,1_floorplan,$(NETLIST)))
 $(eval $(call flow_stage,pdn,2_pdn,$(BUILD_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,place,3_place,$(BUILD_DIR)/2_pdn.odb))
+$(eval $(call flow_stage,scan_stitch,4_scan,$(BUILD_DIR)/3_place.odb))
+$(eval $(call flow_stage,cts,5_cts,$(BUILD_DIR)/4_scan.odb))
+$(eval $(call flow_stage,grt,6_grt,$(BUILD_DIR)/5_cts.odb))
+$(eval $(call flow_stage,route,7_route,$(BUILD_DIR)/6_grt.odb))
+$(eval $(call flow_stage,eco,8_eco,$(BUILD_DIR)/7_route.odb))
+$(eval $(call flow_stage,final,9_final,$(BUILD_DIR)/8_eco.odb))
 
 place: $(BUILD_DIR)/3_place.def
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+# hand-off views: GDS by the layout merge, Liberty of each corner in a session of its own
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+VIEW_CORNERS := slow typical fast
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+VIEW_LIBS := $(foreach grade,ss tt ff,$(BUILD_DIR)/views/$(DESIGN)_$(grade).lib)
+
+$(BUILD_DIR)/9_final.def: $(BUILD_DIR)/9_final.odb
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def flow/gds.py
+	$(call run_logged,$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(KIT_LEFS:%=--lef %) $(KIT_GDS:%=--gds %) --allow-empty 'fakeram7_.*' --out $@,$(BUILD_DIR)/9_final_gds.log)
+
+$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/9_final.odb flow/views.tcl
+	$(call run_logged,VIEW_CORNER=$(word $(call grade_index,$*),$(VIEW_CORNERS)) $(FLOW_ENV) $(PNR_RUN) flow/views.tcl,$(BUILD_DIR)/views/$*.log)
+
+grade_index = $(if $(filter ss,$(1)),1,$(if $(filter tt,$(1)),2,3))
+
+views: $(BUILD_DIR)/9_final.gds $(VIEW_LIBS)
+	@ls -l $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/views
 
 # the README's layout picture, drawn from the placed DEF and scaled down
 picture: $(BUILD_DIR)/3_place.def
@@ -119,7 +149,32 @@ check-place-timing: $(BUILD_DIR)/3_place.def
 	! $(PYTHON) checks/place_timing.py tests/cases/place_negative.log /dev/null > /dev/null
 	$(PYTHON) checks/place_timing.py $(BUILD_DIR)/3_place.log signoff/pending
 
-ci: model bench place early check-floorplan check-floorplan-faults check-place-timing
+# the routed design: unrouted nets, router violations, wiring faults, unconstrained endpoints,
+# constraints that match nothing, supplies and slack, each failing unless signoff/pending lists it
+check-route: $(BUILD_DIR)/8_eco.odb
+	! $(PYTHON) checks/route_check.py tests/cases/route_faults.log /dev/null > /dev/null
+	$(PYTHON) checks/route_check.py $(BUILD_DIR)/8_eco.log signoff/pending
+
+# four-state reset simulation from each power-up order, and its bad inputs must fail
+reset-four-state:
+	bash tools/reset_four_state.sh build
+
+# equivalence of the flow's last netlist and the rtl, and a planted fault that the proof must find
+EQUIV_NETLIST := $(BUILD_DIR)/views/$(DESIGN).v
+EQUIV_FAULT := tests/cases/eqcheck_feed_valid_inverted.sed
+EQUIV_ENV := DESIGN=$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) RTL_FILES='$(RTL_FILES)' SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out
+
+$(BUILD_DIR)/views/$(DESIGN).v: $(BUILD_DIR)/9_final.odb
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+eqcheck: $(EQUIV_NETLIST)
+	$(EQUIV_ENV) $(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/eqcheck
+
+eqcheck-fault: $(EQUIV_NETLIST)
+	$(EQUIV_ENV) $(EQUIV_RUN) --expect-fail $(EQUIV_FAULT) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/eqcheck_fault
+
+ci: model bench reset-four-state place early check-floorplan check-floorplan-faults check-place-timing \
+	check-route eqcheck eqcheck-fault
 
 clean:
 	rm -rf $(BUILD_DIR)/synth build/count_*
