@@ -306,9 +306,9 @@ Static IR drop must stay within 2.5% of the supply on each rail, which is 17.5 m
 Test
 ----
 
-Full scan uses 16 chains, stitched by location after global placement and balanced within 10%. A lockup latch is inserted wherever a chain passes between ``clk`` and ``hclk`` flip-flops, because the two trees are built apart although they are timed together in shift. No chain ends on a synchronizer's first stage.
+Full scan uses 16 chains, stitched by location after placement and balanced within 10%. Each chain fills one stripe of the die and starts and ends at its north end, near the scan ports. The ``hclk`` flip-flops close the last chain, and a lockup latch is inserted where a chain passes between ``clk`` and ``hclk`` flip-flops, because the two trees are built apart although they are timed together in shift. No chain ends on a synchronizer's first stage.
 
-A hand count at ``NUM_COLLECTORS`` = 2 gives about 11,800 flip-flops. There are 4,608 in the collector slots, 4,608 in the feed output and skid registers, about 1,170 at the writeback input, 1,248 in the counters, their copy and the snapshot registers, and about 200 elsewhere. A chain then holds about 740 flip-flops, and the 10% rule allows about 74 between the longest and the shortest. One load shifts in 3.7 us at 200 MHz.
+A hand count at ``NUM_COLLECTORS`` = 2 gives about 11,800 flip-flops. There are 4,608 in the collector slots, 4,608 in the feed output and skid registers, about 1,170 at the writeback input, 1,248 in the counters, their copy and the snapshot registers, and about 200 elsewhere. A chain then holds about 740 flip-flops, and the 10% rule allows about 74 between the longest and the shortest. One load shifts in 3.7 us at 200 MHz. The scan stage found 12,039 scan flip-flops at ``NUM_COLLECTORS`` = 2 (752 or 753 a chain) and 14,492 at 3 (905 or 906 a chain), where a load takes 4.5 us.
 
 Budgets
 -------
