@@ -111,6 +111,12 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - ``ahb_hreadyout`` is held low on a CTRL write while an earlier copy is in flight. While the main domain is in reset a CTRL write completes at once and its value is sent after the reset.
      - ``test=ahb`` (back-to-back CTRL and SNAPSHOT writes, each value in force in turn, and back-to-back SNAPSHOT writes under a set in every cycle with ``clk`` slower than ``hclk``), ``test=reset_main``
      - passes (bench check, run 3, and the sign-off bench run of 6fdbad6)
+   * - DR-17
+     - At placement at SS the worst setup path of the block ran from the head copy of a slice (``u_feed.slice[m].head``) through the AND-OR set select of a 64-bit chunk beside its collector slots in the center band, and then about 300 um east to the output register in the east strip (``u_feed.slice[m].out_part``). Placed slack was -247.9 ps in run 4 and -145.6 ps in a repeat of it (run 4b), while the rest of the design met timing. Placement without the east strip fence (run 6, -155.6 ps), setup repair at placement (run 7, -208.0 ps) and a head copy per lane (run 8, -207.7 ps) did not close it.
+     - serious
+     - Stage E spends one of the two spare cycles. Each slice loads its placed set of 576 bits into a clock-gated stage register beside the slots, and the output register and two skid entries in the east strip load from it in the next cycle. A hand-off is allowed only while the stage register and the east buffer hold at most two sets, so no set reaches a full east buffer, which an assertion in ``oc_feed`` checks. The latency becomes 5 cycles on every bank, and the stream still leaves one set per cycle.
+     - ``test=latency`` with 5 cycles on every element and scale bank, ``test=workload`` at 2.42 Tb/s, the next placement run
+     - bench not yet updated, placement not yet run
 
 Open weaknesses
 ---------------
