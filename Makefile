@@ -13,11 +13,11 @@ NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan pdn place scan_stitch cts grt route eco final views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-route reset-four-state eqcheck eqcheck-fault tools-check ci picture
+.PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco final views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state eqcheck eqcheck-fault tools-check ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
 
-all: place
+all: views
 
 # a stamp holds the sha256 of a stage's inputs and settings and is rewritten only when
 # that changes. stages depend on stamps, which reruns them on new content but not on
@@ -92,6 +92,10 @@ place: $(BUILD_DIR)/3_place.def
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
+scan: scan_stitch $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
+$(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/4_scan.odb
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
 # hand-off views: GDS by the layout merge, Liberty of each corner in a session of its own
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
@@ -137,12 +141,20 @@ bench:
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
 
-check-floorplan: $(BUILD_DIR)/3_place.def
-	openroad -python -exit checks/floorplan_check.py --floorplan $(BUILD_DIR)/1_floorplan.def --placed $(BUILD_DIR)/3_place.def
+check-floorplan: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
+	openroad -python -exit checks/floorplan_check.py --floorplan $(BUILD_DIR)/1_floorplan.def --placed $(BUILD_DIR)/3_place.def \
+	  --scan $(BUILD_DIR)/4_scan.def --chains $(BUILD_DIR)/scan_chains.txt
 
 # the floorplan check must fail on a layout that breaks its rules
-check-floorplan-faults: $(BUILD_DIR)/3_place.def
+check-floorplan-faults: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
 	bash tests/cases/floorplan_faults.sh $(BUILD_DIR)
+
+# shift through every chain of the stitched netlist, and its planted faults must fail
+SCAN_SHIFT := $(BUILD_DIR)/scan_shift
+check-scan: $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
+	$(call run_logged,$(FLOW_ENV) $(PNR_RUN) checks/scan_shift.tcl,$(SCAN_SHIFT).log)
+	$(PYTHON) checks/scan_shift.py --netlist $(SCAN_SHIFT)/$(DESIGN).v --chains $(BUILD_DIR)/scan_chains.txt --work $(SCAN_SHIFT) --threads $(THREADS)
+	bash tests/cases/scan_shift_faults.sh $(BUILD_DIR) $(DESIGN)
 
 # negative placed slack passes only while signoff/pending lists it, and a made-up negative log must fail
 check-place-timing: $(BUILD_DIR)/3_place.def
@@ -173,9 +185,10 @@ eqcheck: $(EQUIV_NETLIST)
 eqcheck-fault: $(EQUIV_NETLIST)
 	$(EQUIV_ENV) $(EQUIV_RUN) --expect-fail $(EQUIV_FAULT) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/eqcheck_fault
 
-ci: model bench reset-four-state place early check-floorplan check-floorplan-faults check-place-timing \
+ci: model bench reset-four-state place early check-floorplan check-floorplan-faults check-scan check-place-timing \
 	check-route eqcheck eqcheck-fault
 
 clean:
-	rm -rf $(BUILD_DIR)/synth build/count_*
-	rm -f $(foreach stage,1_floorplan 2_pdn 3_place,$(addprefix $(BUILD_DIR)/$(stage),.odb .sha256 .log)) $(BUILD_DIR)/3_place.def
+	rm -rf $(BUILD_DIR)/synth build/count_* $(BUILD_DIR)/views $(BUILD_DIR)/scan_shift $(BUILD_DIR)/scan_shift_faults $(BUILD_DIR)/eqcheck $(BUILD_DIR)/eqcheck_fault
+	rm -f $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 5_cts 6_grt 7_route 8_eco 9_final,$(addprefix $(BUILD_DIR)/$(stage),.odb .sha256 .log)) \
+	  $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds

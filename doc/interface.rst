@@ -226,4 +226,4 @@ No register needs a known value before the reset of its own domain, so at power-
 Scan
 ----
 
-With ``scan_en`` high and both clocks running at 200 MHz, each of the 16 chains shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains differ in length by at most 10%. ``scan_en`` must be low in functional operation, and the clock gates of the collectors and of the feed registers are open while it is high. Until the chains are stitched, ``scan_out`` is driven low.
+With ``scan_en`` high and both clocks running at 200 MHz, each of the 16 chains shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains differ in length by at most 10%. Every scan flip-flop inverts, so a chain of n flip-flops gives the bit of ``scan_in`` at ``scan_out`` after n shifts, inverted when n is odd. The layout's chain listing (``scan_chains.txt``) gives each chain's length and order. ``scan_en`` must be low in functional operation, and the clock gates of the collectors and of the feed registers are open while it is high. In the RTL, before the chains are stitched in the layout, ``scan_out`` is driven low.

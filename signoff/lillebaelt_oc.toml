@@ -26,7 +26,7 @@ model = ["sim/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement, so the scan ports have no function in the RTL"
 
 [[allow]]
 what = "latch"
