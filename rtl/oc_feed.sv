@@ -122,9 +122,10 @@ module oc_feed #(
   end
 
 `ifndef SYNTHESIS
-  // a set in the stage never meets a full east buffer
+  // A set in the stage never meets a full east buffer. Only a known overflow fails, because
+  // the state is unknown until the first reset in a four-state simulation.
   no_east_overflow: assert property (@(posedge clk) disable iff (reset)
-    !(stage_valid && out_valid && (&skid_valid)));
+    (stage_valid && out_valid && (&skid_valid)) !== 1'b1);
 `endif
 
   // each slice selects the oldest set with its own copy of the head and the scale step
