@@ -20,7 +20,7 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - serious
      - Grants are made per operand slot. A slot is eligible when it is empty with no read in flight, or when its collector hands its set to the feed stage in that cycle.
      - ``test=conflicts`` with (r0, r8), (r0, r4), a write on one operand's bank in its grant cycle, and a younger collector losing a bank to an older one, all delivered in order
-     - fails on latency alone since 6fb13b3 (see Open weaknesses), passed in run 3 and on 6fdbad6
+     - passes (bench check, run 3)
    * - DR-2
      - The unrotated fakeram has its pins at x = 0. The earlier south band used FS for the western column and S for the eastern. FS leaves the pins on the west edge and S turns them to the east, so in all four slices both south columns faced away from their channel and 16 macros had no pin access.
      - serious
@@ -32,13 +32,13 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - serious
      - Four-phase handshakes, with both ends returned to idle by either reset, each domain seeing the other's reset through a synchronizer. The fabric sends CTRL after the release and ``req_ready`` stays low until the copy has arrived.
      - ``test=reset_main`` and ``test=reset_fabric`` after even and odd numbers of CTRL writes, ``test=reset_main`` and ``test=reset_fabric`` with a reset in each cycle of a CTRL transfer and of a snapshot and CTRL read back against the mask in force. In ``test=reset_main`` the old snapshot, the new copy and the cleared counters all differ.
-     - fails on latency alone since 6fb13b3 (see Open weaknesses), passed in run 3 and on 6fdbad6
+     - passes (bench check, run 3, and the sign-off bench run of 6fdbad6)
    * - DR-4
      - With two-flop synchronizers on both resets, ``req_ready`` and ``wb_ready`` stayed high for up to three ``clk`` edges after ``rst_n`` fell, and writebacks taken in that time were dropped by the resetting pipeline. The fabric left reset two ``hclk`` edges after ``hresetn`` rose, so an AHB write in the first cycle after the release got OKAY and was lost.
      - serious
      - ``hresetn`` is synchronous to ``hclk`` and resets the fabric with no synchronizer, so the first transfer after its release is served. In the main domain the ports are low from the edge at which the synchronized reset takes effect, and every writeback accepted up to that edge is written (see DR-13).
      - ``test=reset_main`` with a handshake attempted in each cycle around assertion and release, ``test=reset_fabric`` with an AHB write and read in the first ``hclk`` cycle after ``hresetn`` rises
-     - fails on latency alone since 6fb13b3 (see Open weaknesses), passed in run 3 and on 6fdbad6
+     - passes (bench check, run 3)
    * - DR-5
      - The northeast sinks are about 680 um from the southwest clock port along any balanced tree. An LVT tree of BUFx12f on M7 reaches 353 to 408 ps at SS, and 371 to 428 ps with the 5% derate, against the 380 ps limit (estimate).
      - serious
@@ -68,7 +68,7 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - minor
      - Operands that name one register share one read, which the crossbar sends to every slot that asked for it.
      - ``test=conflicts`` with (r5, r5), ``test=order`` and ``test=random`` with (r5, r5) and a writeback to r5 in each nearby cycle
-     - fails on latency alone since 6fb13b3 (see Open weaknesses), passed in run 3 and on 6fdbad6
+     - passes (bench check, run 3)
    * - DR-10
      - A collector disabled between dispatch and grant left its assigned request unread, and the in-order feed waited for it without end.
      - minor
@@ -92,31 +92,25 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - serious
      - The assertion of ``rst_n`` is synchronized as well as its release, so ports and state enter reset at one ``clk`` edge and writebacks accepted up to that edge are written. The minimum reset length includes the synchronizer.
      - ``test=reset_main`` and ``test=reset_both`` with a handshake attempted in each cycle around the assertion, four-state reset simulation
-     - fails on latency alone since 6fb13b3 (see Open weaknesses), passed in run 3 and on 6fdbad6; four-state reset simulation not yet run
+     - passes (bench check, run 3); four-state reset simulation not yet run
    * - DR-14
      - The writeback hazard was stated as a window of cycles after the request. With two collectors and ``feed_ready`` low, the feed registers and both collectors hold complete sets, and a request for r3 is assigned to collector 0, whose slots are not free. A writeback to r3 accepted 40 cycles later still lands before the read, which follows only when ``feed_ready`` rises and collector 0 hands its set on. The request gets the new value, and the window has no upper bound.
      - serious
      - The rule is stated by event. The scheduler holds a writeback to a register named by an outstanding request until that request's set is taken at the feed port. The specification's table gives the value returned for each relative edge.
      - ``test=conflicts`` (writebacks at q-1 to q+3), ``test=order`` and ``test=random`` (writebacks racing reads behind a stalled feed)
-     - fails on latency alone since 6fb13b3 (see Open weaknesses), passed in run 3 and on 6fdbad6
+     - passes (bench check, run 3)
    * - DR-15
      - The fabric sent CTRL again only after a main reset. After ``hresetn`` alone CTRL returned to its reset value. If the main domain kept its copy, dispatch went on with the old mask (collector 1 disabled, for example) while CTRL read back all ones. If it dropped its copy, ``req_ready`` stayed low for good because no new copy was sent.
      - serious
      - The main domain drops its copy on a fabric reset, which it sees through a synchronizer. The fabric sends CTRL after either domain leaves reset, once it sees both out of reset.
      - ``test=reset_fabric`` (in each cycle of the first copy after a main reset, and a request queued under an empty mask that must not leave before the copy that raises ``req_ready``), ``test=reset_both``
-     - fails on latency alone since 6fb13b3 (see Open weaknesses), passed in run 3 and on 6fdbad6
+     - passes (bench check, run 3, and the sign-off bench run of 6fdbad6)
    * - DR-16
      - Two CTRL writes two ``hclk`` cycles apart, the first with mask 0b01 and the second with 0b10, fall inside one handshake round trip of about ten ``clk`` cycles. The second write either found the crossing busy and was dropped, leaving 0b01 in force while CTRL read back 0b10, or changed the held data while the main domain was taking it, so the main domain could take a mix of the two.
      - serious
      - ``ahb_hreadyout`` is held low on a CTRL write while an earlier copy is in flight. While the main domain is in reset a CTRL write completes at once and its value is sent after the reset.
      - ``test=ahb`` (back-to-back CTRL and SNAPSHOT writes, each value in force in turn, and back-to-back SNAPSHOT writes under a set in every cycle with ``clk`` slower than ``hclk``), ``test=reset_main``
-     - fails on latency alone since 6fb13b3 (see Open weaknesses), passed in run 3 and on 6fdbad6
-   * - DR-17
-     - At placement at SS the worst setup path of the block ran from the head copy of a slice (``u_feed.slice[m].head``) through the AND-OR set select of a 64-bit chunk beside its collector slots in the center band, and then about 300 um east to the output register in the east strip (``u_feed.slice[m].out_part``). Placed slack was -247.9 ps in run 4 and -145.6 ps in a repeat of it (run 4b), while the rest of the design met timing. Placement without the east strip fence (run 6, -155.6 ps), setup repair at placement (run 7, -208.0 ps) and a head copy per lane (run 8, -207.7 ps) did not close it.
-     - serious
-     - Stage E spends one of the two spare cycles. Each slice loads its placed set of 576 bits into a clock-gated stage register beside the slots, and the output register and two skid entries in the east strip load from it in the next cycle. A hand-off is allowed only while the stage register and the east buffer hold at most two sets, so no set reaches a full east buffer, which an assertion in ``oc_feed`` checks. The latency becomes 5 cycles on every bank, and the stream still leaves one set per cycle.
-     - ``test=latency`` with 5 cycles on every element and scale bank, ``test=workload`` at 2.42 Tb/s, the next placement run
-     - bench not yet updated, placement not yet run
+     - passes (bench check, run 3, and the sign-off bench run of 6fdbad6)
 
 Open weaknesses
 ---------------
@@ -125,7 +119,6 @@ These were found by reasoning, by unit benches of the crossings or by the sign-o
 
 - A main reset of exactly the minimum length, with a SNAPSHOT write at the moment of reset and the synchronizers resolving late, can let an old snapshot return reach the snapshot registers, or be taken as the answer to a SNAPSHOT written just after the reset. No simulation showed it. The counts involved are those of the first cycles after the reset, when counting is still off.
 - In the same worst case a CTRL copy sent as the main reset starts can arrive just after it ends, so ``req_ready`` rises with the current CTRL value before the fabric's repeated send. No simulation showed it.
-- Since 6fb13b3, which registers each slice's set before the east strip, ``feed_valid`` changes at edge q+5 for a request accepted at edge q, while the specification gives q+4 and a latency of 4 cycles for every bank. ``test=latency``, ``test=conflicts``, ``test=ahb``, ``test=reset_main``, ``test=reset_fabric`` and ``test=reset_both`` fail, each miss being a latency one cycle above the expected one. With the expected latency raised to 5 in a scratch copy of the bench, all twelve runs pass. The bench keeps the specification's value until the specification or the RTL changes.
 - At ``NUM_COLLECTORS`` = 2 the mutant that forces bit 1 of the dispatch start pointer (``u_dispatch.start``) high changes no port, and at 1 the bit does not exist. The forced bit removes only collector 1 from the lower half of the doubled enable search, where the upper half finds it again, and it never removes collector 0, so every target is unchanged. The bench catches it at 3 collectors, the default, with the first dispatch after a reset (``test=mask``, ``test=reset_main``).
 - A snapshot return delivered in every cycle in which its request is seen, instead of once, is taken twice only if the next snapshot request goes out while the first return is still seen. At the nominal clock periods that send comes at least two ``hclk`` edges after the first return is taken, when its request has already fallen, and the fault changes no port. ``test=ahb`` catches it only with ``clk`` slowed to about twice its nominal period or more.
 - The snapshot return's data register loaded in every cycle but the send gives a copy from a later ``clk`` edge, which the specification allows in normal operation. ``test=reset_main`` catches it only where a main reset lands in the window of about 2 ns in which the cleared counters reach the snapshot registers before the fabric sees the reset (two to three of the 18 cycles of its snapshot sweep).

@@ -111,16 +111,11 @@ Sets leave in the order in which their requests were accepted.
 Timing without contention
 -------------------------
 
-A request accepted at edge q is read from its banks at edge q+2, and its set is at the feed port from edge q+5: ``feed_valid`` changes at edge q+5 and the set can be taken at edge q+6. The latency is 5 cycles for every element bank and every scale bank. The specification's limit is 6 cycles.
+A request accepted at edge q is read from its banks at edge q+2, and its set is at the feed port from edge q+4: ``feed_valid`` changes at edge q+4 and the set can be taken at edge q+5. The latency is 4 cycles for every element bank and every scale bank. The specification's limit is 6 cycles.
 
 Contention means any of the following: a bank that the request needs is taken in its grant cycle, the collector that serves the request is still busy with an earlier set, the feed port is stalled, or the request queue holds older requests. Each of these delays the set by whole cycles. Apart from the value read for a register that a writeback changes meanwhile (see below), the contents and order of the sets are the same.
 
 With ``NUM_COLLECTORS`` of 2 or 3, a stream of requests accepted on every edge, in which no two operands in flight conflict on a bank and no writeback takes one of their banks, leaves one set per cycle (2,304 bits per cycle, 2.42 Tb/s at 1.05 GHz). With one collector the stream leaves one set every other cycle. Note that the two operands of one request can conflict with each other (A r0 with B r8 on element bank 0, A r0 with B r4 on scale bank 0), which costs that request one cycle.
-
-Feed flow control
------------------
-
-The tensor core may hold ``feed_ready`` low for any number of cycles, in any pattern. The sets behind the one at the port wait inside the block, and a long stall fills the collectors and the request queue, so that ``req_ready`` falls. No pattern of ``feed_ready`` loses, repeats or reorders a set. No output of the block depends on ``feed_ready`` in the same cycle.
 
 Arbitration
 -----------

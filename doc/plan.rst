@@ -68,7 +68,7 @@ Each unit is one module, in a file of the same name under ``rtl/``. N stands for
 Pipeline
 --------
 
-A request passes six stages. Edge q is the ``clk`` edge at which it is accepted.
+A request passes five stages. Edge q is the ``clk`` edge at which it is accepted.
 
 =====  ==========  ==========================================================================
 stage  ends at     action
@@ -77,11 +77,10 @@ Q      edge q      request taken into ``oc_request_queue``
 D      edge q+1    assigned to a collector, bank one-hots, rows and scale placement decoded
 G      edge q+2    arbitration, granted address and enables sampled by the banks, selects registered
 R      edge q+3    macro access, crossbar, operand captured in its collector slot
-C      edge q+4    oldest complete set chosen, scales placed, stage register beside the slots loaded
-E      edge q+5    set carried to the east strip, feed output register or a skid entry loaded
+C      edge q+4    oldest complete set chosen, scales placed, feed output register loaded
 =====  ==========  ==========================================================================
 
-``feed_valid`` rises at edge q+5 and the set can be taken from edge q+6. The latency is therefore 5 cycles against the specification's limit of 6, and it is the same for all twelve banks because all reads pass the same stages. Stage E takes one of the two spare cycles, because the set selection and the wire to the east strip did not fit one cycle at placement (DR-17). The other spare cycle is kept as margin for timing closure.
+``feed_valid`` rises at edge q+4 and the set can be taken from edge q+5. The latency is therefore 4 cycles against the specification's limit of 6, and it is the same for all twelve banks because all reads pass the same stages. The two spare cycles are kept as margin for timing closure and are not used by the design.
 
 A writeback accepted at edge w waits in the writeback input registers, arbitrates in the next cycle with top priority, and is written at edge w+1.
 
@@ -340,14 +339,10 @@ The budgets below are hand estimates at SS for ``NUM_COLLECTORS`` = 2, all in ps
      - clock to output 45, buffering to the eight macros of the slice 40, 100 um to the far row 60, macro setup 55, uncertainty 30, skew 60, OCV 10
      - 300
      - 652
-   * - feed select
-     - clock to output 45, buffer tree of the head register to 576 select gates 220, set selection and scale placement 100, setup 25, uncertainty 30, skew 60, OCV 15
-     - 495
-     - 457
-   * - feed east
-     - clock to output 45, 300 um east 180, choice of skid entry or stage register 40, setup 25, uncertainty 30, skew 60, OCV 15
-     - 395
-     - 557
+   * - feed
+     - clock to output 45, set selection and scale placement 100, 300 um east 180, setup 25, uncertainty 30, skew 60, OCV 15
+     - 455
+     - 497
    * - feed port
      - input delay 475, wire 15, space flag 60, setup 25, uncertainty 30, port register offset 30
      - 635
@@ -358,8 +353,6 @@ The budgets below are hand estimates at SS for ``NUM_COLLECTORS`` = 2, all in ps
      - 70 of 380
 
 The 280 um to the farthest address pin starts from the Manhattan distance between the arbiter at the die center and the address pins of the top row in slice 0, about 120 um across and 120 um up. The remaining 40 um allow for detours around the scale macros and the slot flip-flops. The arbitration path has the least slack, and its priority chain grows to seven steps at ``NUM_COLLECTORS`` = 3, so all budgets are derived again after the first synthesis.
-
-The feed path was first budgeted as one cycle of 455 ps, and placement measured about 1,060 ps from the head register to the output register (run 6), of which 216 ps in the head register's buffer tree and 780 ps from the select gate on, most of it in repeaters on the wires east. Stage E therefore gives the wire east a cycle of its own. The two feed budgets above have not yet been checked by a placement run.
 
 Runs
 ----

@@ -10,7 +10,6 @@ LANES = 16
 LANE_BITS = 144
 SET_BITS = LANES * LANE_BITS
 QUEUE_DEPTH = 2
-EAST_DEPTH = 3
 COUNTER_MAX = 0xFFFFFFFF
 NUM_COUNTERS = ELEMENT_BANKS + SCALE_BANKS + 1
 SETS_COUNTER = NUM_COUNTERS - 1
@@ -247,9 +246,8 @@ class LillebaeltOC:
         self._queue = deque()
         self._collectors = [_Collector() for _ in range(self.num_collectors)]
         self._order = deque()
-        self._stage = None
         self._out = None
-        self._skid = deque()
+        self._skid = None
         self._pointer = 0
         self.counters = [0] * NUM_COUNTERS
         self.ctrl_valid = False
@@ -337,9 +335,7 @@ class LillebaeltOC:
 
         # hand-off and dispatch decisions from registered state
         head = self._order[0] if self._order else None
-        # room for this hand-off even if nothing is taken before it arrives
-        held = (self._stage is not None) + (self._out is not None) + len(self._skid)
-        handoff = head is not None and self._collectors[head].complete() and held < EAST_DEPTH
+        handoff = head is not None and self._collectors[head].complete() and self._skid is None
         dispatch_to = None
         if self._queue:
             target = self._target()
@@ -412,7 +408,7 @@ class LillebaeltOC:
                 collector.waiting = None
                 collector.granted = set()
 
-        # stage, then the output register and the skid entries
+        # feed output and skid registers
         if take:
             out = self._out
             request = out.request
@@ -420,13 +416,13 @@ class LillebaeltOC:
                 request, out.collector, edge, out.word, out.value_a, out.value_b,
                 self._allowed(request.reg_a, request.accepted, edge),
                 self._allowed(request.reg_b, request.accepted, edge))
-        arriving, self._stage = self._stage, incoming
-        if arriving is not None:
-            if (self._out is not None) + len(self._skid) == EAST_DEPTH:
-                raise RuntimeError(f'a set reached a full east buffer at edge {edge}')
-            self._skid.append(arriving)
         if self._out is None or take:
-            self._out = self._skid.popleft() if self._skid else None
+            if self._skid is not None:
+                self._out, self._skid = self._skid, None
+            else:
+                self._out = incoming
+        elif incoming is not None:
+            self._skid = incoming
 
         # dispatch
         if dispatch_to is not None:

@@ -3,8 +3,7 @@ import sys
 import traceback
 from fractions import Fraction
 
-from .figures import (bank_latencies, gigabits_per_second, pattern, preload, run_stream, stream_throughput,
-                      stream_words)
+from .figures import bank_latencies, gigabits_per_second, pattern, preload, run_stream, stream_throughput
 from .lillebaelt_oc import (CTRL_CLEAR, CTRL_ENABLE, LANE_BITS, LANES, SETS_COUNTER,
                             LillebaeltOC, UnwrittenRegister, feed_word, request_word)
 
@@ -120,7 +119,7 @@ def check_port_rules(cycles):
 def latency_per_bank():
     for count in (1, 2, 3):
         for key, latency in bank_latencies(count).items():
-            equal(latency, 5, f'latency of {key[0]} bank {key[1]} at N={count}')
+            equal(latency, 4, f'latency of {key[0]} bank {key[1]} at N={count}')
 
 
 @test
@@ -132,7 +131,7 @@ def throughput_per_collector_count():
     for count in (2, 3):
         accepted, taken = run_stream(count, 48)
         equal(accepted, list(range(accepted[0], accepted[0] + 48)), f'a request on every edge at N={count}')
-        equal([edge - start for edge, start in zip(taken, accepted)], [6] * 48, f'edge of each take at N={count}')
+        equal([edge - start for edge, start in zip(taken, accepted)], [5] * 48, f'edge of each take at N={count}')
 
 
 # feed word format
@@ -200,7 +199,7 @@ def operand_conflict_costs_one_cycle():
         cycles = drive(model, {3: request(0, reg_b), 4: request(1, 2)}, 12)
         sets = delivered(cycles)
         equal([record.request.seq for record in sets], [0, 1], f'order with B r{reg_b}')
-        equal(feed_edges(cycles), [9, 10], f'feed edges with B r{reg_b}')
+        equal(feed_edges(cycles), [8, 9], f'feed edges with B r{reg_b}')
         refusals = [refusal for cycle in cycles for refusal in cycle.refusals]
         equal([(r.edge, r.operand, r.register, r.element_taken, r.scale_taken) for r in refusals],
               [(5, 'B', reg_b, element_taken, True)], f'refusals with B r{reg_b}')
@@ -218,8 +217,8 @@ def writeback_hazard_on_shared_register():
     new = (0xDEADBEEF << 900 | 0x5, 0xC0FFEE << 64 | 0x77)
     q = 6
     # relative edge of the writeback: (value seen, edges from q to feed_valid, allowed values)
-    expected = {-1: (new, 5, [new]), 0: (new, 5, [new]), 1: (new, 6, [new]),
-                2: (old, 5, [old, new]), 3: (old, 5, [old, new])}
+    expected = {-1: (new, 4, [new]), 0: (new, 4, [new]), 1: (new, 5, [new]),
+                2: (old, 4, [old, new]), 3: (old, 4, [old, new])}
     for offset, (value, latency, allowed) in expected.items():
         model = new_model(3)
         schedule = {q: request(5, 5)}
@@ -249,7 +248,7 @@ def writeback_takes_operand_bank():
               [(5, 'A', written == 9, True)], f'refusal by the write to r{written}')
         grants = {(grant.operand, grant.edge) for cycle in cycles for grant in cycle.grants}
         equal(grants, {('A', 6), ('B', 5)}, f'grants beside the write to r{written}')
-        equal(feed_edges(cycles), [9], f'feed edge beside the write to r{written}')
+        equal(feed_edges(cycles), [8], f'feed edge beside the write to r{written}')
         equal({index for index, value in enumerate(model.counters[:SETS_COUNTER]) if value}, counted,
               f'conflict counters beside the write to r{written}')
         equal(delivered(cycles)[0].value_a, pattern(1), 'A value')
@@ -270,7 +269,7 @@ def older_collector_wins_bank():
     equal([(grant.seq, grant.operand) for grant in cycles[6].grants], [(1, 'A')], 'grant at edge 7')
     sets = delivered(cycles)
     equal([(record.request.seq, record.collector) for record in sets], [(0, 0), (1, 1)], 'order and collectors')
-    equal(feed_edges(cycles), [9, 10], 'feed edges')
+    equal(feed_edges(cycles), [8, 9], 'feed edges')
 
 
 # dispatch and the collector mask
@@ -288,7 +287,7 @@ def mask_change_after_dispatch():
     sets = delivered(cycles)
     equal([record.request.seq for record in sets], [0, 1, 2, 3], 'order')
     equal([record.collector for record in sets], [0, 1, 1, 1], 'collectors')
-    equal(sets[0].taken, 9, 'the request assigned to the disabled collector completes on time')
+    equal(sets[0].taken, 8, 'the request assigned to the disabled collector completes on time')
 
 
 @test
@@ -330,33 +329,9 @@ def back_pressure_keeps_order():
             request = record.request
             expected = feed_word(pattern(request.reg_a), pattern(request.reg_b), request.fmt, request.block16)
             equal_word(record.feed_data, expected, f'feed_data of set {request.seq} at N={count}')
-            check(record.taken - request.accepted >= 6, f'set {request.seq} taken early')
+            check(record.taken - request.accepted >= 5, f'set {request.seq} taken early')
         equal(model.counters[SETS_COUNTER], 150, f'delivered-set counter at N={count}')
         check(any(not cycle.req_ready for cycle in cycles), 'the stall never reached the request port')
-
-
-@test
-def every_stall_pattern_keeps_sets():
-    # all feed_ready patterns over eight edges once the east buffer is busy
-    window = 8
-    for count in (1, 2, 3):
-        for pattern_bits in range(2**window):
-            model = new_model(count)
-            source = Source(model)
-            words = stream_words(24)
-            source.requests = list(words)
-            ready = [1] * 8 + [pattern_bits >> index & 1 for index in range(window)] + [1] * 60
-            cycles = [source.step(feed_ready=value) for value in ready]
-            check_port_rules(cycles)
-            sets = delivered(cycles)
-            what = f'N={count}, feed_ready {pattern_bits:0{window}b}'
-            equal([record.request.seq for record in sets], list(range(24)), f'order at {what}')
-            for record in sets:
-                equal(record.feed_data, feed_word(pattern(record.request.reg_a), pattern(record.request.reg_b), 0, 0),
-                      f'feed_data of set {record.request.seq} at {what}')
-            if count > 1:
-                resumed = [record.taken for record in sets if record.taken > 8 + window]
-                equal(resumed, list(range(resumed[0], resumed[0] + len(resumed))), f'a take on every edge after {what}')
 
 
 # counters

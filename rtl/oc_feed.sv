@@ -29,6 +29,8 @@ module oc_feed #(
   logic [DEPTH-1:0][NUM_COLLECTORS-1:0] shifted;
   logic [DEPTH:0]                       occupied;
   logic [DEPTH-1:0][NUM_COLLECTORS-1:0] order_next;
+  logic                                 skid_valid;
+  logic                                 skid_valid_next;
   logic                                 taken;
 
   assign taken = |hand_off;
@@ -46,21 +48,9 @@ module oc_feed #(
     assign order_next[i] = shifted[i] | (dispatched & {NUM_COLLECTORS{tail}});
   end
 
-  // The hand-off is registered from next-state values, because it feeds the eligibility of
-  // every operand and so the arbiter. A set handed off in cycle t reaches the east buffer at
-  // edge t+2, so a hand-off is allowed only while the stage and the east buffer hold at most
-  // two sets in that cycle, which leaves room for it with feed_ready low for two cycles.
-  logic       stage_valid;
-  logic       out_free;
-  logic [1:0] skid_valid;
-  logic       delivered;
-  logic [2:0] held;
-  logic       room;
-
-  assign delivered = out_valid & feed_ready;
-  assign held = 3'(taken) + 3'(stage_valid) + 3'(out_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]);
-  assign room = held <= 3'd2 + 3'(delivered);
-  assign hand_off_next = order_next[0] & complete_next & {NUM_COLLECTORS{room}};
+  // The hand-off is registered from the next state of the order, the slots and the skid
+  // register, because it feeds the eligibility of every operand and so the arbiter.
+  assign hand_off_next = order_next[0] & complete_next & {NUM_COLLECTORS{~skid_valid_next}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -89,51 +79,35 @@ module oc_feed #(
 
   assign step_next = {~next_fp4 & ~next_short_block, next_fp4 ^ next_short_block, next_fp4 & next_short_block};
 
-  // east buffer: output register, then two skid entries
-  logic       skid_any;
-  logic       skid_read;
-  logic       skid_write;
-  logic       skid_pop;
-  logic       skid_push;
-  logic [1:0] skid_load;
-  logic       out_load;
+  // output and skid registers
+  logic out_free;
+  logic out_load;
+  logic skid_load;
 
-  assign skid_any = |skid_valid;
   assign out_free = ~out_valid | feed_ready;
-  assign out_load = out_free & (skid_any | stage_valid);
-  assign skid_pop = out_free & skid_any;
-  assign skid_push = stage_valid & (skid_any | ~out_free);
-  assign skid_load = {skid_push & skid_write, skid_push & ~skid_write};
+  assign out_load = out_free & (skid_valid | taken);
+  assign skid_load = taken & ~out_free;
+  assign skid_valid_next = (skid_valid & ~out_free) | skid_load;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid <= 1'b0;
       out_valid <= 1'b0;
-      skid_valid <= '0;
-      skid_read <= 1'b0;
-      skid_write <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      stage_valid <= taken;
-      out_valid <= ~out_free | skid_any | stage_valid;
-      skid_valid <= (skid_valid & ~{skid_pop & skid_read, skid_pop & ~skid_read}) | skid_load;
-      skid_read <= skid_read ^ skid_pop;
-      skid_write <= skid_write ^ skid_push;
+      out_valid <= ~out_free | skid_valid | taken;
+      skid_valid <= skid_valid_next;
     end
   end
-
-`ifndef SYNTHESIS
-  // A set in the stage never meets a full east buffer. Only a known overflow fails, because
-  // the state is unknown until the first reset in a four-state simulation.
-  no_east_overflow: assert property (@(posedge clk) disable iff (reset)
-    (stage_valid && out_valid && (&skid_valid)) !== 1'b1);
-`endif
 
   // each slice selects the oldest set with its own copy of the head and the scale step
   for (genvar m = 0; m < 4; m++) begin : slice
     logic [NUM_COLLECTORS-1:0] head;
     logic [2:0]                scale_step;
     logic [575:0]              placed;
+    logic                      out_clk;
+    logic                      skid_clk;
     logic [575:0]              out_part;
+    logic [575:0]              skid_part;
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -176,39 +150,6 @@ module oc_feed #(
       assign placed[144*l +: 144] = {scale_byte[1], element_chunk[1], scale_byte[0], element_chunk[0]};
     end
 
-    // stage register near the slots, so that the wire east has a cycle of its own
-    logic         stage_clk;
-    logic [575:0] stage_part;
-
-    oc_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (taken),
-      .test_enable (test_enable),
-      .gated_clk   (stage_clk)
-    );
-
-    always_ff @(posedge stage_clk) begin
-      stage_part <= placed;
-    end
-
-    for (genvar e = 0; e < 2; e++) begin : skid
-      logic         skid_clk;
-      logic [575:0] skid_part;
-
-      oc_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load[e]),
-        .test_enable (test_enable),
-        .gated_clk   (skid_clk)
-      );
-
-      always_ff @(posedge skid_clk) begin
-        skid_part <= stage_part;
-      end
-    end
-
-    logic out_clk;
-
     oc_clock_gate u_out_gate (
       .clk         (clk),
       .enable      (out_load),
@@ -216,11 +157,19 @@ module oc_feed #(
       .gated_clk   (out_clk)
     );
 
+    oc_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (test_enable),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_part <= placed;
+    end
+
     always_ff @(posedge out_clk) begin
-      if (skid_any)
-        out_part <= skid_read ? skid[1].skid_part : skid[0].skid_part;
-      else
-        out_part <= stage_part;
+      out_part <= skid_valid ? skid_part : placed;
     end
 
     assign out_data[576*m +: 576] = out_part;
