@@ -4,12 +4,21 @@ read_db $build_dir/4_scan.odb
 design_settings
 set block [ord::get_db_block]
 
+# the east strip fence has served placement. Clock, scan enable and hold buffers join no group,
+# so the fence is taken away to let them stand beside the output stage.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # slvt clock buffers
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # macro clock pins are sinks of the tree like the registers, so the builder balances them together
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
-    -sink_clustering_size 32 -max_slew 60 -max_skew 45 -apply_ndr half
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
+    -sink_clustering_size 32 -max_slew 90 -max_skew 45 -apply_ndr half
 
 # the port budgets follow the tree, so the constraints are read again with it in place
 set ::clock_tree_built 1
@@ -18,6 +27,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_clock_tree -max_skew 45
+repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -149,7 +149,16 @@ proc place_block {inst x y orientation direction} {
 
 # element slices, west to east, abutting and centered between the strips
 set slices_x0 [expr {round(($core_x0 + ($core_width - 4 * $pair_width) / 2) * $dbu) / double($dbu)}]
-set band_height [expr {2 * $element_height}]
+
+# the outer macros keep clear of the core's edge rails, whose via stacks would otherwise
+# touch a macro that the track snapping leaves flush with the edge
+set rail_clearance [expr {$row_height / 2}]
+
+# the outer row's address end faces the inner row, and abutted, the wires into its topmost pins
+# broke the spacing to the inner macro (20 router markers), so the two rows stand apart
+set row_gap [expr {4 * $row_height}]
+
+set band_height [expr {2 * $element_height + $row_gap + $rail_clearance}]
 set north_y0 [expr {$core_y1 - $band_height}]
 set south_y1 [expr {$core_y0 + $band_height}]
 puts "floorplan: strips [format %.2f [expr {$slices_x0 - $core_x0}]] um,\
@@ -167,10 +176,6 @@ set bank_places {
 set orientations {north,west R180 north,east MX south,west MY south,east R0}
 set pin_faces {west east east west}
 
-# the outer macros keep clear of the core's edge rails, whose via stacks would otherwise
-# touch a macro that the track snapping leaves flush with the edge
-set rail_clearance [expr {$row_height / 2}]
-
 set expected {}
 set channel_macros {}
 dict for {bank place} $bank_places {
@@ -182,11 +187,11 @@ dict for {bank place} $bank_places {
             set x [expr {$x + $element_width + $channel}]
         }
         if {$band eq "north"} {
-            set y [expr {$core_y1 - $rail_clearance - (1 + $inner) * $element_height}]
+            set y [expr {$core_y1 - $rail_clearance - (1 + $inner) * $element_height - $inner * $row_gap}]
             place_block $inst $x $y [dict get $orientations $band,$column] down
             dict set expected $inst [list [dict get $pin_faces $column] south]
         } else {
-            set y [expr {$core_y0 + $rail_clearance + $inner * $element_height}]
+            set y [expr {$core_y0 + $rail_clearance + $inner * ($element_height + $row_gap)}]
             place_block $inst $x $y [dict get $orientations $band,$column] up
             dict set expected $inst [list [dict get $pin_faces $column] north]
         }
