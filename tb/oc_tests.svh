@@ -1074,8 +1074,11 @@
     ctrl_set(32'h1 | full_mask());
 
     // main reset in every cycle of a snapshot, with the old snapshot, the new copy and
-    // the cleared counters all different
-    for (int d = 0; d < 18; d++) begin
+    // the cleared counters all different. a second pass at new offsets covers cycles 3
+    // to 8, where the return can reach the fabric after the counters are cleared
+    for (int k = 0; k < 24; k++) begin
+      int d;
+      d = k < 18 ? k : k - 15;
       counter_traffic(1);
       snapshot_check();
       counter_traffic(1 + d % 3);
