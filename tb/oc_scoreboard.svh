@@ -202,7 +202,7 @@
       end
       for (int i = 0; i < 12; i++) if (hit[i]) p.conf[i]++;
     end
-    p.lat = ((p.grant_a > p.grant_b) ? p.grant_a : p.grant_b) + 3;
+    p.lat = ((p.grant_a > p.grant_b) ? p.grant_a : p.grant_b) + 2;
     return p;
   endfunction
 

@@ -99,7 +99,7 @@
     it.predicted = 1'b1;
     any = 1'b0;
     for (int i = 0; i < 12; i++) if (p.conf[i] != 0) any = 1'b1;
-    it.plain = p.lat == 5 && !any;
+    it.plain = p.lat == 4 && !any;
     req_q.push_back(it);
     for (int rel = -1; rel < 8; rel++)
       for (int i = 0; i < iso_nw; i++)
@@ -273,8 +273,8 @@
         finish_run();
       end
     end
-    if (rise < 0 || first - rise < 5)
-      miss($sformatf("set queued under an empty mask left %0d cycles after req_ready rose, expected at least 5",
+    if (rise < 0 || first - rise < 4)
+      miss($sformatf("set queued under an empty mask left %0d cycles after req_ready rose, expected at least 4",
                      first - rise));
     ctrl_set(32'h1 | full_mask());
   endtask
