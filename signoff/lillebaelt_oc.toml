@@ -33,6 +33,62 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the clk flip-flops to the hclk ones, added by the scan stitching stage"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "req_data[21]", "req_data[22]", "req_data[23]"]
+reason = "registers are word aligned and 32 bits wide, NONSEQ and SEQ differ only in htrans[0], and request bits 23 to 21 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data bits that no register holds: CTRL keeps bits 0, 1 and 10 to 8, and the other registers are read-only or take no data"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every transfer completes with OKAY; unmapped offsets read as zero and ignore writes"
+
+# crossings between clk and hclk, in functional operation
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_crossing.request", "u_ctrl_crossing.u_request_sync.q", "u_snapshot_request.request", "u_snapshot_request.u_request_sync.q", "u_snapshot_return.request", "u_snapshot_return.u_request_sync.q"]
+modes = ["func"]
+reason = "request and acknowledge of the four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_crossing.held_data", "u_snapshot_return.held_data"]
+to = ["u_ctrl_crossing.destination_data", "u_snapshot_return.destination_data"]
+modes = ["func"]
+reason = "held data of the handshakes, stable from before the request rises until its acknowledge, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches the clk domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_seen.first_stage"]
+modes = ["func"]
+reason = "the main domain sees the fabric reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_sync.q"]
+modes = ["func"]
+reason = "the fabric sees the main reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last chain ends on hclk flip-flops behind its lockup latch, and scan_out carries no data while scan_en is low"
+
 # budgets the locked limits leave to the project
 [[timing.port]]
 name = "hresetn"
