@@ -119,10 +119,12 @@ grade_index = $(if $(filter ss,$(1)),1,$(if $(filter tt,$(1)),2,3))
 views: $(BUILD_DIR)/9_final.gds $(VIEW_LIBS)
 	@ls -l $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/views
 
-# the README's layout picture, drawn from the placed DEF and scaled down
-picture: $(BUILD_DIR)/3_place.def
+# layout pictures: the routed design for the README, the placed one for the layout notes
+picture: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_final.def $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl
+	convert $(BUILD_DIR)/9_final.png -resize 560x doc/layout.png
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl
-	convert $(BUILD_DIR)/3_place.png -resize 560x doc/layout.png
+	cp $(BUILD_DIR)/3_place.png flow/place.png
 
 # checks
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

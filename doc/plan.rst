@@ -166,6 +166,57 @@ Sizing
 
 Two hand estimates exist, about 52,000 cells in all with one collector, and about 12,000 shared cells plus 14,000 per collector before buffering. Both point to 3 rather than 2, so the choice is left to the counts below.
 
+==============  =================  =============  ==============  ==========================
+NUM_COLLECTORS  synthesized cells  placed cells   cell area um2   run (runs/README.rst)
+==============  =================  =============  ==============  ==========================
+1               33,270             48,389         5,087           runs 1 and 5
+2               45,032             59,244         7,154           runs 1 and 4
+3               58,898             72,122         9,234           runs 1 and 10
+==============  =================  =============  ==============  ==========================
+
+Placed cells are counted after the placement stage, before the clock tree. N = 3 comes nearest 80,000 and is the default. The outline is derived again from its cell area by the floorplan stage (356 by 316 um of core at N = 3). After the clock tree, hold and setup repair, the routed design of run 10 has 91,484 cells, taps, fillers and decaps aside. The figures elsewhere in this document that name ``NUM_COLLECTORS`` = 2 are the first estimates.
+
+Resets
+------
+
+What is seen at the ports during and after each reset, and the minimum reset lengths, are specified in doc/interface.rst (Resets). No flip-flop of the block has an asynchronous clear, and both clocks run during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - synchronizer
+     - clock
+     - input
+     - use
+   * - ``oc_reset_sync``
+     - ``clk``
+     - ``rst_n``
+     - main synchronous reset, and the gate that holds ``req_ready``, ``wb_ready`` and ``feed_valid`` low
+   * - ``oc_sync``, main reset to fabric
+     - ``hclk``
+     - main reset
+     - STATUS[0], fabric ends of both crossings to idle
+   * - ``oc_sync``, fabric reset to main
+     - ``clk``
+     - ``hresetn``
+     - main copy of CTRL dropped, main ends of both crossings to idle
+   * - ``oc_sync`` in each ``oc_handshake``
+     - both
+     - request, acknowledge
+     - the crossing itself
+
+``rst_n`` reaches only the first stage of ``oc_reset_sync``, whose two plain flip-flops delay both its assertion and its release. Every main-domain register and port therefore enters and leaves reset at one ``clk`` edge. ``hresetn`` is synchronous to ``hclk`` and drives the fabric's synchronous reset directly, so a transfer in the first ``hclk`` cycle after its release is served.
+
+Each domain sees the other's reset through an ``oc_sync`` and returns its end of both crossings to idle. Either reset therefore leaves both crossings idle. After either release the fabric sends CTRL once it sees both domains out of reset, and ``req_ready`` stays low until that copy has arrived. The minimum lengths cover the synchronizer on each clock, so each domain has seen the other's reset before that reset ends.
+
+Sizing
+------
+
+``NUM_COLLECTORS`` (1 to 3) is set once, from the first synthesis and trial placement, to the value whose placed cell count comes nearest 80,000. It is never overridden at instantiation. The outline, the crossbar slices and the budgets are then derived again for that value. The figures in this document are for ``NUM_COLLECTORS`` = 2.
+
+Two hand estimates exist, about 52,000 cells in all with one collector, and about 12,000 shared cells plus 14,000 per collector before buffering. Both point to 3 rather than 2, so the choice is left to the counts below.
+
 ==============  =================  =============  ==============  ================
 NUM_COLLECTORS  synthesized cells  placed cells   cell area um2   run
 ==============  =================  =============  ==============  ================
@@ -199,7 +250,7 @@ east strip      29.5 um wide      feed output and skid registers beside their pi
 Slices and macros
 ~~~~~~~~~~~~~~~~~
 
-The element macros form four slices, numbered 0 to 3 from west to east. Slice m holds macro m of all eight banks and carries element bits [256m+255:256m] of all registers. In each slice two macro columns face a shared pin channel of 10 um, which gives a slice width of 33.25 + 10 + 33.25 = 76.5 um. The slices abut, so four of them take 306 um. The two strips take 50 um, and the remaining 9 um of the 365 um widen the strips equally. Each band holds two rows of macros, so a band is 2 × 46.8 = 93.6 um high and the center band 320 − 2 × 93.6 = 132.8 um.
+The element macros form four slices, numbered 0 to 3 from west to east. Slice m holds macro m of all eight banks and carries element bits [256m+255:256m] of all registers. In each slice two macro columns face a shared pin channel of 10 um, which gives a slice width of 33.25 + 10 + 33.25 = 76.5 um. The slices abut, so four of them take 306 um. The two strips take 50 um, and the remaining 9 um of the 365 um widen the strips equally. Each band holds two rows of macros, so a band is 2 × 46.8 = 93.6 um high and the center band 320 − 2 × 93.6 = 132.8 um. The two rows of a band stand four cell rows (1.08 um) apart, because the outer row's address end faces the inner row and its topmost pins need room for their wires (run 9), and the outer rows keep half a row from the core edge.
 
 The unrotated fakeram has its pins on its west edge on M4, with the read data at the bottom end and the address, enables and clock at the top end. Each macro is turned so that its pins face the slice channel and its address end faces the center band.
 
@@ -357,4 +408,9 @@ The 280 um to the farthest address pin starts from the Manhattan distance betwee
 Runs
 ----
 
-No synthesis, placement, simulation or sign-off has been run yet. All figures in this document are estimates, and the sizing table stays empty until the first synthesis and trial placement.
+The runs and their records are kept in runs/README.rst. The figures in this document are hand estimates unless they name a run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 446ac54, the RTL that run 10 and the whole sign-off run were made from. Later RTL changes need a reason from a report, a review finding or a failing test, and the change names it. Coverage (at least 90% of lines and branches) and mutants run in CI from this commit on.

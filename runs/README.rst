@@ -1,7 +1,7 @@
 Runs of lillebaelt_oc
 =====================
 
-Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unless the row says otherwise. Slack is at the SS corner with the full constraints of ``constraints/func.sdc`` (5% derates, 30 ps setup uncertainty) and ideal clocks, from placement-stage wire estimates. Timing through the macros rests on their typical-only view with a 10% derate, so every slack here is an estimate. Overflow is global-routing overflow in tracks. No run has reached clock tree synthesis or detailed routing yet, so the DRC column is empty.
+Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unless the row says otherwise. Slack is at the SS corner with the full constraints of ``constraints/func.sdc`` (5% derates, 30 ps setup uncertainty) and ideal clocks, from placement-stage wire estimates. Timing through the macros rests on their typical-only view with a 10% derate, so every slack here is an estimate. Overflow is global-routing overflow in tracks. Up to run 8 slack is from placement with ideal clocks. From run 9 on, the figure is that of the last stage reached, on extracted wires after detailed routing. The DRC column counts the router's markers after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +96,33 @@ Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unl
      - not measured
      -
      - 59,087 cells, 9,210 um2
+   * - 9 first full flow at N = 3
+     - 51d3b0c / flow scripts as first committed in 9de145e
+     - GDS
+     - +126.9 (routed, extracted)
+     - 0
+     - +0.9
+     - 0
+     - 20
+     - cells not counted, 245 scan enable slew misses
+   * - 10 full flow at N = 3, rows apart, tree retuned
+     - RTL of 446ac54 / 6183dbe
+     - GDS
+     - +97.3 (routed, extracted)
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 91,484 cells, 13,252 um2, SLVT 4.0%
+   * - 11 feed stage register (latency 5), synthesis only
+     - 6fb13b3, withdrawn in 446ac54
+     - synthesis
+     - -0.2 (ideal)
+     -
+     -
+     -
+     -
+     - 65,957 cells against 58,893
 
 Run 1: synthesis at each collector count
 ----------------------------------------
@@ -149,3 +176,31 @@ reset in                        362.6
 Only the feed path misses. In run 6 its worst path leaves ``u_feed.slice[0].head[1]`` at 63 ps, reaches the select gate at 279 ps after a buffer tree of fanout 576, and then spends 780 ps on the way to the output register, most of it in two BUFx2 cells driving long wires (263 ps and 202 ps each). The select is placed beside the collector slots and the output register in the east strip, so the set crosses the center band after its select. The same flow gave -247.9 ps in run 4 and -145.6 ps in run 4b, so placements of this netlist differ by about 100 ps from run to run. Against that spread, leaving out the fence of the east strip (run 6, -155.6 ps) and adding setup repair at placement (run 7, -208.0 ps) decided nothing, and neither was adopted. Sixteen copies of the head register in place of four (run 8, -207.7 ps) did not help either, so the select's buffer tree is not the cause; the time goes into the wire after the select. Global routing of run 4b overflowed on 10,208 edges (0.1% of the die above capacity, worst spot 109%). The cause is structural: the slice 0 and 1 data must cross most of the center band after the select in the same cycle. The next step is to place the output stage of each slice along its path rather than all in the east strip, or to give the set a register stage on its way east at the cost of one cycle of latency (5 against the limit of 6). The miss is listed in ``signoff/pending`` as ``place_setup_slack``.
 
 What was not run: clock tree, routing, the whole sign-off, gate-level simulation, equivalence and the scan shift simulation. The bench was run once under the four-state simulator, where every run fails because the CTRL crossing starts unknown (doc/design_review.rst, open weaknesses).
+
+Run 9: the first routed design
+------------------------------
+
+The flow ran through every stage at N = 3 for the first time, with setup repair added to the placement stage. Placement then met timing with ideal clocks (+115.6 ps), so the feed select path that runs 4 to 8 missed by 146 to 248 ps closes by repair alone, on the netlist without any further register. Global routing ended with no overflow after four rounds (the first routes were short of tracks on about 39,000 edges). The first detailed route of the clock tree stage's database left 514 markers, 494 of them cuts of V8 and shapes of M8 at x = 26 um: an M9 strap lay across the west edge of slice 0, where the rails' via stacks beside the macro met the macro grids' M8 straps that run out to that strap. The power grid stage now picks the M9 offset that keeps the straps furthest from every macro edge that faces rows (3.57 um at N = 3), and the run was made with it. It left 20 markers, all M4 spacing at the topmost pin of the 16 outer-row macros, whose address ends abut the inner row. Timing on extracted wires met (+126.9 ps setup, +0.9 ps hold at FF), but 245 scan enable pins of the feed output stage broke the 320 ps slew limit: repair buffers join no fence group, so the scan enable tree could not reach into the east strip.
+
+Run 10: rows apart, clock tree retuned
+--------------------------------------
+
+Three changes went into the next run. The outer and inner macro rows of each band stand four rows (1.08 um) apart. The clock tree is rooted on a BUFx24, may use BUFx16f, aims at a 90 ps leaf slew, and the east strip fence is removed before the tree so that clock, scan enable and hold buffers can stand beside the output stage. ``repair_design`` runs behind the tree.
+
+=====================================  ===============  ===============
+figure                                 run 9            run 10
+=====================================  ===============  ===============
+clock tree latency, tree builder       354 to 419 ps    335 to 363 ps
+clock tree skew, tree builder          64.7 ps          27.8 ps
+router markers                         20               0
+slew limit misses                      245              0
+routed setup slack (SS, extracted)     +126.9 ps        +97.3 ps
+routed hold slack (FF, extracted)      +0.9 ps          +3.3 ps
+=====================================  ===============  ===============
+
+The tree builder's latency is measured to the register and macro clock pins on its own wire model. The project's clock check reads it at each corner on extracted wires. The routed design has 91,484 cells besides taps, fillers and decaps (13,252 um2), of which 3,646 (4.0%) are SLVT. Synthesis gave 58,893 and placement 72,122, so the clock tree, hold repair (about 5,700 buffers, mostly at the macros' inputs) and setup repair added about 19,000. The trial placement rule set N = 3 (72,122 placed cells against 59,244 at N = 2), and N = 3 stays the default.
+
+Run 11: a feed stage register, withdrawn
+----------------------------------------
+
+Before run 9 showed that setup repair closes the feed path, the feed was given a stage register per slice and a second skid entry (latency 5 cycles, still within the limit of 6). Synthesis at N = 3 then gave 65,957 cells and 19,104 flops against 58,893 and 14,492, and the bench expected 4 cycles. With placement meeting timing without it, the change was withdrawn, so the two spare cycles stay as margin and the design stays nearer its planned size. Its placed timing was never measured.
