@@ -32,7 +32,7 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - serious
      - Four-phase handshakes, with both ends returned to idle by either reset, each domain seeing the other's reset through a synchronizer. The fabric sends CTRL after the release and ``req_ready`` stays low until the copy has arrived.
      - ``test=reset_main`` and ``test=reset_fabric`` after even and odd numbers of CTRL writes, ``test=reset_main`` and ``test=reset_fabric`` with a reset in each cycle of a CTRL transfer and of a snapshot and CTRL read back against the mask in force. In ``test=reset_main`` the old snapshot, the new copy and the cleared counters all differ.
-     - passes (bench check, run 3, and the sign-off bench run of 6fdbad6)
+     - passes (bench check, run 3, and the sign-off bench run of 118cbc3)
    * - DR-4
      - With two-flop synchronizers on both resets, ``req_ready`` and ``wb_ready`` stayed high for up to three ``clk`` edges after ``rst_n`` fell, and writebacks taken in that time were dropped by the resetting pipeline. The fabric left reset two ``hclk`` edges after ``hresetn`` rose, so an AHB write in the first cycle after the release got OKAY and was lost.
      - serious
@@ -74,7 +74,7 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - minor
      - The enable mask is read at dispatch only, and assigned requests complete. An all-zero mask stops dispatch until a mask with an enabled collector arrives.
      - ``test=mask`` with mask changes in each cycle between dispatch and grant, and to zero and back. ``test=mask`` and ``test=reset_main`` with the first request after a reset sent to collector 1 while collector 0 is disabled, held there by writes, and followed by requests that must wait for it.
-     - passes (bench check, run 3, and the sign-off bench run of 6fdbad6)
+     - passes (bench check, run 3, and the sign-off bench run of 118cbc3)
    * - DR-11
      - State flip-flops behind clock gates that opened only on a load never saw their synchronous reset. From a random start a collector kept a valid flag, and a phantom set left after reset.
      - minor
@@ -104,13 +104,13 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - serious
      - The main domain drops its copy on a fabric reset, which it sees through a synchronizer. The fabric sends CTRL after either domain leaves reset, once it sees both out of reset.
      - ``test=reset_fabric`` (in each cycle of the first copy after a main reset, and a request queued under an empty mask that must not leave before the copy that raises ``req_ready``), ``test=reset_both``
-     - passes (bench check, run 3, and the sign-off bench run of 6fdbad6)
+     - passes (bench check, run 3, and the sign-off bench run of 118cbc3)
    * - DR-16
      - Two CTRL writes two ``hclk`` cycles apart, the first with mask 0b01 and the second with 0b10, fall inside one handshake round trip of about ten ``clk`` cycles. The second write either found the crossing busy and was dropped, leaving 0b01 in force while CTRL read back 0b10, or changed the held data while the main domain was taking it, so the main domain could take a mix of the two.
      - serious
      - ``ahb_hreadyout`` is held low on a CTRL write while an earlier copy is in flight. While the main domain is in reset a CTRL write completes at once and its value is sent after the reset.
      - ``test=ahb`` (back-to-back CTRL and SNAPSHOT writes, each value in force in turn, and back-to-back SNAPSHOT writes under a set in every cycle with ``clk`` slower than ``hclk``), ``test=reset_main``
-     - passes (bench check, run 3, and the sign-off bench run of 6fdbad6)
+     - passes (bench check, run 3, and the sign-off bench run of 118cbc3)
 
 Open weaknesses
 ---------------
@@ -121,6 +121,6 @@ These were found by reasoning, by unit benches of the crossings or by the sign-o
 - In the same worst case a CTRL copy sent as the main reset starts can arrive just after it ends, so ``req_ready`` rises with the current CTRL value before the fabric's repeated send. No simulation showed it.
 - At ``NUM_COLLECTORS`` = 2 the mutant that forces bit 1 of the dispatch start pointer (``u_dispatch.start``) high changes no port, and at 1 the bit does not exist. The forced bit removes only collector 1 from the lower half of the doubled enable search, where the upper half finds it again, and it never removes collector 0, so every target is unchanged. The bench catches it at 3 collectors, the default, with the first dispatch after a reset (``test=mask``, ``test=reset_main``).
 - A snapshot return delivered in every cycle in which its request is seen, instead of once, is taken twice only if the next snapshot request goes out while the first return is still seen. At the nominal clock periods that send comes at least two ``hclk`` edges after the first return is taken, when its request has already fallen, and the fault changes no port. ``test=ahb`` catches it only with ``clk`` slowed to about twice its nominal period or more.
-- The snapshot return's data register loaded in every cycle but the send gives a copy from a later ``clk`` edge, which the specification allows in normal operation. ``test=reset_main`` catches it only where a main reset lands in the window of about 2 ns in which the cleared counters reach the snapshot registers before the fabric sees the reset (two to three of the 18 cycles of its snapshot sweep).
+- The snapshot return's data register loaded in every cycle but the send gives a copy from a later ``clk`` edge, which the specification allows in normal operation. ``test=reset_main`` catches it only where a main reset lands in the window of about 2 ns in which the cleared counters reach the snapshot registers before the fabric sees the reset (three of the 24 resets of its snapshot sweep, which visits cycles 3 to 8 twice).
 - ``test=workload`` fails at ``NUM_COLLECTORS`` = 1, because its writebacks avoid the banks of the newest request while a single collector is still reading an older one, so conflicts are counted that the test expects to be zero. It passes at 2 and 3.
 - In a four-state simulation of the bench, the CTRL crossing's request flip-flop stays unknown when the first ``hresetn`` pulse is of minimum length and ends before the main reset, seen through its synchronizer, is known in the fabric domain. The flip-flop is cleared only while both domains are in reset, so its unknown start is never cleared and ``req_ready`` never rises. Two-state runs from random and all-ones starts pass. DR-11's four-state check therefore fails until the power-up reset sequence or the clearing rule is changed.
