@@ -1,0 +1,36 @@
+foreach name {CHECK_DEF CHECK_SPEF} {
+    if {![info exists ::env($name)]} {
+        error "environment variable $name is not set"
+    }
+}
+if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform_dir $::env(PLATFORM_DIR)
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+
+set lef_dir $platform_dir/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/fakeram7_64x256.lef
+read_lef $lef_dir/fakeram7_128x64.lef
+read_def $::env(CHECK_DEF)
+
+# an unrouted layout would give a SPEF without wires, which times as if wires were free
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {!$routed} {
+    error "$::env(CHECK_DEF) has no routed signal wires to extract"
+}
+
+# the pattern rules hold one process corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(CHECK_SPEF)
+puts "extraction: $::env(CHECK_SPEF)"
