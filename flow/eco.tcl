@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_shift.odb
 set ::clock_tree_built 1
 design_settings
 set block [ord::get_db_block]

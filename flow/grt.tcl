@@ -10,7 +10,9 @@ global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 
 # repair on the routed wires
 estimate_parasitics -global_routing
-repair_design
+
+# slew and load keep a margin, since sign-off's extraction reads up to 15% above the flow's
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

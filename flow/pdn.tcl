@@ -57,7 +57,19 @@ if {$best < $needed} {
     error "no m9 offset keeps the straps [format %.2f $needed] um from the macro edges, best [format %.2f $best] um"
 }
 puts "pdn: m9 straps at offset $m9_offset um, [format %.2f $best] um from the nearest macro edge that faces rows"
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
+
+# a pair of straps at the west side of the core, where the first regular straps lie 10 and
+# 16 um in, because the west strip's rails ran out that far past them and its port registers
+# and hold buffers dropped 58 mV there (sign-off of run 10)
+set least_gap 1.0
+set west_pair [expr {0.3 + $m9_width / 2}]
+if {$m9_offset - $west_pair < 2 * $m9_width + 2 * $least_gap} {
+    error "no room for the west pair of m9 straps before the first regular strap at $m9_offset um"
+}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $least_gap -pitch $m9_pitch \
+    -offset $west_pair -number_of_straps 1 -starts_with GROUND
+
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 4
 
 # centers of a macro's m4 supply stripes, from its bottom edge as placed

@@ -11,7 +11,8 @@ detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 
 # repair on extracted wires, routed again where it changes the design
 set extraction_rules $platform_dir/rcx_patterns.rules
-repair_routed_timing -extract_args "-ext_model_file $extraction_rules" -setup_margin 0 -hold_margin 0
+repair_routed_timing -extract_args "-ext_model_file $extraction_rules" -setup_margin 0 -hold_margin 0 \
+    -design_args "-slew_margin 20 -cap_margin 10"
 
 # fillers after the last repair, then the checks of the routed design
 filler_placement $filler_masters

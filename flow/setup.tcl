@@ -83,4 +83,7 @@ proc design_settings {} {
     # m1 holds the cell pins and rails, so signals start on m2. Clock wires run on m6 and m7,
     # whose resistance is about half that of m4, to keep the insertion delay from the corner down
     set_routing_layers -signal M2-M7 -clock M6-M7
+
+    # every port keeps its buffer, which repair otherwise takes out where slack allows
+    set_opt_config -keep_port_buffers 1
 }
