@@ -9,11 +9,12 @@ COUNT_SIZES := 1 2 3
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILE := constraints/func.sdc
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco final views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state eqcheck eqcheck-fault tools-check ci picture
+.PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state eqcheck eqcheck-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
 
@@ -62,14 +63,14 @@ build/count_%/$(DESIGN).v: build/count_%/inputs.sha256
 	$(call synthesis,$*)
 
 # layout stages, each a script of flow/ run from the repository root
-FLOW_STAGES := floorplan pdn place scan_stitch cts grt route eco final
+FLOW_STAGES := floorplan pdn place scan_stitch cts grt route eco_shift eco final
 FLOW_OWN := $(FLOW_STAGES:%=flow/%.tcl) flow/views.tcl flow/picture.tcl
 FLOW_SHARED = $(filter-out $(FLOW_OWN),$(wildcard flow/*.tcl))
 FLOW_ENV := DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 define flow_stage
 $(BUILD_DIR)/$(2).sha256: $(3) FORCE
-	$$(call stamp,$(3) $(SDC_FILE) flow/$(1).tcl $$(FLOW_SHARED),$$(PNR_VERSION))
+	$$(call stamp,$(3) $(SDC_FILES) flow/$(1).tcl $$(FLOW_SHARED),$$(PNR_VERSION))
 
 $(BUILD_DIR)/$(2).odb: $(BUILD_DIR)/$(2).sha256
 	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing"; exit 1; }
@@ -85,7 +86,8 @@ $(eval $(call flow_stage,scan_stitch,4_scan,$(BUILD_DIR)/3_place.odb))
 $(eval $(call flow_stage,cts,5_cts,$(BUILD_DIR)/4_scan.odb))
 $(eval $(call flow_stage,grt,6_grt,$(BUILD_DIR)/5_cts.odb))
 $(eval $(call flow_stage,route,7_route,$(BUILD_DIR)/6_grt.odb))
-$(eval $(call flow_stage,eco,8_eco,$(BUILD_DIR)/7_route.odb))
+$(eval $(call flow_stage,eco_shift,7_shift,$(BUILD_DIR)/7_route.odb))
+$(eval $(call flow_stage,eco,8_eco,$(BUILD_DIR)/7_shift.odb))
 $(eval $(call flow_stage,final,9_final,$(BUILD_DIR)/8_eco.odb))
 
 place: $(BUILD_DIR)/3_place.def
@@ -187,10 +189,55 @@ eqcheck: $(EQUIV_NETLIST)
 eqcheck-fault: $(EQUIV_NETLIST)
 	$(EQUIV_ENV) $(EQUIV_RUN) --expect-fail $(EQUIV_FAULT) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/eqcheck_fault
 
+# layout checks of the targets that sign-off does not measure, on the final DEF. Extraction and the
+# timing sessions run on the place-and-route tool, which takes OpenROAD's commands.
+CHECK_DEF ?= $(BUILD_DIR)/9_final.def
+CHECK_DIR ?= $(BUILD_DIR)/checks
+CHECK_SPEF ?= $(CHECK_DIR)/$(basename $(notdir $(CHECK_DEF))).spef
+CHECK_RUN = $(PNR_RUN)
+BANK_SLACK_TABLE ?= runs/bank_slack.rst
+
+# parasitics of the routed DEF, extracted once for both timing checks. For the clock tree
+# stage's DEF, which has no wires, give CHECK_SPEF= and the sessions estimate from placement.
+$(CHECK_DIR)/%.spef: $(CHECK_DEF) checks/extract.tcl
+	@mkdir -p $(CHECK_DIR)
+	$(call run_logged,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_RUN) checks/extract.tcl,$(CHECK_DIR)/extract.log)
+
+check-clock: $(CHECK_DEF) $(CHECK_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	! $(PYTHON) checks/clock_tree.py --arrivals tests/cases/clock_tree_skewed.tsv --macros 1 --pending /dev/null > $(CHECK_DIR)/clock_bad.log
+	grep -q '^FAIL clock_skew:' $(CHECK_DIR)/clock_bad.log
+	$(PYTHON) checks/clock_tree.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/clock --runner '$(CHECK_RUN)'
+
+check-bank-slack: $(CHECK_DEF) $(CHECK_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	! $(PYTHON) checks/bank_slack.py --measured tests/cases/bank_slack_negative.tsv --table $(CHECK_DIR)/bank_slack_bad.rst \
+	  --pending /dev/null > $(CHECK_DIR)/bank_slack_bad.log
+	grep -q '^FAIL bank_grant_slack:' $(CHECK_DIR)/bank_slack_bad.log
+	$(PYTHON) checks/bank_slack.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/bank_slack \
+	  --table $(BANK_SLACK_TABLE) --runner '$(CHECK_RUN)'
+
+check-utilization: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	! openroad -python -exit -no_splash checks/utilization.py --def tests/cases/utilization_no_rows.def > $(CHECK_DIR)/utilization_bad.log 2>&1
+	grep -q '^FAIL utilization: .* has no rows' $(CHECK_DIR)/utilization_bad.log
+	openroad -python -exit -no_splash checks/utilization.py --def $(CHECK_DEF) --floorplan $(dir $(CHECK_DEF))1_floorplan.def
+
+check-vt: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	! openroad -python -exit -no_splash checks/vt_mix.py --def tests/cases/vt_mix_slvt_heavy.def --pending /dev/null > $(CHECK_DIR)/vt_bad.log 2>&1
+	grep -q '^FAIL vt_mix:' $(CHECK_DIR)/vt_bad.log
+	openroad -python -exit -no_splash checks/vt_mix.py --def $(CHECK_DEF)
+
+# the whole sign-off of a clean build, then the project's own checks; its misses are the next work
+signoff: views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	$(MAKE) check-clock check-bank-slack check-utilization check-vt check-scan reset-four-state eqcheck
+
 ci: model bench reset-four-state place early check-floorplan check-floorplan-faults check-scan check-place-timing \
 	check-route eqcheck eqcheck-fault
 
 clean:
 	rm -rf $(BUILD_DIR)/synth build/count_* $(BUILD_DIR)/views $(BUILD_DIR)/scan_shift $(BUILD_DIR)/scan_shift_faults $(BUILD_DIR)/eqcheck $(BUILD_DIR)/eqcheck_fault
-	rm -f $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 5_cts 6_grt 7_route 8_eco 9_final,$(addprefix $(BUILD_DIR)/$(stage),.odb .sha256 .log)) \
+	rm -f $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 5_cts 6_grt 7_route 7_shift 8_eco 9_final,$(addprefix $(BUILD_DIR)/$(stage),.odb .sha256 .log)) \
 	  $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds
