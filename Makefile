@@ -2,6 +2,7 @@ include tools/tools.mk
 
 DESIGN := lillebaelt_oc
 BUILD_DIR := build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 NUM_COLLECTORS := 3
@@ -12,7 +13,7 @@ SDC_FILE := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
-export PLATFORM_DIR THREADS
+export FLOW_HOME PLATFORM_DIR THREADS
 
 .PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state eqcheck eqcheck-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
 .DELETE_ON_ERROR:

@@ -92,7 +92,7 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - serious
      - The assertion of ``rst_n`` is synchronized as well as its release, so ports and state enter reset at one ``clk`` edge and writebacks accepted up to that edge are written. The minimum reset length includes the synchronizer.
      - ``test=reset_main`` and ``test=reset_both`` with a handshake attempted in each cycle around the assertion, four-state reset simulation
-     - passes (bench check, run 3); four-state reset simulation not yet run
+     - passes (bench check, run 3); the four-state reset simulation (``make reset-four-state``) passes since 8649b0a
    * - DR-14
      - The writeback hazard was stated as a window of cycles after the request. With two collectors and ``feed_ready`` low, the feed registers and both collectors hold complete sets, and a request for r3 is assigned to collector 0, whose slots are not free. A writeback to r3 accepted 40 cycles later still lands before the read, which follows only when ``feed_ready`` rises and collector 0 hands its set on. The request gets the new value, and the window has no upper bound.
      - serious
@@ -123,4 +123,5 @@ These were found by reasoning, by unit benches of the crossings or by the sign-o
 - A snapshot return delivered in every cycle in which its request is seen, instead of once, is taken twice only if the next snapshot request goes out while the first return is still seen. At the nominal clock periods that send comes at least two ``hclk`` edges after the first return is taken, when its request has already fallen, and the fault changes no port. ``test=ahb`` catches it only with ``clk`` slowed to about twice its nominal period or more.
 - The snapshot return's data register loaded in every cycle but the send gives a copy from a later ``clk`` edge, which the specification allows in normal operation. ``test=reset_main`` catches it only where a main reset lands in the window of about 2 ns in which the cleared counters reach the snapshot registers before the fabric sees the reset (three of the 24 resets of its snapshot sweep, which visits cycles 3 to 8 twice).
 - ``test=workload`` fails at ``NUM_COLLECTORS`` = 1, because its writebacks avoid the banks of the newest request while a single collector is still reading an older one, so conflicts are counted that the test expects to be zero. It passes at 2 and 3.
-- In a four-state simulation of the bench, the CTRL crossing's request flip-flop stays unknown when the first ``hresetn`` pulse is of minimum length and ends before the main reset, seen through its synchronizer, is known in the fabric domain. The flip-flop is cleared only while both domains are in reset, so its unknown start is never cleared and ``req_ready`` never rises. Two-state runs from random and all-ones starts pass. DR-11's four-state check therefore fails until the power-up reset sequence or the clearing rule is changed.
+- The scan shift simulation runs without delays, so it shows the chains' order, length and polarity but not their timing. Shift timing is judged by the sign-off's slack check in the shift mode.
+- The four-state reset simulation runs the RTL. Gate-level runs of the routed netlist from random and all-ones starts have not been made.

@@ -123,6 +123,15 @@ Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unl
      -
      -
      - 65,957 cells against 58,893
+   * - 12 shift hold stage, port buffers kept, slew margins, west pair of M9 straps
+     - RTL of 446ac54 / cf988db
+     - GDS and views
+     - +104.7 (sign-off slack check)
+     - 0
+     - +8.5 (sign-off, func and shift)
+     - 0
+     - 0 (router); 6 V1.S.3 in the deck's sampled windows
+     - 90,256 cells, 13,215 um2, SLVT 3.4%
 
 Run 1: synthesis at each collector count
 ----------------------------------------
@@ -204,3 +213,49 @@ Run 11: a feed stage register, withdrawn
 ----------------------------------------
 
 Before run 9 showed that setup repair closes the feed path, the feed was given a stage register per slice and a second skid entry (latency 5 cycles, still within the limit of 6). Synthesis at N = 3 then gave 65,957 cells and 19,104 flops against 58,893 and 14,492, and the bench expected 4 cycles. With placement meeting timing without it, the change was withdrawn, so the two spare cycles stay as margin and the design stays nearer its planned size. Its placed timing was never measured.
+
+Sign-off of run 10
+------------------
+
+The whole sign-off (``signoff run signoff/lillebaelt_oc.toml``) ran on run 10's final DEF and GDS in 72 minutes, beside other runs. It ended SIGNOFF FAIL with 23 checks passed. The function, logic, placement, grid, macro, routing, power, corner, clock, constraint and LVS checks passed, among them setup at SS, TT and FF in both modes. The first attempt of that run had failed the structure and crossings checks, which were met by listing the crossings, the unread inputs and the constant ``ahb_hresp`` with their reasons (0eae04e). The misses, as the report gives them:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 7 pins over; worst u_feed.slice[2].head[1]$_SDFF_PP0_/SE 0.3677 ns (at most 0.32)
+         fail port_buffers: 14 ports meet logic with no buffer or pad between: ahb_haddr[10], ...
+   FAIL  slack        30 of 36 items passed
+         fail hold/shift/SS: -0.22754 ns, u_snapshot_return.u_request_sync.q$_DFF_P_/QN to
+              u_snapshot_return.u_acknowledge_sync.first_stage$_DFF_P_/D; 9 of 38054 endpoints miss
+         fail output_hold/shift/SS: -0.047918 ns, u_snapshot_return.destination_data[281]$_DFFE_PP_/QN to scan_out[15]
+   FAIL  drc          3 of 4 items passed
+         fail rule/V1.S.3: 6 of 'Min. corner-to-corner spacing between two V1 instances' ...; stock blocks have none
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 8.3597 % (at most 2.5), 58.5 mV at hold24922 (2.457, 111.51)
+         fail drop/VSS: 6.836 % (at most 2.5), 47.9 mV at load_slew22297 (61.452, 221.94)
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL lillebaelt_oc (not signed off): 23 passed; failed: ir, drc, slack, electrical, record
+
+No stage timed the shift mode, so hold on the crossings' first stages and at the chain end was never repaired. The slew misses were scan enable pins that the flow's extraction read just under the limit. The port buffers were never inserted for these AHB inputs and the two ready outputs, which the block also reads. The drop was worst in the west strip, whose rails ran 10 to 16 um past the first M9 strap of each net, and at short row pieces beside the macros.
+
+Run 12 and its partial sign-off
+-------------------------------
+
+Run 12 adds a stage that repairs hold on the routed design under the shift constraints (``flow/eco_shift.tcl``), keeps 20% of the slew and 10% of the load limits in hand during repair, keeps the port buffers that exist, and puts a pair of M9 straps at the west side of the core. ``signoff run --only slack,electrical,drc,ir`` on its final DEF gave:
+
+======================  ==================  ==================
+item                    run 10              run 12
+======================  ==================  ==================
+setup slack             met                 +104.7 ps
+hold slack, shift mode  -227.5 ps           met (+8.5 ps over all items)
+slew                    7 pins over         met
+port buffers            14 ports            16 ports
+DRC V1.S.3              6 markers           6 markers
+IR drop VDD / VSS       8.36% / 6.84%       6.38% / 4.82%
+======================  ==================  ==================
+
+The project's own checks on run 12's final DEF all pass: clk insertion 370.0 ps and skew 36.5 ps at SS (304.3 and 31.1 ps at TT, 273.8 and 36.3 ps at FF), no port register beyond 30 ps of its mean, SLVT 3.4%, utilization 58.5% routed against 56.0% at the floorplan, and the bank slack table in ``runs/bank_slack.rst`` (worst read +217.9 ps at element bank 7, worst grant +160.6 ps at element bank 4). The clock check extracts with the place-and-route tool, whose capacitance runs about 16% above OpenROAD's. On run 10 its figure was 394.6 ps at SS against 369.5 ps with OpenROAD's extraction, and the more pessimistic one is the one the check uses.
+
+Placement of run 12 missed timing with ideal clocks (-142.7 ps on the feed select path) where run 10 met it (-2.6 ps) on the same RTL. The clock tree stage closes it in both runs. The miss is listed as ``place_setup_slack``.
+
+Not run on run 12: the whole sign-off (only the four checks above), gate-level simulation and LVS, which passed on run 10. The sign-off's DRC deck ran on a sample of 245 of the die's 1,221 windows in both runs.
