@@ -1,24 +1,27 @@
 Lillebaelt-OC integration notes
 ===============================
 
-Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM. It runs on the SM's main clock at 1.05 GHz and on the 500 MHz fabric clock for its AHB-Lite registers. Its planned outline is about 365 by 320 um (an estimate until the first synthesis), with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
+Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM. It runs on the SM's main clock at 1.05 GHz and on the 500 MHz fabric clock for its AHB-Lite registers. Its outline is 360.3 by 320.5 um, with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
 
 Hand-off views
 --------------
 
-==================  ===============================================  =================================
-view                content                                          state
-==================  ===============================================  =================================
-routed database     placed and routed block                          not yet built
-netlist             Verilog netlist with scan chains                 not yet built
-SDC                 ``func`` and ``shift`` modes, in constraints/    written, not yet run on a netlist
-LEF abstract        outline, pins, routing and supply blockages      not yet built
-Liberty             timing model at SS and FF                        not yet built
-GDS                 block layout with the macros merged              not yet built
-SPEF                extracted parasitics at SS and FF                not yet built
-==================  ===============================================  =================================
+The views are built by ``make views`` from a clean checkout and are not committed. Each lies under ``build/lillebaelt_oc/``. The figures of run 12 (runs/README.rst) describe them. The block is not signed off, and its open items stand in signoff/pending.
 
-The hand-off also includes a table of the worst setup slack on each bank's read and grant paths, and the latency from request to feed measured by the testbench for each bank. Neither has been produced yet.
+==================  ===========================================================  ==================================
+view                content                                                      file
+==================  ===========================================================  ==================================
+routed database     placed and routed block, DEF                                 ``9_final.def``, ``9_final.odb``
+netlist             Verilog netlist with the 16 scan chains, no physical cells   ``views/lillebaelt_oc.v``
+SDC                 ``func`` and ``shift`` modes                                 ``constraints/``, ``views/lillebaelt_oc.sdc``
+LEF abstract        outline, pins, routing and supply blockages                  ``views/lillebaelt_oc.lef``
+Liberty             timing model at SS, TT and FF, one session a corner          ``views/lillebaelt_oc_{ss,tt,ff}.lib``
+GDS                 block layout, macros as their LEF abstracts                  ``9_final.gds``
+SPEF                parasitics of one extraction, valid at every corner          ``views/lillebaelt_oc.spef``
+scan chains         order, clock and kind of every chain element                 ``scan_chains.txt``
+==================  ===========================================================  ==================================
+
+The die is 360.3 by 320.5 um at ``NUM_COLLECTORS`` = 3. The worst setup slack on each bank's read and grant paths is given in runs/bank_slack.rst, generated from run 12. The testbench measures 4 cycles from request to feed on each of the 8 element and 4 scale banks. The Liberty models come from the typical-only views of the fakeram macros, so their macro arcs are estimates.
 
 Clocks and resets
 -----------------
