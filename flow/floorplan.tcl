@@ -409,6 +409,44 @@ if {[llength $unplaced]} {
 }
 puts "pins: west [llength $west_ports], east [llength $east_ports], north [llength $north_ports], southwest 2"
 
+# port buffers. synthesis leaves most ports without a buffer or inverter of their own, and
+# repair adds one only where a limit or hold asks for it. the clocks get theirs from the
+# tree, the scan enable from its own tree and the scan chains from the stitching
+set port_buffer BUFx2_ASAP7_75t_L
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|hclk|scan_)} $port]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
+        if {[llength $loads] == 0 || ([llength $loads] == 1 && [regexp {^(BUF|INV)} [lindex $loads 0]])} {
+            continue
+        }
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+            -buffer_name port_buffer_[llength $buffered] -net_name port_net_[llength $buffered]
+    } else {
+        if {[llength $iterms] == 1} {
+            set driver [[[lindex $iterms 0] getInst] getMaster]
+            if {[regexp {^(BUF|INV|TIE)} [$driver getName]]} {
+                continue
+            }
+        }
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $port] \
+            -buffer_name port_buffer_[llength $buffered] -net_name port_net_[llength $buffered]
+    }
+    lappend buffered $port
+}
+foreach inst [$block getInsts] {
+    if {[string match port_buffer_* [$inst getName]]} {
+        $inst setPlacementStatus NONE
+    }
+}
+puts "floorplan: buffers added on [llength $buffered] ports"
+
 # the feed output stage is fenced into the east strip beside its pins: the output registers, the
 # cells between them and the ports, the skid registers and the cells from these to the output
 # registers. The logic that selects the collector ahead of the skid stays outside, so that one
