@@ -13,6 +13,13 @@ repair_tie_fanout -separation 1.0 */$tie_high_master/H
 repair_design
 repair_timing -setup -setup_margin 10
 detailed_placement
+
+# cells that global placement left inside the east strip's fence without belonging to it,
+# and repair buffers beside them, are legalised out of the strip, up to 117 um away in run 12,
+# which undid the setup repair of the feed select. setup is repaired again on legal places
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
