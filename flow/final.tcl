@@ -6,6 +6,14 @@ design_settings
 set views $build_dir/views
 file mkdir $views
 
+# the routing stage's V1 obstructions beside the rails' via stacks
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V1"} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # layout, netlist without the physical-only cells, and constraints as the flow saw them
 write_def $build_dir/9_final.def
 write_verilog -remove_cells [concat $tap_master $filler_masters] \
