@@ -10,17 +10,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: m1 rails joined to the m9 straps by via stacks, m9 gives the block pins.
-# The m9 pitch holds the rail drop to its share of the budget (flow/README.rst derives it).
+# core grid: m1 rails joined to the m9 straps by via stacks, m9 gives the block pins. The
+# straps stand in pairs of one VSS and one VDD strap, so that both rails of a row reach a
+# stack at the same places (flow/README.rst derives the pitch).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-# A strap across a macro edge that faces rows has rail via stacks beside the macro, where the
-# macro grid's m8 straps run out to meet it, and the two sets of cuts collide. The offset is
-# chosen so that every such edge (the strips' sides of the slices, the sides of the scale
-# bank cluster) lies as far as can be from the straps.
+
+# A strap near a macro edge that faces rows has rail via stacks beside the macro, where the
+# macro grid's m8 straps run out to meet it, and the two sets of cuts collide (run 9). So no
+# strap comes within 0.5 um of such an edge (the slices' outer sides and the sides of the
+# scale bank cluster). The pairs nearest to it stand over the rows' halo, so that the rails
+# that end at the macro run less than a pair's width past their last stack.
 set block [ord::get_db_block]
-set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set row_height [expr {[[[$db findMaster $tap_master] getSite] getHeight] / double($dbu)}]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
 set edges {}
 foreach master_name $macro_masters {
     set low 1e30
@@ -31,44 +35,45 @@ foreach master_name $macro_masters {
             set high [expr {max($high, [[$inst getBBox] xMax] / double($dbu))}]
         }
     }
-    lappend edges $low $high
+    lappend edges [list $low west] [list $high east]
 }
 set m9_width 1.6
-set m9_pitch 10.8
-set needed [expr {$m9_width / 2 + 4 * $row_height + 0.5}]
-set m9_offset ""
-set best -1
-for {set step 0} {$step < 200} {incr step} {
-    set offset [expr {$step * $m9_pitch / 200}]
-    set nearest 1e30
-    foreach edge $edges {
-        set phase [expr {fmod($edge - $core_x0 - $offset, $m9_pitch)}]
-        if {$phase < 0} {
-            set phase [expr {$phase + $m9_pitch}]
-        }
-        set nearest [expr {min($nearest, $phase, $m9_pitch - $phase)}]
-    }
-    if {$nearest > $best} {
-        set best $nearest
-        set m9_offset [expr {round($offset * 1000) / 1000.0}]
-    }
-}
-if {$best < $needed} {
-    error "no m9 offset keeps the straps [format %.2f $needed] um from the macro edges, best [format %.2f $best] um"
-}
-puts "pdn: m9 straps at offset $m9_offset um, [format %.2f $best] um from the nearest macro edge that faces rows"
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
+set pair_gap 1.0
+set pair_pitch 5.4
+set pair_offset [expr {($m9_width + $pair_gap) / 2}]
+set rows_clearance [expr {$m9_width / 2 + 0.5 + $pair_offset}]
 
-# a pair of straps at the west side of the core, where the first regular straps lie 10 and
-# 16 um in, because the west strip's rails ran out that far past them and its port registers
-# and hold buffers dropped 58 mV there (sign-off of run 10)
-set least_gap 1.0
-set west_pair [expr {0.3 + $m9_width / 2}]
-if {$m9_offset - $west_pair < 2 * $m9_width + 2 * $least_gap} {
-    error "no room for the west pair of m9 straps before the first regular strap at $m9_offset um"
+# pdngen needs a pitch of at least two straps and two gaps within a run of pairs, and drops
+# the first strap of a run whose gap to the last strap of the run before is under about
+# 2.6 um. The pair on the macro's side of an edge keeps 2.8 um from the pair on its rows' side.
+set least_pitch [expr {2 * ($m9_width + $pair_gap)}]
+set macro_clearance [expr {2.8 + $m9_width + 2 * $pair_offset - $rows_clearance}]
+set low [expr {$core_x0 + 0.3 + $m9_width / 2 + $pair_offset}]
+set high [expr {$core_x1 - 0.3 - 2 * $m9_width - $pair_gap + $pair_offset}]
+set runs {}
+foreach edge [lsort -real -index 0 $edges] {
+    lassign $edge x rows
+    set before [expr {$rows eq "west" ? $rows_clearance : $macro_clearance}]
+    set after [expr {$rows eq "west" ? $macro_clearance : $rows_clearance}]
+    lappend runs [list $low [expr {$x - $before}]]
+    set low [expr {$x + $after}]
 }
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $least_gap -pitch $m9_pitch \
-    -offset $west_pair -number_of_straps 1 -starts_with GROUND
+lappend runs [list $low $high]
+set pairs 0
+set steps {}
+foreach run $runs {
+    lassign $run first last
+    set count [expr {max(1, int(ceil(($last - $first) / $pair_pitch)))}]
+    while {$count > 1 && ($last - $first) / $count < $least_pitch} {
+        incr count -1
+    }
+    set step [expr {round(max($least_pitch, ($last - $first) / $count) * 1000) / 1000.0}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $pair_gap -pitch $step \
+        -offset [expr {$first - $pair_offset - $core_x0}] -number_of_straps [expr {$count + 1}] -starts_with GROUND
+    incr pairs [expr {$count + 1}]
+    lappend steps $step
+}
+puts "pdn: $pairs pairs of m9 straps in [llength $runs] runs, pitches $steps um"
 
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 4
 
@@ -116,6 +121,19 @@ file delete $failed_vias
 pdngen -failed_via_report $failed_vias
 if {[file exists $failed_vias]} {
     error "pdngen left out vias, see $failed_vias"
+}
+set straps 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                incr straps
+            }
+        }
+    }
+}
+if {$straps != 2 * $pairs} {
+    error "pdngen laid $straps m9 straps for $pairs pairs"
 }
 
 check_power_grid -net VDD
