@@ -6,13 +6,9 @@ design_settings
 set views $build_dir/views
 file mkdir $views
 
-# the routing stage's V1 obstructions beside the rails' via stacks
 set block [ord::get_db_block]
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V1"} {
-        odb::dbObstruction_destroy $obstruction
-    }
-}
+source flow/rail_cuts.tcl
+puts "final: [rail_cut_conflicts] scan flops beside the rails' V1 cuts"
 
 # layout, netlist without the physical-only cells, and constraints as the flow saw them
 write_def $build_dir/9_final.def

@@ -7,27 +7,106 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
-# the deck keeps a V1 cut 30 nm corner to corner from the cuts of the rails' via stacks under
-# the m9 straps (V1.S.3), which the router does not know. Each stack's V1 array gets an
-# obstruction 30 nm larger on every side for routing, and the final stage takes them out
-set tech [ord::get_db_tech]
-set v1 [$tech findLayer V1]
-set keep_out [expr {round(0.030 * [$block getDbUnitsPerMicron])}]
-set obstructions 0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] || [$wire getBlockVia] eq "NULL" || [[[$wire getBlockVia] getBottomLayer] getName] ne "M1"} {
-                continue
-            }
-            set box [$wire getBox]
-            odb::dbObstruction_create $block $v1 [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
-                [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
-            incr obstructions
-        }
+source flow/rail_cuts.tcl
+
+# occupied sites of each row, for moves of the flops that stand beside a rail's cuts
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_pieces {}
+set row_orients {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_pieces [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set row_orients [$box yMin] [$row getOrient]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+array set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+        set taken([$box yMin],$x) $inst
     }
 }
-puts "route: $obstructions V1 obstructions around the rails' via stacks"
+proc free_place {inst x y width} {
+    set fits 0
+    if {![dict exists $::row_pieces $y]} {
+        return 0
+    }
+    foreach piece [dict get $::row_pieces $y] {
+        lassign $piece low high
+        if {$x >= $low && $x + $width <= $high} {
+            set fits 1
+        }
+    }
+    if {!$fits} {
+        return 0
+    }
+    for {set site $x} {$site < $x + $width} {incr site $::site_width} {
+        if {[info exists ::taken($y,$site)] && $::taken($y,$site) ne $inst} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set moved 0
+set stuck 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [lindex [split [$master getName] _] 0]
+    if {![dict exists $rail_cut_offsets $kind]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set rail [expr {$orient in {R0 MY} ? [$box yMin] : [$box yMax]}]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {![rail_conflict $rail [flop_cuts $master $x $orient]]} {
+        continue
+    }
+    set width [$master getWidth]
+    set target ""
+
+    # along its own row first, then in the rows next to it, which have the other orientation
+    foreach shift {0 -1 1 -2 2} {
+        set new_y [expr {$y + $shift * $row_height}]
+        if {![dict exists $row_orients $new_y]} {
+            continue
+        }
+        set new_orient [expr {$shift % 2 == 0 ? $orient : [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]}]
+        set new_rail [expr {$new_orient in {R0 MY} ? $new_y : $new_y + $row_height}]
+        for {set step [expr {$shift == 0 ? 1 : 0}]} {$step <= 120 && $target eq ""} {incr step} {
+            foreach sign {1 -1} {
+                set candidate [expr {$x + $sign * $step * $site_width}]
+                if {[free_place $inst $candidate $new_y $width] && ![rail_conflict $new_rail [flop_cuts $master $candidate $new_orient]]} {
+                    set target [list $candidate $new_y $new_orient]
+                    break
+                }
+            }
+        }
+        if {$target ne ""} {
+            break
+        }
+    }
+    if {$target eq ""} {
+        incr stuck
+        continue
+    }
+    lassign $target new_x new_y new_orient
+    for {set site $x} {$site < $x + $width} {incr site $site_width} {
+        unset taken($y,$site)
+    }
+    for {set site $new_x} {$site < $new_x + $width} {incr site $site_width} {
+        set taken($new_y,$site) $inst
+    }
+    $inst setOrient $new_orient
+    $inst setLocation $new_x $new_y
+    incr moved
+}
+puts "route: $moved scan flops moved clear of the rails' V1 cuts, $stuck left beside them"
 
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 
