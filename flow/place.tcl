@@ -5,6 +5,29 @@ design_settings
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the repair buffers of the macros' read data gather at each channel's mouth, where the rails
+# drew about 33 uA/um and dropped the most (run 13). Partial blockages keep the first rows there
+# at half density while the cells are placed, so that the buffers spread over more rails. They
+# are taken out again before the placement is checked, since they lie over fixed taps
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set core [$block getCoreArea]
+set mouth_rows 10
+set mouth_width 6.0
+set mouths {}
+foreach channel [$block getBlockages] {
+    set box [$channel getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$core yMin] [$core yMax]] {
+        expr {$value / double($dbu)}
+    }] x0 y0 x1 y1 core_y0 core_y1
+    foreach {low high} [list [expr {$y0 - $mouth_rows * $row_height}] $y0 $y1 [expr {$y1 + $mouth_rows * $row_height}]] {
+        if {$low >= $core_y0 && $high <= $core_y1} {
+            lappend mouths [create_blockage -region [list [expr {$x0 - $mouth_width}] $low [expr {$x1 + $mouth_width}] $high] \
+                -max_density 50]
+        }
+    }
+}
+puts "placement: [llength $mouths] channel mouths at half density"
+
 # placement
 global_placement -timing_driven -routability_driven -density 0.35
 estimate_parasitics -placement
@@ -22,6 +45,9 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 improve_placement
 optimize_mirroring
+foreach mouth $mouths {
+    odb::dbBlockage_destroy $mouth
+}
 check_placement -verbose
 
 # supply pins of the new cells
