@@ -10,6 +10,13 @@ set block [ord::get_db_block]
 source flow/rail_cuts.tcl
 puts "final: [rail_cut_conflicts] scan flops beside the rails' V1 cuts"
 
+# the routing stage's V1 obstructions beside the rails' via stacks
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V1"} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # layout, netlist without the physical-only cells, and constraints as the flow saw them
 write_def $build_dir/9_final.def
 write_verilog -remove_cells [concat $tap_master $filler_masters] \

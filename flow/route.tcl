@@ -108,6 +108,28 @@ foreach inst [$block getInsts] {
 }
 puts "route: $moved scan flops moved clear of the rails' V1 cuts, $stuck left beside them"
 
+# the router does not know V1.S.3 either, and put signal cuts beside the stacks' cuts (89
+# markers in the sampled windows of run 13 without this). Each stack's V1 array gets an
+# obstruction 30 nm larger on every side for routing, and the final stage takes them out
+set tech [ord::get_db_tech]
+set v1 [$tech findLayer V1]
+set keep_out [expr {round(0.030 * [$block getDbUnitsPerMicron])}]
+set obstructions 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] || [$wire getBlockVia] eq "NULL" || [[[$wire getBlockVia] getBottomLayer] getName] ne "M1"} {
+                continue
+            }
+            set box [$wire getBox]
+            odb::dbObstruction_create $block $v1 [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+                [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
+            incr obstructions
+        }
+    }
+}
+puts "route: $obstructions V1 obstructions around the rails' via stacks"
+
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 
 # repair on extracted wires, routed again where it changes the design
