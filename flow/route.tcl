@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
     set target ""
 
     # along its own row first, then in the rows next to it, which have the other orientation
-    foreach shift {0 -1 1 -2 2} {
+    foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
         set new_y [expr {$y + $shift * $row_height}]
         if {![dict exists $row_orients $new_y]} {
             continue
