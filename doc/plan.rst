@@ -350,9 +350,9 @@ Cells are LVT, with SLVT on at most 32% of the cells, the clock tree among them.
 Power
 -----
 
-M9 straps run north to south over the whole die, and via stacks join them to the M1 rails of the standard cells. Over each macro, M8 straps lie along the macro's M4 supply stripes, which run east to west in all four orientations used, and via stacks join each M8 strap to the stripes below and to M9 above. The M9 straps are also the block's supply pins.
+M9 straps run north to south over the whole die in pairs of one VSS and one VDD strap, at a pitch of about 5.4 um, and via stacks join them to the M1 rails of the standard cells. No strap comes near a macro edge that faces rows, and a pair stands over the rows' halo on each such edge, so that no rail runs far past its last stack. Over each macro, M8 straps lie along the macro's M4 supply stripes, which run east to west in all four orientations used, and via stacks join each M8 strap to the stripes below and to M9 above. The M9 straps are also the block's supply pins.
 
-Static IR drop must stay within 2.5% of the supply on each rail, which is 17.5 mV at the nominal 0.7 V. The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro, all reading every cycle, so 32 × 3 + 8 × 1.5 = 108 mW, or 154 mA at 0.7 V. Each band draws 48 mW of it. Standard cell power is added from the activity of the workload run once that run exists. The 2.5% is the block's share, measured at its supply pins, and the levels above add their drops to it.
+Static IR drop must stay within 2.5% of the supply on each rail, which is 17.5 mV at the nominal 0.7 V. The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro, all reading every cycle, so 32 × 3 + 8 × 1.5 = 108 mW, or 154 mA at 0.7 V. Each band draws 48 mW of it. The sign-off takes the standard cells' power from the activity of the workload run, which gave 194 mW at TT beside the macros' 108 mW in run 12. The 2.5% is the block's share, measured at its supply pins, and the levels above add their drops to it.
 
 Test
 ----

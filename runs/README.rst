@@ -132,6 +132,15 @@ Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unl
      - 0
      - 0 (router); 6 V1.S.3 in the deck's sampled windows
      - 90,256 cells, 13,215 um2, SLVT 3.4%
+   * - 13 port buffers, second setup repair, paired M9 straps, flop moves and V1 obstructions, half density at channel mouths
+     - RTL of 446ac54 / the commit that records this run
+     - GDS, views and the whole sign-off
+     - +67.9 (whole sign-off, layout 13d)
+     - 0
+     - +2.7 (whole sign-off, func and shift, layout 13d)
+     - 0
+     - 0 (router); V1.S.3 in the sampled windows: 12, 30, 89 and 0 on layouts 13a to 13d
+     - 90,426 cells with a function, 13,220 um2, SLVT 3.8% (layout 13d)
 
 Run 1: synthesis at each collector count
 ----------------------------------------
@@ -259,3 +268,96 @@ The project's own checks on run 12's final DEF all pass: clk insertion 370.0 ps 
 Placement of run 12 missed timing with ideal clocks (-142.7 ps on the feed select path) where run 10 met it (-2.6 ps) on the same RTL. The clock tree stage closes it in both runs. The miss is listed as ``place_setup_slack``.
 
 Not run on run 12: the whole sign-off (only the four checks above), gate-level simulation and LVS, which passed on run 10. The sign-off's DRC deck ran on a sample of 245 of the die's 1,221 windows in both runs.
+
+Run 13: port buffers, placement repair, power grid and V1 spacing
+-----------------------------------------------------------------
+
+Run 13 took the items that run 12 left open one by one, on four layouts of the same RTL, each
+judged by ``signoff run --only slack,electrical,drc,ir``. The machine had been replaced, so run
+12 was first rebuilt from its commit. It came out identical (placement -142.7 ps, routed hold
++10.1 ps), and its sign-off drop was 44.7 mV on VDD and 33.7 mV on VSS again.
+
+Placement. After setup repair the legaliser moved cells up to 117 um: global placement leaves
+some cells of the feed select inside the east strip's fence, to which they do not belong, and
+the legaliser puts them and the repair buffers beside them back outside the strip, in the
+centre band. Joining them to the strip's group did not help (-144.6 ps, with cells
+still moved up to 96 um), and its cause was not found. A second setup repair on the legal
+places did: the feed path went from -142.7 ps to +185.6 ps on run 12's netlist, and to
++100.4 ps and then +115.4 ps on the layouts of run 13, whose second legalisation moves no
+cell. The placement goal of -48 ps is met, and ``place_setup_slack`` leaves
+``signoff/pending``.
+
+Port buffers. The floorplan stage now gives 1,225 ports a BUFx2 of their own; the sign-off's
+port buffer item passes from layout 13a on.
+
+Power grid. The voltage files of the sign-off showed two causes. A VDD rail ran 9.5 um past its
+last stack beside the scale bank cluster (44.7 mV at its end), because the former offset
+chooser kept only the VSS straps clear of the macro edges and so set VDD straps right across
+them. And the first rows at the channels' mouths, crowded with the repair buffers of the read
+data, drew about 33 uA/um, so that even a span between two stacks 10.8 um apart dropped
+33.7 mV on VSS. Laid out again on run 12's placement with the sign-off's instance powers
+(analyze_power_grid with the kit's resistances), the former grid read 45.3 and 35.1 mV, which
+matched the sign-off within 1.5 mV, and candidate grids could be judged there in minutes.
+Pairs of straps at 7.2 um gave 19.7 and 17.1 mV, runs of pairs at 5.4 um with 0.4 um gaps
+14.4 and 15.8 mV, but M9 wants 1.0 um between straps that wide (68 router markers on layout
+13b's first try), and with 1.0 um gaps and the pairs just over the rows' halo 14.7 and
+13.1 mV. On the routed layouts the sign-off read:
+
+================  ===========  ===========  ===========
+rail              run 12       layout 13b   layout 13c
+================  ===========  ===========  ===========
+VDD               6.38%        2.30%        1.98%
+VSS               4.82%        2.45%        1.83%
+================  ===========  ===========  ===========
+
+Layout 13b's worst points were again the first rows at the channels' mouths, so layout 13c
+places ten rows there at half density. Both drop rows leave ``signoff/pending``.
+
+V1.S.3. The deck's markers lie at the ends of the rails' V1 arrays. On layout 13b, whose router
+was kept away from the arrays by V1 obstructions, the markers inspected in the GDS were all
+between an array cut and one of the two V1 cuts that the SDFH layout holds 27 nm from its rail
+(30 markers). Layout 13c moved those flops clear (1,342 of them, one left) but dropped the
+obstructions, and then showed 89 markers, all between an array cut and a signal VIA12 of the
+router. Layout 13d keeps both.
+
+Hold. On layout 13b the sign-off read -1.0 ps at FF from scan_in[11] to a writeback flop's SI,
+in both modes, where the flow's own timing met by more than 10 ps. The shift stage now keeps
+20 ps in hand, and layout 13c met hold by +15.0 ps over both modes and all corners. Setup
+went from +104.7 ps (run 12) to +28.0 ps on layout 13b, whose denser grid took more routing
+tracks, and back to +76.3 ps on layout 13c.
+
+Layout 13d kept both the flop moves and the obstructions. One flop found no clear place within
+four rows and 120 sites and stays beside a stack, so one V1.S.3 marker may stand outside the
+deck's sampled windows. The obstructions hindered the shift stage's hold repair, which stopped
+at +4.0 ps of its 20 ps aim, and layout 13d has 90,426 cells against 99,223 on layout 13c,
+whose hold repair reached the aim.
+
+The whole sign-off of layout 13d (``signoff run signoff/lillebaelt_oc.toml --record``) took
+about 43 minutes and recorded ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed        (VDD 1.97%, VSS 1.82%)
+   PASS  drc          3 of 3 items passed        (245 of 1221 windows)
+   PASS  lvs          7 of 7 items passed
+   FAIL  clocks       14 of 16 items passed, 2547 s
+         fail slew/func/TT: 65.066 ps (at most 60), collector[0].u_collector.operand[1].slice[3].element_data[251]$_DFF_P_/CLK; 125 of 14493 pins over
+         fail slew/shift/TT: 65.066 ps (at most 60), ...
+   SIGNOFF FAIL lillebaelt_oc (not signed off): 27 passed; failed: clocks
+
+Setup slack is +67.9 ps and hold +2.7 ps, the worst over both modes and three corners, and the
+power is 301.9 mW at TT. The tree is built for a 90 ps slew at SS, about 63 ps at TT, and
+runs 10 and 12 stayed under the 60 ps that the sign-off holds at TT. The project's clock
+check reads 386.7 ps of insertion and 61.2 ps of skew at SS (370.0 and 36.5 ps in run 12):
+the tree has the same stages as before, and its wires now run among twice as many rail stacks
+on M6 and M7. A trial of the tree stage with BUFx24 in its buffer list made the builder's own
+latency worse (392 against 380 ps) and was not kept. The slew and the two clock figures are
+listed in ``signoff/pending``; a tighter slew target for the tree is the next step.
+
+The project's other checks on layout 13d pass: utilization 58.5% routed, SLVT 3.8%, the bank
+slack table (worst read +254.9 ps at element bank 3, worst grant +147.8 ps at element bank 4),
+the floorplan and chain rules, the scan shift simulation through all 16 chains, and the routed
+design check. Not run on run 13: gate-level four-state simulation from random starts, and
+the deck's windows outside its sample.

@@ -4,29 +4,29 @@ Lillebaelt-OC is the block-scaled operand collector of one tensor sub-partition 
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run 10 in `runs/README.rst` (RTL of commit 446ac54, flow of 6183dbe; run 12 differs only in the power straps and the repairs) at `NUM_COLLECTORS` = 3: element banks in the north and south bands, four slices west to east with their pin channels, the scale banks in the middle of the center band, and the feed output stage in the east strip.
+The picture is the routed layout of run 13 in `runs/README.rst` (RTL of commit 446ac54, flow of the commit that records it) at `NUM_COLLECTORS` = 3: element banks in the north and south bands, four slices west to east with their pin channels, the scale banks in the middle of the center band, and the feed output stage in the east strip.
 
-**This design is not signed off.** The flow runs from RTL to GDS and the hand-off views. The whole sign-off of run 10 ended SIGNOFF FAIL on IR drop, DRC, shift-mode hold, slew and port buffers; run 12 fixed hold and slew, and its partial sign-off (slack, electrical, drc, ir) still misses IR drop, one DRC rule and 16 port buffers. These misses stand in `signoff/pending` with their figures.
+**This design is not signed off.** The flow runs from RTL to GDS and the hand-off views. The whole sign-off of run 13 ended SIGNOFF FAIL with 27 checks passed and one failed: 125 of the 14,493 clock pins exceed the 60 ps clock slew limit at TT (65.1 ps). Setup, hold, IR drop, DRC, LVS, electrical rules, equivalence, the bench, coverage and mutants all pass. The project's own clock check also finds the clk insertion delay 6.7 ps and the skew 1.2 ps over their limits at SS. These misses stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | sign-off setup slack +104.7 ps, hold +8.5 ps over func and shift at SS, TT and FF | run 12, sign-off slack check |
-| placed timing | within about 5% of the period (-48 ps) at placement | -142.7 ps with ideal clocks (open; -2.6 ps in run 10 on the same RTL) | run 12 |
-| latency, request to feed | at most 6 cycles, equal for every bank | 4 cycles on each of 8 element and 4 scale banks | bench, 118cbc3 |
-| feed throughput | 2.4 Tb/s | 2,420.2 Gb/s | bench workload run, 118cbc3 |
-| size | about 80,000 placed cells, `NUM_COLLECTORS` 1 to 3 | N = 3: 72,122 cells after placement (nearest of 48,389 / 59,244 / 72,122), 90,256 routed | runs 1, 4, 5, 10, 12 |
-| starting utilization | 56% | 56.0% at the floorplan, 58.5% routed | run 12, check-utilization |
+| clock | 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | sign-off setup slack +67.9 ps, hold +2.7 ps, the worst over func and shift at SS, TT and FF | run 13, whole sign-off |
+| placed timing | within about 5% of the period (-48 ps) at placement | met: worst slack +115.4 ps with ideal clocks | run 13 |
+| latency, request to feed | at most 6 cycles, equal for every bank | 4 cycles on each of 8 element and 4 scale banks | bench, run 13 whole sign-off |
+| feed throughput | 2.4 Tb/s | 2,420.2 Gb/s | bench workload run, run 13 whole sign-off |
+| size | about 80,000 placed cells, `NUM_COLLECTORS` 1 to 3 | N = 3: 72,553 cells after placement (trial placements 48,389 / 59,244 / 72,122 at N = 1, 2, 3), 90,426 routed | runs 1, 4, 5, 10, 13 |
+| starting utilization | 56% | 56.0% at the floorplan, 58.5% routed | run 13, check-utilization |
 | outline | aspect ratio 1.0 to 1.25 | 360.3 x 320.5 um die, core aspect 1.13 | run 12 |
-| bench coverage and mutants | 90% of lines and branches | 100% and 100%; 30 of 30 and 20 of 20 mutants caught | sign-off function checks, 118cbc3 |
-| clock insertion and skew | at most 380 ps and 60 ps | clk 370.0 ps and 36.5 ps at SS (304.3 / 31.1 at TT, 273.8 / 36.3 at FF), hclk 117.7 ps and 14.5 ps | run 12, check-clock |
-| Vt mix | SLVT at most 32% of cells | 3.4% (3,087 of 90,256) | run 12, check-vt |
-| static IR drop | at most 2.5% per rail | VDD 6.38%, VSS 4.82% (open) | run 12, sign-off ir check |
-| scan | 16 chains, balanced within 10% | 16 chains of 905 to 906 flops, one lockup latch, shift simulated through all 16 | run 12, check-scan |
-| DRC and LVS | no class of error beyond a stock block's | router clean; deck: 6 V1.S.3 markers in the windows it ran (open); LVS passes | run 12 and run 10 sign-off |
-| bank read and grant slack | table for each bank | worst read +217.9 ps (element bank 7), worst grant +160.6 ps (element bank 4), in `runs/bank_slack.rst` | run 12, check-bank-slack |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (run 10: 23 checks passed, failed ir, drc, slack, electrical, record) | sign-off of run 10 |
+| bench coverage and mutants | 90% of lines and branches | 100% and 100%; 30 of 30 and 20 of 20 mutants caught | run 13, whole sign-off |
+| clock insertion and skew | at most 380 ps and 60 ps | clk 386.7 ps and 61.2 ps at SS (open), 310.7 / 42.2 at TT, 274.4 / 42.6 at FF; hclk 120.6 ps and 13.5 ps | run 13, check-clock |
+| Vt mix | SLVT at most 32% of cells | 3.8% (3,397 of 90,426) | run 13, check-vt |
+| static IR drop | at most 2.5% per rail | VDD 1.97%, VSS 1.82% | run 13, whole sign-off |
+| scan | 16 chains, balanced within 10% | 16 chains of 905 to 906 flops, one lockup latch, shift simulated through all 16 | run 13, check-scan |
+| DRC and LVS | no class of error beyond a stock block's | router clean; deck clean in the 245 windows it ran; LVS passes | run 13, whole sign-off |
+| bank read and grant slack | table for each bank | worst read +254.9 ps (element bank 3), worst grant +147.8 ps (element bank 4), in `runs/bank_slack.rst` | run 13, check-bank-slack |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, clocks failed on clock slew at TT | run 13, whole sign-off |
 
 Every slack and drop figure rests on the macros' typical-only view and is an estimate. The open items are listed in `signoff/pending`.
 
