@@ -76,3 +76,8 @@ min = 2400
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 6
+
+# outline from the 56% starting utilization at NUM_COLLECTORS = 3 (360.3 x 320.5 um)
+[[goal]]
+figure = "die_area_um2"
+max = 116000
