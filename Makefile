@@ -15,7 +15,7 @@ NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
 export FLOW_HOME PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state eqcheck eqcheck-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
+.PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views handoff check-views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state reset-four-state-netlist equivalence equivalence-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
 
@@ -99,13 +99,16 @@ scan: scan_stitch $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
 $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/4_scan.odb
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
-# hand-off views: GDS by the layout merge, Liberty of each corner in a session of its own
+# hand-off views: GDS by the layout merge, parasitics and Liberty of each corner in a session of its own
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 VIEW_CORNERS := slow typical fast
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
-VIEW_LIBS := $(foreach grade,ss tt ff,$(BUILD_DIR)/views/$(DESIGN)_$(grade).lib)
+VIEW_GRADES := ss tt ff
+VIEW_LIBS := $(foreach grade,$(VIEW_GRADES),$(BUILD_DIR)/views/$(DESIGN)_$(grade).lib)
+VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
+VIEW_CLOCKS := $(VIEW_LIBS:.lib=_clocks.tsv)
 
 $(BUILD_DIR)/9_final.def: $(BUILD_DIR)/9_final.odb
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
@@ -114,16 +117,50 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def flow/gds.py
 	$(call run_logged,$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(KIT_LEFS:%=--lef %) $(KIT_GDS:%=--gds %) --allow-empty 'fakeram7_.*' --out $@,$(BUILD_DIR)/9_final_gds.log)
 
-$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/9_final.odb flow/views.tcl
+$(BUILD_DIR)/views/$(DESIGN)_%.lib $(BUILD_DIR)/views/$(DESIGN)_%.spef $(BUILD_DIR)/views/$(DESIGN)_%_clocks.tsv: \
+	  $(BUILD_DIR)/9_final.odb flow/views.tcl
 	$(call run_logged,VIEW_CORNER=$(word $(call grade_index,$*),$(VIEW_CORNERS)) $(FLOW_ENV) $(PNR_RUN) flow/views.tcl,$(BUILD_DIR)/views/$*.log)
 
 grade_index = $(if $(filter ss,$(1)),1,$(if $(filter tt,$(1)),2,3))
 
-views: $(BUILD_DIR)/9_final.gds $(VIEW_LIBS)
+$(BUILD_DIR)/views/$(DESIGN)_physical.v $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/9_final.odb
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+views: $(BUILD_DIR)/9_final.gds $(VIEW_LIBS) $(VIEW_SPEFS)
 	@ls -l $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/views
 
-# layout pictures: the routed design for the README, the placed one for the layout notes
+# one folder for the integration, copied whole from the build so that it never mixes two runs
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_VIEWS := $(BUILD_DIR)/views/$(DESIGN).v $(BUILD_DIR)/views/$(DESIGN)_physical.v $(BUILD_DIR)/views/$(DESIGN).lef \
+	$(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_CLOCKS) $(SDC_FILES) $(BUILD_DIR)/scan_chains.txt
+
+$(HANDOFF_DIR)/SHA256SUMS: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/9_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(BUILD_DIR)/9_final.def $(HANDOFF_DIR)/$(DESIGN).def
+	cp $(BUILD_DIR)/9_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum $(DESIGN)* $(notdir $(SDC_FILES)) scan_chains.txt > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+	@ls -l $(HANDOFF_DIR)
+
+# every view read back in fresh sessions: the block as a cell of its LEF and Liberty against the port
+# budgets, and flat from the netlist and each corner's parasitics. A truncated Liberty must fail it.
+VIEW_CHECK_DIR := $(BUILD_DIR)/view_check
+
+check-views: $(HANDOFF_DIR)/SHA256SUMS
+	@mkdir -p $(VIEW_CHECK_DIR)
+	bash tests/cases/view_check_faults.sh $(HANDOFF_DIR) $(VIEW_CHECK_DIR)/faults '$(PNR_RUN)'
+	$(PYTHON) checks/view_check.py --handoff $(HANDOFF_DIR) --design $(DESIGN) --work $(VIEW_CHECK_DIR) --runner '$(PNR_RUN)'
+
+# layout pictures: the floorplan and the routed design for the README, the placed one for the layout notes
+CLOCK_TRUNK_PREFIX := clk_trunk
+
 picture: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/3_place.def
+	$(KLAYOUT_PYTHON) flow/floorplan_picture.py --def $(BUILD_DIR)/9_final.def $(KIT_LEFS:%=--lef %) \
+	  --trunk-prefix $(CLOCK_TRUNK_PREFIX) --out doc/floorplan.png
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_final.def $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl
 	convert $(BUILD_DIR)/9_final.png -resize 560x doc/layout.png
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl
@@ -176,19 +213,23 @@ check-route: $(BUILD_DIR)/8_eco.odb
 reset-four-state:
 	bash tools/reset_four_state.sh build
 
+# the final netlist from an unknown state with the macro and cell models, and a cut reset that must fail
+reset-four-state-netlist: $(BUILD_DIR)/views/$(DESIGN).v
+	bash tools/reset_four_state_netlist.sh $(BUILD_DIR)/views/$(DESIGN).v $(BUILD_DIR)/reset_four_state_netlist
+
 # equivalence of the flow's last netlist and the rtl, and a planted fault that the proof must find
 EQUIV_NETLIST := $(BUILD_DIR)/views/$(DESIGN).v
-EQUIV_FAULT := tests/cases/eqcheck_feed_valid_inverted.sed
+EQUIV_FAULT := tests/cases/equivalence_feed_valid_inverted.sed
 EQUIV_ENV := DESIGN=$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) RTL_FILES='$(RTL_FILES)' SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out
 
 $(BUILD_DIR)/views/$(DESIGN).v: $(BUILD_DIR)/9_final.odb
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
-eqcheck: $(EQUIV_NETLIST)
-	$(EQUIV_ENV) $(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/eqcheck
+equivalence: $(EQUIV_NETLIST)
+	$(EQUIV_ENV) $(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/equivalence
 
-eqcheck-fault: $(EQUIV_NETLIST)
-	$(EQUIV_ENV) $(EQUIV_RUN) --expect-fail $(EQUIV_FAULT) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/eqcheck_fault
+equivalence-fault: $(EQUIV_NETLIST)
+	$(EQUIV_ENV) $(EQUIV_RUN) --expect-fail $(EQUIV_FAULT) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/equivalence_fault
 
 # layout checks of the targets that sign-off does not measure, on the final DEF. Extraction and the
 # timing sessions run on the place-and-route tool, which takes OpenROAD's commands.
@@ -233,12 +274,13 @@ check-vt: $(CHECK_DEF)
 # the whole sign-off of a clean build, then the project's own checks; its misses are the next work
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
-	$(MAKE) check-clock check-bank-slack check-utilization check-vt check-scan reset-four-state eqcheck
+	$(MAKE) check-clock check-bank-slack check-utilization check-vt check-scan reset-four-state reset-four-state-netlist equivalence
 
 ci: model bench reset-four-state place early check-floorplan check-floorplan-faults check-scan check-place-timing \
-	check-route eqcheck eqcheck-fault
+	check-route equivalence equivalence-fault
 
 clean:
-	rm -rf $(BUILD_DIR)/synth build/count_* $(BUILD_DIR)/views $(BUILD_DIR)/scan_shift $(BUILD_DIR)/scan_shift_faults $(BUILD_DIR)/eqcheck $(BUILD_DIR)/eqcheck_fault
+	rm -rf $(BUILD_DIR)/synth build/count_* $(BUILD_DIR)/views $(BUILD_DIR)/scan_shift $(BUILD_DIR)/scan_shift_faults $(BUILD_DIR)/equivalence $(BUILD_DIR)/equivalence_fault \
+	  $(HANDOFF_DIR) $(VIEW_CHECK_DIR)
 	rm -f $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 5_cts 6_grt 7_route 7_shift 8_eco 9_final,$(addprefix $(BUILD_DIR)/$(stage),.odb .sha256 .log)) \
 	  $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds

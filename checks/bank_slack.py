@@ -11,7 +11,7 @@ parser.add_argument("--spef", help="parasitics of the DEF; without it a routed D
 parser.add_argument("--work", help="folder for the session's log and its measurement")
 parser.add_argument("--measured", help="measurement of an earlier session, judged without running one")
 parser.add_argument("--table", required=True, help="reStructuredText file to write")
-parser.add_argument("--run", help="name of the run, for the table's heading (default: DEF and commit)")
+parser.add_argument("--run", default=os.environ.get("RUN_NAME"), help="name of the run for the table's heading (default: RUN_NAME)")
 parser.add_argument("--sdc", help="func mode constraints (default constraints/func.sdc)")
 parser.add_argument("--runner", default=sessions.RUNNER, help="command that runs a Tcl script of OpenROAD commands")
 parser.add_argument("--pending", default="signoff/pending")
@@ -83,16 +83,16 @@ for key in ("def", "parasitics", "corner"):
     if key not in meta:
         fail(f"{measured} does not name its {key}")
 
-# table
+# table, named by run and commit rather than by the layout's path
+try:
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=sessions.ROOT,
+                            capture_output=True, text=True, check=True).stdout.strip()
+except (OSError, subprocess.CalledProcessError):
+    commit = "unknown"
 if arguments.run:
-    run = arguments.run
+    run = f"run {arguments.run} at commit {commit}"
 else:
-    try:
-        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=sessions.ROOT,
-                                capture_output=True, text=True, check=True).stdout.strip()
-    except (OSError, subprocess.CalledProcessError):
-        commit = "unknown"
-    run = f"{meta['def']} at commit {commit}"
+    run = f"an unnamed run's {os.path.basename(meta['def'])} at commit {commit}"
 header = ["bank", "read ps", "worst read path ends at", "grant ps", "worst grant path starts at"]
 body = []
 for kind, index, _ in BANKS:

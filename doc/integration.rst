@@ -6,22 +6,135 @@ Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each te
 Hand-off views
 --------------
 
-The views are built by ``make views`` from a clean checkout and are not committed. Each lies under ``build/lillebaelt_oc/``. The figures of run 12 (runs/README.rst) describe them. The block is not signed off, and its open items stand in signoff/pending.
+``make handoff`` builds the views from a clean checkout into one folder, ``build/lillebaelt_oc/handoff/``, which is copied whole from the build each time so that it never mixes two runs. The views are not committed. The block is not signed off, and its open items stand in signoff/pending.
 
-==================  ===========================================================  ==================================
-view                content                                                      file
-==================  ===========================================================  ==================================
-routed database     placed and routed block, DEF                                 ``9_final.def``, ``9_final.odb``
-netlist             Verilog netlist with the 16 scan chains, no physical cells   ``views/lillebaelt_oc.v``
-SDC                 ``func`` and ``shift`` modes                                 ``constraints/``, ``views/lillebaelt_oc.sdc``
-LEF abstract        outline, pins, routing and supply blockages                  ``views/lillebaelt_oc.lef``
-Liberty             timing model at SS, TT and FF, one session a corner          ``views/lillebaelt_oc_{ss,tt,ff}.lib``
-GDS                 block layout, macros as their LEF abstracts                  ``9_final.gds``
-SPEF                parasitics of one extraction, valid at every corner          ``views/lillebaelt_oc.spef``
-scan chains         order, clock and kind of every chain element                 ``scan_chains.txt``
-==================  ===========================================================  ==================================
+==================  ================================================================  ===============================================
+view                content                                                           file
+==================  ================================================================  ===============================================
+routed database     placed and routed block, for the place-and-route tool             ``lillebaelt_oc.odb``
+routed DEF          the same layout for OpenROAD and other tools                      ``lillebaelt_oc.def``
+netlist             Verilog netlist with the 16 scan chains, no physical-only cells   ``lillebaelt_oc.v``
+physical netlist    the netlist with taps, fillers and decaps, supplies connected     ``lillebaelt_oc_physical.v``
+SDC                 ``func`` and ``shift`` modes, copies of ``constraints/``           ``func.sdc``, ``shift.sdc``
+LEF abstract        outline, pins, routing and supply blockages                       ``lillebaelt_oc.lef``
+Liberty             timing model at SS, TT and FF                                     ``lillebaelt_oc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+SPEF                parasitics for the SS, TT and FF timing                           ``lillebaelt_oc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+clock tables        clock insertion at SS, TT and FF                                  ``lillebaelt_oc_ss_clocks.tsv`` and so on
+GDS                 block layout, macros as their LEF abstracts                       ``lillebaelt_oc.gds``
+scan chains         order, clock and kind of every chain element                      ``scan_chains.txt``
+checksums           SHA-256 of every file above                                       ``SHA256SUMS``
+==================  ================================================================  ===============================================
 
-The die is 360.3 by 320.5 um at ``NUM_COLLECTORS`` = 3. The worst setup slack on each bank's read and grant paths is given in runs/bank_slack.rst, generated from run 12. The testbench measures 4 cycles from request to feed on each of the 8 element and 4 scale banks. The Liberty models come from the typical-only views of the fakeram macros, so their macro arcs are estimates.
+The die is 360.3 by 320.5 um at ``NUM_COLLECTORS`` = 3. The worst setup slack on each bank's read and grant paths is given in runs/bank_slack.rst. The testbench measures 4 cycles from request to feed on each of the 8 element and 4 scale banks. The Liberty models come from the typical-only views of the fakeram macros, so their macro arcs are estimates.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are the constraints that the sign-off reads. They source its port budget helper, ``/opt/signoff/sdc.tcl``, and must be read after the parasitics with ``::clock_tree_built`` set to 1. Each budget then counts from the clock arrival at one register near the mean arrival (``-reference_pin``), the late arrival for a launch and the early one for a capture.
+
+Parasitics
+~~~~~~~~~~
+
+The sign-off times the slow corner with maximum RC, the fast corner with minimum RC and the typical corner with typical RC. ASAP7 has one set of extraction rules, the platform's ``rcx_patterns.rules``, and the sign-off applies it unscaled at all three corners, with the via resistances of the platform's ``setRC.tcl``. The three SPEF files are extracted the same way, each in the session of its corner, and therefore carry the same parasitics. They differ only by rounding in a few hundred of their 2.9 million coupling capacitances.
+
+=========================  ============  ==================
+file                       RC corner     timing corner
+=========================  ============  ==================
+``lillebaelt_oc_ss.spef``  maximum       SS, 0.63 V, 100 C
+``lillebaelt_oc_tt.spef``  typical       TT
+``lillebaelt_oc_ff.spef``  minimum       FF
+=========================  ============  ==================
+
+The files are written by the place-and-route tool's extraction. OpenROAD's extraction, which the sign-off runs, gave 6% less capacitance in total on the same layout (14% less on the median net) and 1% more resistance. Timed flat at SS from its SPEF, the worst setup slack was 67.4 ps and the worst hold slack 9.4 ps, against 63.9 and 9.7 ps from the hand-off SPEF.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written in a session with its corner alone, with the corner's SPEF and the clocks propagated through the built tree. It is written from ``func.sdc`` without its ``set_driving_cell`` line, which would otherwise be counted into every arc. The arcs count from the ``clk`` and ``hclk`` pins and include the tree's insertion. The setup and hold arcs include the derates of ``func.sdc``. The clock-to-output arcs include none, so the model must be timed with the top's cell delay derates of 5%, as the top's own cells are.
+
+To time the model against the port budgets, the budget reference's arrival is added to each input delay and taken from each output delay. The clock tables give the insertion for a sharp edge at the pin, as the midpoint of the early and late arrival. The earliest and latest are taken over the 14,078 clock pins of the registers and macros of ``clk``, and the mean over its registers alone. The model gives this range with the derates included as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of its ``clk`` pin, 294.4 and 364.9 ps at SS for a sharp edge.
+
+======  ==============  ==================  ================  ===============  =====================================
+corner  clk mean, ps    clk earliest, ps    clk latest, ps    hclk mean, ps    clk budget reference, early / late
+======  ==============  ==================  ================  ===============  =====================================
+SS      331.1           299.9               359.6             100.0            317.4 / 367.7 ps
+TT      265.5           246.6               286.6             79.5             253.1 / 294.0 ps
+FF      231.3           211.4               251.9             69.2             221.0 / 253.4 ps
+======  ==============  ==================  ================  ===============  =====================================
+
+The budget reference is taken from the flat timing below, with the BUFx2 that the constraints put at every input, the clock pins included. That buffer adds about 11 ps to the mean at SS.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make check-views`` reads every view of the folder back in fresh sessions of the place-and-route tool (``checks/view_check.py``, about a minute). It fails on a missing or empty view, a checksum that does not match, a view that does not read, a session report without one of its sections, and a model port group whose slack lies more than 5 ps above or 30 ps below the flat figure. Slack itself is judged by the sign-off. Before that, ``tests/cases/view_check_faults.sh`` requires the check to fail on a copy of the folder whose SS Liberty is cut in half, which does not read, and on one without the TT SPEF. A model written with ideal clocks, tried once, read -207.1 ps of setup slack on the request inputs against +109.1 ps flat and failed the comparison.
+
+========================================  ======================================================  ================================================================
+view                                      read back with                                          result
+========================================  ======================================================  ================================================================
+database                                  ``read_db``                                             block ``lillebaelt_oc``, 299,600 instances, die 360.342 x 320.49 um
+DEF, physical netlist, LEF                the check's parser                                      299,600 components and instances, the same die as the LEF's size
+GDS                                       KLayout's Python module                                 one top cell, ``lillebaelt_oc``, of the die's size
+scan chains                               the check's parser against the DEF                      16 chains of 14,493 elements, all placed
+LEF and Liberty of each corner            ``read_lef``, ``read_liberty`` and a wrapper netlist    3,618 pins alike in both, every port group timed against the
+                                          with the block as one cell, ``func.sdc`` budgets        budgets
+netlist and SPEF of each corner, SDC      ``read_verilog``, ``link_design``, ``read_spef``,       every driver annotated, worst setup and hold, every port group
+of each mode                              ``read_sdc``, one session a corner and mode             timed
+clock tables                              the check's parser                                      a row for ``clk`` and ``hclk``
+========================================  ======================================================  ================================================================
+
+Port group slack
+~~~~~~~~~~~~~~~~
+
+The figures below come from a rebuild of commit 442f9c1. The model's slack is taken against the budgets of ``func.sdc``, and the flat figure from the netlist, the SPEF of the corner and ``func.sdc``. Both take the worst path of the clocked paths through the group's ports, in ps.
+
+===============  =======  =======  =======  =======  =======  =======
+setup            SS                TT                FF
+---------------  ----------------  ----------------  ----------------
+port group       model    flat     model    flat     model    flat
+===============  =======  =======  =======  =======  =======  =======
+request in       109.1    109.1    234.9    234.9    304.5    304.5
+request out      139.4    159.7    242.7    265.5    305.1    318.9
+writeback in     139.9    140.1    248.5    248.6    304.8    304.8
+writeback out    128.4    149.0    220.4    243.2    276.2    290.0
+feed in          114.4    114.5    197.2    197.2    244.2    244.3
+feed out         186.8    207.2    260.7    283.4    303.0    316.7
+AHB in           877.6    877.6    967.4    967.5    1016.8   1016.8
+AHB out          236.5    236.6    271.0    271.1    289.5    289.7
+scan in          183.7    185.2    268.0    268.2    316.4    316.6
+scan out         133.8    154.6    219.6    242.5    266.9    280.9
+resets in        236.5    236.6    271.0    271.1    289.5    289.7
+===============  =======  =======  =======  =======  =======  =======
+
+===============  =======  =======  =======  =======  =======  =======
+hold             SS                TT                FF
+---------------  ----------------  ----------------  ----------------
+port group       model    flat     model    flat     model    flat
+===============  =======  =======  =======  =======  =======  =======
+request in       73.8     73.7     40.4     40.3     24.6     24.5
+request out      77.4     97.9     48.9     64.9     32.0     52.6
+writeback in     35.0     35.0     25.3     25.0     19.2     19.1
+writeback out    206.9    227.6    148.3    171.0    114.2    128.1
+feed in          71.0     71.0     41.0     41.0     24.3     24.2
+feed out         30.6     51.1     14.4     36.9     4.7      18.4
+AHB in           43.8     43.9     22.3     22.4     10.1     10.2
+AHB out          48.7     48.6     33.4     33.3     24.5     24.5
+scan in          58.4     57.7     39.5     38.6     23.5     23.2
+scan out         120.8    141.4    83.0     99.1     61.3     82.0
+resets in        48.7     48.6     33.4     33.3     24.5     24.5
+===============  =======  =======  =======  =======  =======  =======
+
+The inputs agree within 1.5 ps. The ``clk`` outputs read 14 to 23 ps lower on the model, because flat timing credits the clock reconvergence pessimism of the path that the launching register shares with the budget reference, which a cell model cannot hold. The model is therefore the safer figure at the outputs. The set_max_delay bound from the ``hclk`` register at the end of scan chain 15 to ``scan_out[15]`` ignores clock latency, which the model includes, so it is left out of the comparison (95.9 ps flat at SS).
+
+Over the whole block, flat timing gave these worst slacks in ps.
+
+======  ==========  =========  ===========  ==========
+corner  func setup  func hold  shift setup  shift hold
+======  ==========  =========  ===========  ==========
+SS      63.9        9.7        476.0        9.7
+TT      197.2       7.8        605.0        7.8
+FF      244.3       4.0        679.4        4.0
+======  ==========  =========  ===========  ==========
 
 Clocks and resets
 -----------------

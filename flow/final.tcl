@@ -17,15 +17,13 @@ foreach obstruction [$block getObstructions] {
     }
 }
 
-# layout, netlist without the physical-only cells, and constraints as the flow saw them
+# layout, netlists with and without the physical-only cells, and constraints as the flow saw them
 write_def $build_dir/9_final.def
+write_verilog -include_pwr_gnd $views/${design}_physical.v
 write_verilog -remove_cells [concat $tap_master $filler_masters] \
     $views/$design.v
 write_sdc $views/$design.sdc
 
-# the kit has one set of extraction rules, so one parasitics file serves every corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/$design.spef
-
+# parasitics and timing models of each corner come from flow/views.tcl
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 write_db $build_dir/9_final.odb

@@ -47,15 +47,17 @@ The project needs the machine's `signoff` command (the sign-off), the tools that
 |---|---|
 | `make synth` | synthesis at the default `NUM_COLLECTORS` (3) |
 | `make place` | floorplan, power grid and placement, each stage redone only when its inputs change |
-| `make final` | then scan stitching, clock tree, global and detailed routing, ECO and the final netlist, DEF, SDC, SPEF and LEF |
-| `make views` | the GDS by the KLayout merge and a Liberty model for SS, TT and FF |
+| `make final` | then scan stitching, clock tree, global and detailed routing, ECO and the final netlists, DEF, SDC and LEF |
+| `make views` | the GDS by the KLayout merge, and SPEF and a Liberty model for SS, TT and FF |
+| `make handoff` | the views for the integration, in `build/lillebaelt_oc/handoff/` (see `doc/integration.rst`) |
+| `make check-views` | reads every hand-off view back and times the block as a cell and flat, after its bad inputs |
 | `make count` | synthesis at 1, 2 and 3 collectors |
 | `make model` | the reference model's self-test |
 | `make bench` | `signoff run signoff/lillebaelt_oc.toml --only lock,design,bench,coverage,mutants` |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan`, `check-scan`, `check-route` | the project's own floorplan and chain rules, scan shift simulation and routed design check |
 | `make reset-four-state` | the four-state reset simulation |
-| `make eqcheck` | equivalence of the final netlist and the RTL |
+| `make equivalence` | equivalence of the final netlist and the RTL (`make equivalence-fault` plants a fault that it must find) |
 | `make check-clock`, `check-bank-slack`, `check-utilization`, `check-vt` | the project's checks of clock insertion and skew, bank slack, utilization and Vt mix on the final DEF |
 | `make signoff` | the whole sign-off of a clean build, then the project's own checks |
 | `make picture` | redraws `doc/layout.png` and `flow/place.png` |
