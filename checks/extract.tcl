@@ -29,6 +29,10 @@ if {!$routed} {
     error "$::env(CHECK_DEF) has no routed signal wires to extract"
 }
 
+# cut resistances of the platform, as the sign-off extracts them. Without them the pattern
+# rules' own cuts read the clock insertion about 35 ps later than the sign-off does (run 14)
+source $platform_dir/setRC.tcl
+
 # the pattern rules hold one process corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

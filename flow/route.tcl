@@ -71,14 +71,14 @@ foreach inst [$block getInsts] {
     set target ""
 
     # along its own row first, then in the rows next to it, which have the other orientation
-    foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
+    foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
         set new_y [expr {$y + $shift * $row_height}]
         if {![dict exists $row_orients $new_y]} {
             continue
         }
         set new_orient [expr {$shift % 2 == 0 ? $orient : [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]}]
         set new_rail [expr {$new_orient in {R0 MY} ? $new_y : $new_y + $row_height}]
-        for {set step [expr {$shift == 0 ? 1 : 0}]} {$step <= 120 && $target eq ""} {incr step} {
+        for {set step [expr {$shift == 0 ? 1 : 0}]} {$step <= 400 && $target eq ""} {incr step} {
             foreach sign {1 -1} {
                 set candidate [expr {$x + $sign * $step * $site_width}]
                 if {[free_place $inst $candidate $new_y $width] && ![rail_conflict $new_rail [flop_cuts $master $candidate $new_orient]]} {
@@ -107,6 +107,9 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "route: $moved scan flops moved clear of the rails' V1 cuts, $stuck left beside them"
+if {$stuck} {
+    error "route: $stuck scan flops found no place clear of the rails' V1 cuts"
+}
 
 # the router does not know V1.S.3 either, and put signal cuts beside the stacks' cuts (89
 # markers in the sampled windows of run 13 without this). Each stack's V1 array gets an
