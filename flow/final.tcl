@@ -8,7 +8,11 @@ file mkdir $views
 
 set block [ord::get_db_block]
 source flow/rail_cuts.tcl
-puts "final: [rail_cut_conflicts] scan flops beside the rails' V1 cuts"
+set beside [rail_cut_conflicts]
+puts "final: $beside scan flops beside the rails' V1 cuts"
+if {$beside} {
+    error "final: $beside scan flops stand beside the rails' V1 cuts, which the deck's V1.S.3 fails"
+}
 
 # the routing stage's V1 obstructions beside the rails' via stacks
 foreach obstruction [$block getObstructions] {
