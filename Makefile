@@ -272,8 +272,11 @@ check-vt: $(CHECK_DEF)
 	openroad -python -exit -no_splash checks/vt_mix.py --def $(CHECK_DEF)
 
 # the whole sign-off of a clean build, then the project's own checks; its misses are the next work
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check holds later runs to
+SIGNOFF_ARGS :=
+
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff
 	$(MAKE) check-clock check-bank-slack check-utilization check-vt check-scan reset-four-state reset-four-state-netlist equivalence
 
 ci: model bench reset-four-state place early check-floorplan check-floorplan-faults check-scan check-place-timing \
