@@ -156,11 +156,9 @@ check-views: $(HANDOFF_DIR)/SHA256SUMS
 	$(PYTHON) checks/view_check.py --handoff $(HANDOFF_DIR) --design $(DESIGN) --work $(VIEW_CHECK_DIR) --runner '$(PNR_RUN)'
 
 # layout pictures: the floorplan and the routed design for the README, the placed one for the layout notes
-CLOCK_TRUNK_PREFIX := clk_trunk
-
 picture: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/3_place.def
 	$(KLAYOUT_PYTHON) flow/floorplan_picture.py --def $(BUILD_DIR)/9_final.def $(KIT_LEFS:%=--lef %) \
-	  --trunk-prefix $(CLOCK_TRUNK_PREFIX) --out doc/floorplan.png
+	  --out doc/floorplan.png
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_final.def $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl
 	convert $(BUILD_DIR)/9_final.png -resize 560x doc/layout.png
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl

@@ -6,13 +6,12 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-parser = argparse.ArgumentParser(description='draw the floorplan of a routed DEF: macros, slices, strips, supply straps and clock trunk')
+parser = argparse.ArgumentParser(description='draw the floorplan of a routed DEF: macros, slices, strips, supply straps and clock tree')
 parser.add_argument('--def', dest='def_file', required=True)
 parser.add_argument('--lef', action='append', default=[], required=True)
 parser.add_argument('--out', required=True)
 parser.add_argument('--width', type=int, default=560, help='picture width in pixels')
-parser.add_argument('--clock', default='clk', help='clock port whose trunk is drawn')
-parser.add_argument('--trunk-prefix', default='clk_trunk', help='name prefix of the trunk buffers')
+parser.add_argument('--clock', default='clk', help='clock port whose tree is drawn')
 parser.add_argument('--tree-prefix', default='clkbuf', help='name prefix of the clock tree buffers')
 parser.add_argument('--clock-layers', default='M6,M7', help='routing layers of the clock wires drawn')
 args = parser.parse_args()
@@ -134,7 +133,7 @@ for slice_index in sorted({slice_index for _, slice_index in element_macros}):
     slices.append(db.DBox(min(box.left for box in columns), core.bottom, max(box.right for box in columns), core.top))
 strips = [db.DBox(core.left, core.bottom, slices[0].left, core.top), db.DBox(slices[-1].right, core.bottom, core.right, core.top)]
 
-# clock trunk from the port, or the port's whole buffered tree while no trunk buffer exists
+# the port's buffered tree down to the clock gates
 drivers = {}
 loads = collections.defaultdict(list)
 for net, pins in connections.items():
@@ -147,21 +146,16 @@ for net, pins in connections.items():
         else:
             loads[net].append(inst)
 clock_nets = {net for net, driver in drivers.items() if driver == 'PIN'}
-trunk = {net for net, driver in drivers.items() if driver.startswith(args.trunk_prefix)}
-if trunk:
-    clock_label = 'clock trunk'
-    clock_nets |= trunk
-else:
-    clock_label = f'{args.clock} tree, ' + ' and '.join(args.clock_layers.split(','))
-    outputs_of = collections.defaultdict(list)
-    for net, driver in drivers.items():
-        outputs_of[driver].append(net)
-    pending = list(clock_nets)
-    while pending:
-        for inst in loads[pending.pop()]:
-            if inst.startswith(args.tree_prefix):
-                pending += [net for net in outputs_of[inst] if net not in clock_nets]
-                clock_nets.update(outputs_of[inst])
+clock_label = f'{args.clock} tree, ' + ' and '.join(args.clock_layers.split(','))
+outputs_of = collections.defaultdict(list)
+for net, driver in drivers.items():
+    outputs_of[driver].append(net)
+pending = list(clock_nets)
+while pending:
+    for inst in loads[pending.pop()]:
+        if inst.startswith(args.tree_prefix):
+            pending += [net for net in outputs_of[inst] if net not in clock_nets]
+            clock_nets.update(outputs_of[inst])
 print(f'picture: {len(element_macros)} element and {len(scale_macros)} scale macros, {len(slices)} slices, '
       f'{len(clock_nets)} nets in the {clock_label}')
 
