@@ -44,13 +44,13 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - serious
      - SLVT clock buffers and gates, clock wires on M6 and M7 with a non-default rule, about 300 to 320 ps (estimate).
      - clock insertion and skew script at SS after the tree is built, signoff clocks
-     - not yet run (no clock tree yet)
+     - run 14: 336.1 ps at SS by the clock script (runs/README.rst, run 14); BUFx24 on the tree's upper levels, SLVT throughout
    * - DR-6
      - A hand-built trunk leaves the gated branches unbalanced, because the tree builder then balances only below the trunk. The collector and feed clock gates add about 28 ps (estimate) that the ungated port registers lack, against 60 ps of skew and 30 ps at the port registers.
      - serious
      - The tree builder balances the whole tree, gated branches included. A trunk is used only if insertion is missed.
      - clock insertion and skew script at each corner with the west and east strip port registers listed, signoff clocks
-     - not yet run (no clock tree yet)
+     - run 14: skew 37.7, 33.1 and 34.6 ps at SS, TT and FF, port registers within 19 ps of their mean. A hand trunk was tried and measured worse (runs/README.rst, run 14), so the builder balances the whole tree
    * - DR-7
      - The arbitration budget left out the write request's trip from the west strip and the inverter after the scan flip-flop's QN output, which bring it to about 850 of 952 ps. Writeback data from the west strip to the farthest macro of slice 3 took 410 to 480 ps against 350 ps available (estimates).
      - minor
@@ -80,7 +80,7 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - minor
      - State and valid flip-flops are ungated and take the synchronous reset. Pure data flip-flops carry no reset. The request flip-flop of each crossing takes the reset of its own domain, so that every power-up order leaves it known.
      - signoff gatesim from random and all-ones starts, four-state reset simulation from X (``tests/cases/reset_four_state_tb.sv``) with the resets together, main first, fabric first and at random, and two bad inputs that it must fail on
-     - four-state reset simulation passes in all four orders and fails on both bad inputs. The bench passes from reset, in four states and from random starts. Gate-level runs not yet run.
+     - four-state reset simulation passes in all four orders and fails on both bad inputs. The bench passes from reset, in four states and from random starts. The routed netlist of run 14 passes the four-state reset simulation from an all-unknown start in three power-up orders at three hclk phases (make reset-four-state-netlist), and the sign-off gatesim check on it.
    * - DR-12
      - The plan's own estimate of 12,000 shared cells and 14,000 per collector before buffering makes the sizing rule choose 3 collectors, while the plan and its outline were drawn for 2.
      - minor

@@ -148,7 +148,17 @@ port           location           hook-up
 ``hresetn``    north edge         active low, asserted and released synchronously to ``hclk``
 =============  =================  ================================================================
 
-The block builds its own ``clk`` tree from the corner pin, with an insertion delay of at most 380 ps and a skew of at most 60 ps. The SM's clock balancing should treat the ``clk`` pin as one sink with that insertion, which the Liberty model will carry. ``hresetn`` is timed as an AHB input within the 800 ps budget below, and the block takes it without a synchronizer.
+The block builds its own ``clk`` tree from the corner pin. The SM's clock balancing should treat the ``clk`` pin as one sink whose insertion is the block's mean arrival at its registers and macros, which the Liberty models carry in their arcs:
+
+======  ==================  ======================  ====================
+corner  clk mean, ps        clk earliest to latest  hclk mean, ps
+======  ==================  ======================  ====================
+SS      316.1               297.2 to 337.9          99.7
+TT      256.8               242.6 to 282.2          79.8
+FF      226.5               211.5 to 256.6          69.7
+======  ==================  ======================  ====================
+
+The figures are those of the release build (run 14), from the clock tables written with each corner's Liberty. ``hresetn`` is timed as an AHB input within the 800 ps budget below, and the block takes it without a synchronizer.
 
 Either reset can be asserted alone or together with the other. The minimum length of each, in cycles of both clocks, is given in doc/interface.rst (Resets), and both clocks must run during reset. After a reset of either domain, ``req_ready`` rises only when the configuration has been copied across again, so the scheduler must wait for it.
 
@@ -168,7 +178,7 @@ AHB-Lite      ``ahb_*``, ``hresetn``                           hclk    800 ps  n
 scan          ``scan_en``, ``scan_in``, ``scan_out``           shift           north
 ============  ===============================================  ======  ======  =================
 
-Each budget holds for inputs and outputs alike. The west edge carries 1,189 pins over the height of the block's center band, and the east edge 2,306 pins over its full height, both on M4 and M6. The 121 north pins stand on the western part of that edge on M5 and M7, and ``clk`` and ``rst_n`` on the south edge next to the southwest corner. Exact pin positions will be in the LEF abstract. The shift-mode budgets of the scan pins are set in the shift constraints.
+Each budget holds for inputs and outputs alike. The west edge carries 1,189 pins over the height of the block's center band, and the east edge 2,306 pins over its full height, both on M4 and M6. The 121 north pins stand on the western part of that edge on M5 and M7, and ``clk`` and ``rst_n`` on the south edge next to the southwest corner. Exact pin positions are in the LEF abstract. The shift-mode budgets of the scan pins are set in the shift constraints.
 
 Scheduler duties
 ----------------
@@ -185,16 +195,30 @@ The scheduler and the tensor core must keep to the following rules. Each is stat
 Power
 -----
 
-The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro with all macros reading every cycle, 108 mW in all (154 mA at 0.7 V). Standard cell power is taken from the activity of the testbench's sustained workload run, 194 mW at TT in the sign-off of run 12, so the block draws about 302 mW (430 mA at 0.7 V). Supply straps use M8 and M9. The block's supply pins are its M9 straps, in VSS and VDD pairs at a pitch of about 5.4 um, where the parent grid connects.
+The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro with all macros reading every cycle, 108 mW in all (154 mA at 0.7 V). In the release sign-off (run 14) the block drew 302.5 mW at TT over the testbench's sustained workload, 234.4 mW of it in the macros, 5.9 mW in the clock tree and 5.3 mW of leakage (about 432 mA at 0.7 V). The macro share rests on their typical-only view and is an estimate. Supply straps use M8 and M9. The block's supply pins are its M9 straps, in VSS and VDD pairs at a pitch of about 5.4 um, where the parent grid connects.
 
-The block keeps its static IR drop within 2.5% of the supply on each rail, measured at its own supply pins. Drops at the levels above add to it, so the chip's IR-drop budget must be shared out between the block, the SM and the chip grid, with the block's 2.5% counted as one share.
+The block keeps its static IR drop within 2.5% of the supply on each rail, measured at its own supply pins (2.07% on VDD and 1.94% on VSS in run 14). Drops at the levels above add to it, so the chip's IR-drop budget must be shared out between the block, the SM and the chip grid, with the block's 2.5% counted as one share.
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, balanced within 10% of their length, with lockup latches where a chain passes between the two clocks. In shift mode ``scan_en`` is high and both ``clk`` and ``hclk`` run at 200 MHz, driven in phase. ``scan_en`` must be low in functional operation. The clock gates of the collectors and the feed registers are open while it is high. Until the chains are stitched, ``scan_out`` is driven low. The chain lengths will be given with the netlist.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 905 or 906 elements each, with one lockup latch where chain 15 passes from the ``clk`` flip-flops to the ``hclk`` ones. ``scan_chains.txt`` in the hand-off folder lists every chain in shift order. In shift mode ``scan_en`` is high and both ``clk`` and ``hclk`` run at 200 MHz, driven in phase. ``scan_en`` must be low in functional operation. The clock gates of the collectors and the feed registers are open while it is high. The SDFH scan flip-flops have only an inverted output, so the data of a chain can arrive inverted at ``scan_out``.
 
-Not yet delivered
------------------
+Latency
+-------
 
-No synthesis, placement or routing has been run. The routed database, the netlist, the LEF abstract, the Liberty models, the GDS and the SPEF have not been built, so no timing view exists yet, and the constraints have not been applied to a netlist. ``NUM_COLLECTORS`` is not yet set. It will be fixed between 1 and 3 from the first synthesis and trial placement. The outline, pin spacing and power figures above are estimates from doc/plan.rst, and none has been checked by a run.
+The testbench measures the latency from a request accepted at the port to its complete set at the feed port, with no contention, for operands in each bank. The specification allows at most 6 cycles, equal for every bank.
+
+=============================  ============================
+banks                          request to feed, clk cycles
+=============================  ============================
+element banks 0 to 7           4 each
+scale banks 0 to 3             4 each
+=============================  ============================
+
+The figures are those of the bench in the release sign-off (run 14), ``bench_latency_*_cycles`` in runs/signoff.csv.
+
+Estimates
+---------
+
+The fakeram macros have a typical view only, which the sign-off reads at every corner with a 10% derate. Every slack on a path through a macro (reads, grants, writes), the bank slack table, the macros' share of power and the IR drop that it causes are therefore estimates. The macro power used for the grid (3 mW and 1.5 mW per macro) is the specification's figure, not the view's.

@@ -176,55 +176,6 @@ NUM_COLLECTORS  synthesized cells  placed cells   cell area um2   run (runs/READ
 
 Placed cells are counted after the placement stage, before the clock tree. N = 3 comes nearest 80,000 and is the default. The outline is derived again from its cell area by the floorplan stage (356 by 316 um of core at N = 3). After the clock tree, hold and setup repair, the routed design of run 10 has 91,484 cells, taps, fillers and decaps aside. The figures elsewhere in this document that name ``NUM_COLLECTORS`` = 2 are the first estimates.
 
-Resets
-------
-
-What is seen at the ports during and after each reset, and the minimum reset lengths, are specified in doc/interface.rst (Resets). No flip-flop of the block has an asynchronous clear, and both clocks run during reset.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 20 40
-
-   * - synchronizer
-     - clock
-     - input
-     - use
-   * - ``oc_reset_sync``
-     - ``clk``
-     - ``rst_n``
-     - main synchronous reset, and the gate that holds ``req_ready``, ``wb_ready`` and ``feed_valid`` low
-   * - ``oc_sync``, main reset to fabric
-     - ``hclk``
-     - main reset
-     - STATUS[0], fabric ends of both crossings to idle
-   * - ``oc_sync``, fabric reset to main
-     - ``clk``
-     - ``hresetn``
-     - main copy of CTRL dropped, main ends of both crossings to idle
-   * - ``oc_sync`` in each ``oc_handshake``
-     - both
-     - request, acknowledge
-     - the crossing itself
-
-``rst_n`` reaches only the first stage of ``oc_reset_sync``, whose two plain flip-flops delay both its assertion and its release. Every main-domain register and port therefore enters and leaves reset at one ``clk`` edge. ``hresetn`` is synchronous to ``hclk`` and drives the fabric's synchronous reset directly, so a transfer in the first ``hclk`` cycle after its release is served.
-
-Each domain sees the other's reset through an ``oc_sync`` and returns its end of both crossings to idle. Either reset therefore leaves both crossings idle. After either release the fabric sends CTRL once it sees both domains out of reset, and ``req_ready`` stays low until that copy has arrived. The minimum lengths cover the synchronizer on each clock, so each domain has seen the other's reset before that reset ends.
-
-Sizing
-------
-
-``NUM_COLLECTORS`` (1 to 3) is set once, from the first synthesis and trial placement, to the value whose placed cell count comes nearest 80,000. It is never overridden at instantiation. The outline, the crossbar slices and the budgets are then derived again for that value. The figures in this document are for ``NUM_COLLECTORS`` = 2.
-
-Two hand estimates exist, about 52,000 cells in all with one collector, and about 12,000 shared cells plus 14,000 per collector before buffering. Both point to 3 rather than 2, so the choice is left to the counts below.
-
-==============  =================  =============  ==============  ================
-NUM_COLLECTORS  synthesized cells  placed cells   cell area um2   run
-==============  =================  =============  ==============  ================
-1               not yet run        not yet run    not yet run     not yet run
-2               not yet run        not yet run    not yet run     not yet run
-3               not yet run        not yet run    not yet run     not yet run
-==============  =================  =============  ==============  ================
-
 Floorplan
 ---------
 
@@ -330,9 +281,25 @@ Signals use M1 to M7 and power uses M8 and M9 with the cell rails below.
 Clocking
 --------
 
-``clk`` enters at the southwest corner, where the SM clock spine ends. The northeast corner is 365 + 320 = 685 um away, and a balanced tree brings all sinks to about that length. The tree builder balances the whole tree, gated branches included, with SLVT buffers and clock gates and with clock wires on M6 and M7 under a non-default rule. Macro clock pins are balanced with the flip-flops on the same tree. A hand-placed trunk with the builder balancing below it is used only if insertion is missed.
+``clk`` enters at the southwest corner, where the SM clock spine ends. The northeast corner is 360 + 320 = 680 um away, and a balanced tree brings all sinks to about that length. The tree builder balances the whole tree, gated branches included, with SLVT buffers and clock gates and with clock wires on M6 and M7 under a double-spacing rule. The builder is given BUFx24 for every level above the leaves (it sizes some down again when it evens out the tree), and its estimates follow the extraction rules. Macro clock pins are balanced with the flip-flops on the same tree. The builder aims at 75 ps of slew at SS, which keeps the clock pins near 52 ps at TT against the sign-off's 60 ps.
 
-Insertion delay must stay within 380 ps and skew within 60 ps over all registers and macro clock pins, measured by the project's clock script. Port registers (in the strips, and the write data registers of the slices) must lie within 30 ps of their mean arrival, because the port budgets are counted from that mean.
+A hand-placed trunk (large buffers up the west strip and along the center band on double-width M6 and M7, with a register tap and a clock-gate tap in each slice and strip) was built and judged before routing in run 14. The builder then either padded the trunk to balance its own subtrees, or, building each tap and gate net alone, made the trees under the clock gates 25 to 45 ps slower than in one tree, so both trunks ended 15 to 30 ps later than the builder's own tree. Wide wires on the builder's upper levels were slower once routed, because they load the drivers more than they save in resistance over 100 to 150 um. The tree is therefore the builder's, with larger buffers on its upper levels.
+
+Insertion delay must stay within 380 ps and skew within 60 ps over all registers and macro clock pins, measured by the project's clock script with the cut resistances that the sign-off extracts with. Port registers (in the strips, and the write data registers of the slices) must lie within 30 ps of their mean arrival, because the port budgets are counted from that mean.
+
+The insertion budget at SS follows the latest pin of run 14, the clock pin of element bank 3 in slice 0 (figures are midpoints of early and late arrival, with the 5% derates):
+
+=================================================  ============  ===========
+part                                               length        delay, ps
+=================================================  ============  ===========
+pin and root BUFx24 at the corner                  5 um          37
+upper levels to the die center, two buffers        about 300 um  106
+branch and leaf levels back to slice 0, four       about 310 um  179
+last wire to the macro clock pin                   about 50 um   14
+total                                                            336 of 380
+=================================================  ============  ===========
+
+The builder's tree first reaches the die center and then branches out, so the path is about 660 um long. The upper levels cost about 0.35 ps per um and the branch and leaf levels about 0.6 ps per um, since their buffers drive 11 to 22 loads each. The 44 ps in hand cover the spread between runs, which moved the latest pin by up to 17 ps between runs 12 and 13.
 
 Clock gates are placed on the collector slots and on the feed output and skid registers. Their test enable is ``scan_en``, so they are open during shift. ``hclk`` enters on the north edge and has a small separate tree for ``oc_ahb_regs`` and the fabric side of the crossings.
 
@@ -399,7 +366,7 @@ The budgets below are hand estimates at SS for ``NUM_COLLECTORS`` = 2, all in ps
      - 635
      - 317
    * - clock
-     - 685 um × 0.45 with SLVT buffers and gates on M6 and M7 (about 400 with LVT)
+     - 685 um × 0.45 with SLVT buffers and gates on M6 and M7 (about 400 with LVT); run 14 measured 336 over about 660 um
      - 310
      - 70 of 380
 

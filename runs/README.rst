@@ -141,6 +141,15 @@ Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unl
      - 0
      - 0 (router); V1.S.3 in the sampled windows: 12, 30, 89 and 0 on layouts 13a to 13d
      - 90,426 cells with a function, 13,220 um2, SLVT 3.8% (layout 13d)
+   * - 14 clock tree with BUFx24 upper levels and a 75 ps slew aim, clock check with the sign-off's cut resistances, hold delay cells, wider flop search, BUFx6f on weak drivers of wide nets
+     - RTL of 446ac54 / the commit that records this run
+     - GDS, views and the whole sign-off from a clean checkout
+     - +22.0 (whole sign-off)
+     - 0
+     - +13.1 (whole sign-off, func and shift)
+     - 0
+     - 0 (router); deck clean in its sampled windows
+     - 100,164 placed cells, 13,916 um2 of cells, 59.3% utilization, SLVT 1.6%
 
 Run 1: synthesis at each collector count
 ----------------------------------------
@@ -361,3 +370,76 @@ slack table (worst read +254.9 ps at element bank 3, worst grant +147.8 ps at el
 the floorplan and chain rules, the scan shift simulation through all 16 chains, and the routed
 design check. Not run on run 13: gate-level four-state simulation from random starts, and
 the deck's windows outside its sample.
+
+Run 14: clock tree, hold margin and the last flop beside a rail stack
+---------------------------------------------------------------------
+
+Run 14 closes the clock items that run 13 left open: insertion 386.7 ps and skew 61.2 ps at SS by the project's check, and 125 clock pins over 60 ps of slew at TT in the sign-off. Each clock tree below was built on run 13's placement; the first four were judged at the clock tree stage on estimated wires, in one session at SS (figures are midpoints of early and late arrival, from the builder's session, so they compare with each other but not with the routed check).
+
+===========================================================================  ==============  ==========
+tree                                                                         latest pin, ps  spread, ps
+===========================================================================  ==============  ==========
+the builder's own tree, 75 ps slew aim, estimates from the extraction rules  351.6           29.5
+hand trunk (1), the builder over the whole clock with the trunk kept         365.0           46.9
+hand trunk (1), the builder on each tap and gate net alone, delay cells (2)  381.7           33.3
+as above with the gates moved to their registers' centroid                   406.8           26.6
+===========================================================================  ==============  ==========
+
+(1) BUFx24 on double width M6 and M7 from the corner up the west strip and along the center band, with a register tap and a clock gate tap in each slice and strip. (2) Taps and gates evened out by delay cells at their inputs (44 points).
+
+With the whole clock to build, the builder balanced its subtrees by adding delay chains on the trunk's nets (130 ps ahead of the east taps), so the trunk gained nothing. Built net by net, the trees under the clock gates took 110 to 140 ps from the gate's output, against 85 to 95 ps in the builder's own tree, and the gates themselves were reached no earlier than in that tree, because each region still needs a tree from its tap to its five to ten gates. Neither trunk was kept.
+
+Three trees were then routed through the whole flow. The figures below are from the project's clock check as it stood, whose extraction left out the platform's cut resistances:
+
+================================================================  =============  ========
+tree                                                              insertion, ps  skew, ps
+================================================================  =============  ========
+run 13 (90 ps slew aim, averaged wire values)                     386.7          61.2
+75 ps slew aim, estimates from the extraction rules               391.5          43.3
+the same with its upper levels on double width and spacing        418.7          39.7
+the same with its upper-level drivers sized to BUFx24 afterwards  397.9          63.0
+the builder given BUFx24 for every level above the leaves         376.6          49.9
+================================================================  =============  ========
+
+The extraction rules made the routed tree follow the estimate (skew 61.2 to 43.3 ps). Double width made the upper levels 27 ps slower once routed, although the estimate promised 25 ps less: the builder had put BUFx8 on those levels, and over 100 to 150 um the wider wire loads them more than it saves in resistance. Sizing the drivers up after the builder left the tree unbalanced. BUFx24 given to the builder itself brought the latest pin down by 15 ps, and that tree is kept (``flow/cts.tcl``).
+
+The sign-off's own clock figures on run 13 (``signoff run --only clocks``) read a latency of 348.8 ps where the project's check read 386.7 ps, and 65.1 ps of slew at TT on the pin where the check's extraction gave 72.2 ps. The check extracted without the platform's cut resistances (``setRC.tcl``), which the sign-off uses. With them the check reads 352.2 ps and 63.3 ps on run 13. ``checks/extract.tcl`` now reads them, and the routed trees above move by 35 to 40 ps (the kept tree from 376.6 to 336.9 ps, skew 49.9 to 37.8 ps).
+
+Hold. In runs 13 and 14 the shift stage's repair reached +4.3 ps after its first round and won nothing in the second (2,061 buffers brought the worst end no nearer to the 20 ps aim). The worst ends were chain links from one collector's slot flop to the next's, directly wired, with 33 ps of clock skew between the two slots. The stage now gives each register or macro input still under the aim a delay cell and routes them, up to six passes. In run 14 the repair itself reached the aim in both modes, and the new pass had nothing to do (0 cells). On a trial layout with the same tree settings, whose shift repair again stopped at +4.3 ps, the pass added 10,550 cells and reached +17.8 ps, short of the aim, because the delay cells' own wires are not yet routed when each pass is timed. The repair's outcome thus varies between layouts of one tree, and the pass is a safety net rather than a fix of its cause.
+
+Flop beside a rail stack. The route stage now searches eight rows either side and 400 sites along them, and stops if a flop is still beside a stack. Run 14 moved 1,349 flops and left none.
+
+First whole sign-off. ``make signoff`` on a clean clone of commit da4d0d6 passed every check that it reached except two: electrical (131 pins over the 320 ps slew limit at SS, all on eight scan enable nets of 18 to 25 loads driven by a BUFx2) and slack (hold -1.5 ps at FF in shift mode from ``u_ctrl_crossing.held_data[2]`` to ``destination_data[2]``, a path from ``hclk`` to ``clk``, which shift mode times in phase). The flow's own extraction read 142 ps on the worst of those nets, where the sign-off read 408 ps, and 20 ps of hold on the crossing path. The sign-off's parasitics give that net 4.7 kOhm in all against 2.8 kOhm in the flow's, and the cause of the difference was not found. The shift stage now sizes every BUFx2 and BUFx3 that drives more than 11 loads to BUFx6f (854 cells), aims at 40 ps of hold on paths between the two clocks (14 delay cells), and legalises only the cells that it adds or resizes, since a first try moved five scan flops back beside the rail stacks. ``signoff run --only electrical,slack`` on the result passed both, with setup +22.0 ps (the reset path into ``u_ctrl_crossing.destination_data[2]``, behind the new delay cells) and hold +13.1 ps. Its figures moved beyond the record check's 2% from run 13's, so the final clean run renews ``runs/signoff.csv`` with ``make signoff SIGNOFF_ARGS=--record``.
+
+Release run. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit f8d94dd (build folder empty, 49 minutes for the flow, the views and the sign-off, then the project's checks) ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed        (245 of 1221 windows)
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS lillebaelt_oc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone without the locked copy beside it, and CI runs it. ``record`` is not applicable in a run that renews ``runs/signoff.csv``. The project's checks that ``make signoff`` runs after it all passed: clock insertion and skew, bank slack, utilization, Vt mix, scan shift through the 16 chains, the four-state reset simulation of the RTL and of the routed netlist, and the equivalence of the routed netlist and the RTL.
+
+=====================================  ==============  ==============  ===============
+figure                                 run 13 (13d)    run 14          limit or aim
+=====================================  ==============  ==============  ===============
+clk insertion at SS, clock check       386.7 ps        336.1 ps        380 (aim 365)
+clk skew at SS, clock check            61.2 ps         37.7 ps         60 (aim 45)
+clock latency, sign-off figure         348.8 ps        332.2 ps
+clock skew, sign-off figure            42.6 ps         45.6 ps
+clock pin slew at TT, sign-off         65.1 ps         56.1 ps         60 (aim 55)
+setup slack, sign-off                  +67.9 ps        +22.0 ps        0
+hold slack, sign-off                   +2.7 ps         +13.1 ps        0
+hold slack in the flow, both modes     +4.0 ps         +20.1 ps        aim 20
+static IR drop VDD / VSS, sign-off      1.97% / 1.82%   2.07% / 1.94%   2.5%
+DRC markers in the sampled windows     0               0               0
+scan flops beside a rail stack         1               0               0
+power at TT                            301.9 mW        302.5 mW
+=====================================  ==============  ==============  ===============
+
+The clock check figures of run 13 are from the check as it was, without the cut resistances. The TT clock slew misses its 5 ps aim by 1.1 ps, where the project's own measure had read 51.7 ps, and the sign-off's hold is 7 ps short of the flow's 20 ps aim. Setup fell from +67.9 to +22.0 ps: the worst path now runs from the reset synchronizer into ``u_ctrl_crossing.destination_data[2]``, through the delay cells that its crossing hold path took. Not run: the deck outside its sampled windows.
