@@ -6,7 +6,7 @@ Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each te
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout into one folder, ``build/lillebaelt_oc/handoff/``, which is copied whole from the build each time so that it never mixes two runs. The views are not committed. The block is not signed off, and its open items stand in signoff/pending.
+``make handoff`` builds the views from a clean checkout into one folder, ``build/lillebaelt_oc/handoff/``, which is copied whole from the build each time so that it never mixes two runs. The views are not committed. They are those of the signed-off release build (run 14).
 
 ==================  ================================================================  ===============================================
 view                content                                                           file
@@ -35,7 +35,7 @@ The SDC files are the constraints that the sign-off reads. They source its port 
 Parasitics
 ~~~~~~~~~~
 
-The sign-off times the slow corner with maximum RC, the fast corner with minimum RC and the typical corner with typical RC. ASAP7 has one set of extraction rules, the platform's ``rcx_patterns.rules``, and the sign-off applies it unscaled at all three corners, with the via resistances of the platform's ``setRC.tcl``. The three SPEF files are extracted the same way, each in the session of its corner, and therefore carry the same parasitics. They differ only by rounding in a few hundred of their 2.9 million coupling capacitances.
+The sign-off times the slow corner with maximum RC, the fast corner with minimum RC and the typical corner with typical RC. ASAP7 has one set of extraction rules, the platform's ``rcx_patterns.rules``, and the sign-off applies it unscaled at all three corners, with the via resistances of the platform's ``setRC.tcl``. The three SPEF files are extracted the same way, each in the session of its corner, and therefore carry the same parasitics. Each holds 3.7 million coupling capacitances and the same net totals, and they differ only in about 300 capacitances and resistances, by less than 0.001 fF or 1 ohm each.
 
 =========================  ============  ==================
 file                       RC corner     timing corner
@@ -45,35 +45,35 @@ file                       RC corner     timing corner
 ``lillebaelt_oc_ff.spef``  minimum       FF
 =========================  ============  ==================
 
-The files are written by the place-and-route tool's extraction. OpenROAD's extraction, which the sign-off runs, gave 6% less capacitance in total on the same layout (14% less on the median net) and 1% more resistance. Timed flat at SS from its SPEF, the worst setup slack was 67.4 ps and the worst hold slack 9.4 ps, against 63.9 and 9.7 ps from the hand-off SPEF.
+The files are written by the place-and-route tool's extraction. OpenROAD's extraction, which the sign-off runs, gave 6% less capacitance in total on the same layout (16% less on the median net) and 1% more resistance. Timed flat at SS from its SPEF, the worst setup slack was 21.7 ps and the worst hold slack 32.2 ps, against 10.3 and 31.9 ps from the hand-off SPEF.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each Liberty model is written in a session with its corner alone, with the corner's SPEF and the clocks propagated through the built tree. It is written from ``func.sdc`` without its ``set_driving_cell`` line, which would otherwise be counted into every arc. The arcs count from the ``clk`` and ``hclk`` pins and include the tree's insertion. The setup and hold arcs include the derates of ``func.sdc``. The clock-to-output arcs include none, so the model must be timed with the top's cell delay derates of 5%, as the top's own cells are.
 
-To time the model against the port budgets, the budget reference's arrival is added to each input delay and taken from each output delay. The clock tables give the insertion for a sharp edge at the pin, as the midpoint of the early and late arrival. The earliest and latest are taken over the 14,078 clock pins of the registers and macros of ``clk``, and the mean over its registers alone. The model gives this range with the derates included as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of its ``clk`` pin, 294.4 and 364.9 ps at SS for a sharp edge.
+To time the model against the port budgets, the budget reference's arrival is added to each input delay and taken from each output delay. The clock tables give the insertion for a sharp edge at the pin, as the midpoint of the early and late arrival. The earliest and latest are taken over the 14,078 clock pins of the registers and macros of ``clk``, and the mean over its registers alone. The model gives this range with the derates included as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of its ``clk`` pin, 292.0 and 346.3 ps at SS for a sharp edge.
 
 ======  ==============  ==================  ================  ===============  =====================================
 corner  clk mean, ps    clk earliest, ps    clk latest, ps    hclk mean, ps    clk budget reference, early / late
 ======  ==============  ==================  ================  ===============  =====================================
-SS      331.1           299.9               359.6             100.0            317.4 / 367.7 ps
-TT      265.5           246.6               286.6             79.5             253.1 / 294.0 ps
-FF      231.3           211.4               251.9             69.2             221.0 / 253.4 ps
+SS      316.0           297.1               337.9             99.7             308.1 / 357.8 ps
+TT      256.7           242.6               282.2             79.8             248.8 / 287.5 ps
+FF      226.4           211.5               256.6             69.7             217.3 / 251.5 ps
 ======  ==============  ==================  ================  ===============  =====================================
 
-The budget reference is taken from the flat timing below, with the BUFx2 that the constraints put at every input, the clock pins included. That buffer adds about 11 ps to the mean at SS.
+The budget reference is taken from the flat timing below, with the BUFx2 that the constraints put at every input, the clock pins included. That buffer adds about 17 ps to the mean at SS.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
 
-``make check-views`` reads every view of the folder back in fresh sessions of the place-and-route tool (``checks/view_check.py``, about a minute). It fails on a missing or empty view, a checksum that does not match, a view that does not read, a session report without one of its sections, and a model port group whose slack lies more than 5 ps above or 30 ps below the flat figure. Slack itself is judged by the sign-off. Before that, ``tests/cases/view_check_faults.sh`` requires the check to fail on a copy of the folder whose SS Liberty is cut in half, which does not read, and on one without the TT SPEF. A model written with ideal clocks, tried once, read -207.1 ps of setup slack on the request inputs against +109.1 ps flat and failed the comparison.
+``make check-views`` reads every view of the folder back in fresh sessions of the place-and-route tool (``checks/view_check.py``, about half a minute). It fails on a missing or empty view, a checksum that does not match, a view that does not read, a session report without one of its sections, and a model port group whose slack lies more than 5 ps above or 30 ps below the flat figure. Slack itself is judged by the sign-off. Before that, ``tests/cases/view_check_faults.sh`` requires the check to fail on a copy of the folder whose SS Liberty is cut in half, which does not read, and on one without the TT SPEF. A model written with ideal clocks, tried once on run 13's layout, read -207.1 ps of setup slack on the request inputs against +109.1 ps flat and failed the comparison.
 
 ========================================  ======================================================  ================================================================
 view                                      read back with                                          result
 ========================================  ======================================================  ================================================================
-database                                  ``read_db``                                             block ``lillebaelt_oc``, 299,600 instances, die 360.342 x 320.49 um
-DEF, physical netlist, LEF                the check's parser                                      299,600 components and instances, the same die as the LEF's size
+database                                  ``read_db``                                             block ``lillebaelt_oc``, 314,225 instances, die 360.342 x 320.49 um
+DEF, physical netlist, LEF                the check's parser                                      314,225 components and instances, the same die as the LEF's size
 GDS                                       KLayout's Python module                                 one top cell, ``lillebaelt_oc``, of the die's size
 scan chains                               the check's parser against the DEF                      16 chains of 14,493 elements, all placed
 LEF and Liberty of each corner            ``read_lef``, ``read_liberty`` and a wrapper netlist    3,618 pins alike in both, every port group timed against the
@@ -86,24 +86,24 @@ clock tables                              the check's parser                    
 Port group slack
 ~~~~~~~~~~~~~~~~
 
-The figures below come from a rebuild of commit 442f9c1. The model's slack is taken against the budgets of ``func.sdc``, and the flat figure from the netlist, the SPEF of the corner and ``func.sdc``. Both take the worst path of the clocked paths through the group's ports, in ps.
+The figures below come from the release build (run 14) of commit f8d94dd. The model's slack is taken against the budgets of ``func.sdc``, and the flat figure from the netlist, the SPEF of the corner and ``func.sdc``. Both take the worst path of the clocked paths through the group's ports, in ps.
 
 ===============  =======  =======  =======  =======  =======  =======
 setup            SS                TT                FF
 ---------------  ----------------  ----------------  ----------------
 port group       model    flat     model    flat     model    flat
 ===============  =======  =======  =======  =======  =======  =======
-request in       109.1    109.1    234.9    234.9    304.5    304.5
-request out      139.4    159.7    242.7    265.5    305.1    318.9
-writeback in     139.9    140.1    248.5    248.6    304.8    304.8
-writeback out    128.4    149.0    220.4    243.2    276.2    290.0
-feed in          114.4    114.5    197.2    197.2    244.2    244.3
-feed out         186.8    207.2    260.7    283.4    303.0    316.7
-AHB in           877.6    877.6    967.4    967.5    1016.8   1016.8
-AHB out          236.5    236.6    271.0    271.1    289.5    289.7
-scan in          183.7    185.2    268.0    268.2    316.4    316.6
-scan out         133.8    154.6    219.6    242.5    266.9    280.9
-resets in        236.5    236.6    271.0    271.1    289.5    289.7
+request in       98.4     98.3     228.9    228.8    297.5    297.4
+request out      142.7    170.5    231.2    246.5    278.7    292.0
+writeback in     110.5    119.7    227.9    232.3    287.4    287.4
+writeback out    131.5    159.8    207.8    223.4    247.8    261.1
+feed in          94.8     94.8     187.2    187.2    237.3    237.2
+feed out         160.2    188.0    239.3    254.7    284.1    297.4
+AHB in           858.7    858.8    955.4    955.4    1008.2   1008.2
+AHB out          234.3    234.4    270.7    270.7    290.1    290.2
+scan in          158.0    158.2    245.7    245.7    295.3    295.3
+scan out         135.0    154.4    219.5    235.1    262.3    282.2
+resets in        234.3    234.4    270.7    270.7    290.1    290.2
 ===============  =======  =======  =======  =======  =======  =======
 
 ===============  =======  =======  =======  =======  =======  =======
@@ -111,29 +111,29 @@ hold             SS                TT                FF
 ---------------  ----------------  ----------------  ----------------
 port group       model    flat     model    flat     model    flat
 ===============  =======  =======  =======  =======  =======  =======
-request in       73.8     73.7     40.4     40.3     24.6     24.5
-request out      77.4     97.9     48.9     64.9     32.0     52.6
-writeback in     35.0     35.0     25.3     25.0     19.2     19.1
-writeback out    206.9    227.6    148.3    171.0    114.2    128.1
-feed in          71.0     71.0     41.0     41.0     24.3     24.2
-feed out         30.6     51.1     14.4     36.9     4.7      18.4
-AHB in           43.8     43.9     22.3     22.4     10.1     10.2
-AHB out          48.7     48.6     33.4     33.3     24.5     24.5
-scan in          58.4     57.7     39.5     38.6     23.5     23.2
-scan out         120.8    141.4    83.0     99.1     61.3     82.0
-resets in        48.7     48.6     33.4     33.3     24.5     24.5
+request in       62.5     62.7     35.8     35.9     19.6     20.0
+request out      75.8     94.8     47.0     61.7     28.4     41.0
+writeback in     57.2     57.3     35.4     35.4     19.7     20.0
+writeback out    206.1    233.8    162.4    177.2    135.8    148.5
+feed in          117.2    117.3    70.3     70.4     43.6     43.8
+feed out         37.5     56.4     20.8     35.4     7.8      27.0
+AHB in           63.1     63.2     34.5     34.5     20.3     20.4
+AHB out          53.2     53.2     38.6     38.4     29.8     29.7
+scan in          44.3     42.1     38.1     35.2     23.7     20.9
+scan out         138.8    157.8    97.2     111.9    71.0     83.8
+resets in        53.2     53.2     38.3     38.3     25.5     25.6
 ===============  =======  =======  =======  =======  =======  =======
 
-The inputs agree within 1.5 ps. The ``clk`` outputs read 14 to 23 ps lower on the model, because flat timing credits the clock reconvergence pessimism of the path that the launching register shares with the budget reference, which a cell model cannot hold. The model is therefore the safer figure at the outputs. The set_max_delay bound from the ``hclk`` register at the end of scan chain 15 to ``scan_out[15]`` ignores clock latency, which the model includes, so it is left out of the comparison (95.9 ps flat at SS).
+The inputs agree within 3 ps, apart from the setup slack of the writeback inputs, which reads 9.2 ps lower on the model at SS and 4.4 ps lower at TT. The ``clk`` outputs read 13 to 28 ps lower on the model, because flat timing credits the clock reconvergence pessimism of the path that the launching register shares with the budget reference, which a cell model cannot hold. The model is therefore the safer figure at the outputs. The set_max_delay bound from the ``hclk`` register at the end of scan chain 15 to ``scan_out[15]`` ignores clock latency, which the model includes, so it is left out of the comparison (97.4 ps flat at SS).
 
 Over the whole block, flat timing gave these worst slacks in ps.
 
 ======  ==========  =========  ===========  ==========
 corner  func setup  func hold  shift setup  shift hold
 ======  ==========  =========  ===========  ==========
-SS      63.9        9.7        476.0        9.7
-TT      197.2       7.8        605.0        7.8
-FF      244.3       4.0        679.4        4.0
+SS      10.3        31.9       428.1        31.9
+TT      187.2       25.6       582.2        25.6
+FF      237.2       20.0       670.3        17.5
 ======  ==========  =========  ===========  ==========
 
 Clocks and resets
@@ -153,12 +153,12 @@ The block builds its own ``clk`` tree from the corner pin. The SM's clock balanc
 ======  ==================  ======================  ====================
 corner  clk mean, ps        clk earliest to latest  hclk mean, ps
 ======  ==================  ======================  ====================
-SS      316.1               297.2 to 337.9          99.7
-TT      256.8               242.6 to 282.2          79.8
-FF      226.5               211.5 to 256.6          69.7
+SS      316.0               297.1 to 337.9          99.7
+TT      256.7               242.6 to 282.2          79.8
+FF      226.4               211.5 to 256.6          69.7
 ======  ==================  ======================  ====================
 
-The figures are those of the release build (run 14), from the clock tables written with each corner's Liberty. ``hresetn`` is timed as an AHB input within the 800 ps budget below, and the block takes it without a synchronizer.
+The figures are those of the release build (run 14, commit f8d94dd), from the clock tables written with each corner's Liberty. ``hresetn`` is timed as an AHB input within the 800 ps budget below, and the block takes it without a synchronizer.
 
 Either reset can be asserted alone or together with the other. The minimum length of each, in cycles of both clocks, is given in doc/interface.rst (Resets), and both clocks must run during reset. After a reset of either domain, ``req_ready`` rises only when the configuration has been copied across again, so the scheduler must wait for it.
 
