@@ -150,6 +150,15 @@ Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unl
      - 0
      - 0 (router); deck clean in its sampled windows
      - 100,164 placed cells, 13,916 um2 of cells, 59.3% utilization, SLVT 1.6%
+   * - 14r release verdict: run 14 rebuilt with ``--release``
+     - RTL of 446ac54 / cc22fed
+     - GDS, views, hand-off and the whole sign-off from a clean checkout
+     - +22.0 (whole sign-off)
+     - 0
+     - +13.1 (whole sign-off, func and shift)
+     - 0
+     - 0 (router); deck clean in its sampled windows
+     - 100,164 placed cells, 13,916 um2 of cells, 59.3% utilization, SLVT 1.6%
 
 Run 1: synthesis at each collector count
 ----------------------------------------
@@ -443,3 +452,16 @@ power at TT                            301.9 mW        302.5 mW
 =====================================  ==============  ==============  ===============
 
 The clock check figures of run 13 are from the check as it was, without the cut resistances. The TT clock slew misses its 5 ps aim by 1.1 ps, where the project's own measure had read 51.7 ps, and the sign-off's hold is 7 ps short of the flow's 20 ps aim. Setup fell from +67.9 to +22.0 ps: the worst path now runs from the reset synchronizer into ``u_ctrl_crossing.destination_data[2]``, through the delay cells that its crossing hold path took. Not run: the deck outside its sampled windows.
+
+Release verdict (run 14r). The flow's scripts did not change after commit f8d94dd, so run 14 was rebuilt from a clean clone of commit cc22fed, with the locked limits beside the clone, by ``make signoff THREADS=8 SIGNOFF_ARGS=--release``. Every stage, view and figure came out equal to run 14's, and the record check compared them with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 773 s
+   PASS  clocks       16 of 16 items passed, 2425 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS lillebaelt_oc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off's report marks the run as a release run, with no check left unrun. The project's checks that ``make signoff`` runs after it passed again with the figures of run 14 (clk insertion 336.1 ps and skew 37.7 ps at SS, worst read slack +291.2 ps and worst grant slack +134.5 ps, SLVT 1.6%, 16 chains shifted, the four-state reset simulation of the RTL and of the routed netlist, equivalence). ``make handoff check-views`` on that build passed its 18 checks, with the port group slacks of ``doc/integration.rst`` unchanged. Not run: the deck outside its sampled windows.

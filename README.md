@@ -35,7 +35,7 @@ Every slack, power and drop figure that involves the macros rests on their typic
 
 ## Release 1.0
 
-Release 1.0 is the commit that records run 14, built from the flow of commit f8d94dd (RTL of commit 446ac54). Its sign-off verdict is SIGNOFF PASS, and `signoff/pending` is empty. The hand-off views are built by `make handoff` and described in `doc/integration.rst`. The verdict of `signoff run signoff/lillebaelt_oc.toml --release` is given in `runs/README.rst`.
+Release 1.0 is the commit that records run 14r, the release verdict on run 14, which was built from the flow of commit f8d94dd (RTL of commit 446ac54). Its sign-off verdict is SIGNOFF PASS, and `signoff/pending` is empty. The hand-off views are built by `make handoff` and described in `doc/integration.rst`. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit cc22fed, with the locked limits beside it, rebuilt run 14 with equal figures and ended SIGNOFF PASS with 29 checks passed, `lock` and `record` among them (run 14r in `runs/README.rst`).
 
 ## Documents
 
