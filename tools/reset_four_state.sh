@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 set -euo pipefail
 build=$(realpath -m "${1:?build folder}")
+rtl_dir=$(realpath -m "${2:-rtl}")
 cd "$(dirname "$0")/.."
+test -d "$rtl_dir" || { echo "reset four-state: no rtl folder $rtl_dir"; exit 1; }
 work=$build/reset_four_state
 rm -rf "$work"
 mkdir -p "$work"
@@ -34,7 +36,7 @@ for case in together:1 main_first:1 fabric_first:1 random:1 random:2 random:3; d
     name=good_${order}_$seed
     start=$(date +%s.%N)
     status=0
-    simulate "$name" rtl "$order" "$seed" || status=$?
+    simulate "$name" "$rtl_dir" "$order" "$seed" || status=$?
     seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
     if [ "$status" -ne 0 ] || grep -q '^ERROR' "$work/$name.log" \
         || ! grep -q "^reset four-state check passed: order $order, seed $seed," "$work/$name.log"; then
@@ -52,7 +54,7 @@ expect_failure() {
     local name=$1 message=$2
     local tree=$work/bad_$name
     mkdir -p "$tree/rtl"
-    cp rtl/*.sv "$tree/rtl/"
+    cp "$rtl_dir"/*.sv "$tree/rtl/"
     git init -q "$tree"
     git -C "$tree" apply "$PWD/tests/cases/reset_four_state_$name.patch" \
         || { echo "reset four-state: tests/cases/reset_four_state_$name.patch does not apply"; exit 1; }
