@@ -106,54 +106,56 @@ KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 VIEW_CORNERS := slow typical fast
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 VIEW_GRADES := ss tt ff
-VIEW_LIBS := $(foreach grade,$(VIEW_GRADES),$(BUILD_DIR)/views/$(DESIGN)_$(grade).lib)
-VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
-VIEW_CLOCKS := $(VIEW_LIBS:.lib=_clocks.tsv)
-
-$(BUILD_DIR)/9_final.def: $(BUILD_DIR)/9_final.odb
-	@test -f $@ || { echo "$@ was not written"; exit 1; }
-
-$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def flow/gds.py
-	$(call run_logged,$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(KIT_LEFS:%=--lef %) $(KIT_GDS:%=--gds %) --allow-empty 'fakeram7_.*' --out $@,$(BUILD_DIR)/9_final_gds.log)
-
-$(BUILD_DIR)/views/$(DESIGN)_%.lib $(BUILD_DIR)/views/$(DESIGN)_%.spef $(BUILD_DIR)/views/$(DESIGN)_%_clocks.tsv: \
-	  $(BUILD_DIR)/9_final.odb flow/views.tcl
-	$(call run_logged,VIEW_CORNER=$(word $(call grade_index,$*),$(VIEW_CORNERS)) $(FLOW_ENV) $(PNR_RUN) flow/views.tcl,$(BUILD_DIR)/views/$*.log)
 
 grade_index = $(if $(filter ss,$(1)),1,$(if $(filter tt,$(1)),2,3))
+view_files = $(foreach grade,$(VIEW_GRADES),$(1)/views/$(DESIGN)_$(grade).lib $(1)/views/$(DESIGN)_$(grade).spef)
+handoff_views = $(1)/views/$(DESIGN).v $(1)/views/$(DESIGN)_physical.v $(1)/views/$(DESIGN).lef $(call view_files,$(1)) \
+	$(foreach grade,$(VIEW_GRADES),$(1)/views/$(DESIGN)_$(grade)_clocks.tsv) $(SDC_FILES) $(1)/scan_chains.txt
 
-$(BUILD_DIR)/views/$(DESIGN)_physical.v $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/9_final.odb
-	@test -f $@ || { echo "$@ was not written"; exit 1; }
+# the views of one routed build, for the released layout and for its ECO: $(1) is the build
+# folder, $(2) the prefix of the targets
+define release_views
+$(1)/9_final.def: $(1)/9_final.odb
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
-views: $(BUILD_DIR)/9_final.gds $(VIEW_LIBS) $(VIEW_SPEFS)
-	@ls -l $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/views
+$(1)/9_final.gds: $(1)/9_final.def flow/gds.py
+	$$(call run_logged,$$(KLAYOUT_PYTHON) flow/gds.py --def $$< --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(KIT_LEFS:%=--lef %) $(KIT_GDS:%=--gds %) --allow-empty 'fakeram7_.*' --out $$@,$(1)/9_final_gds.log)
+
+$(1)/views/$(DESIGN)_%.lib $(1)/views/$(DESIGN)_%.spef $(1)/views/$(DESIGN)_%_clocks.tsv: $(1)/9_final.odb flow/views.tcl
+	$$(call run_logged,VIEW_CORNER=$$(word $$(call grade_index,$$*),$(VIEW_CORNERS)) DESIGN=$(DESIGN) BUILD_DIR=$(1) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $$(PNR_RUN) flow/views.tcl,$(1)/views/$$*.log)
+
+$(1)/views/$(DESIGN).v $(1)/views/$(DESIGN)_physical.v $(1)/views/$(DESIGN).lef: $(1)/9_final.odb
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
+
+$(2)views: $(1)/9_final.gds $(call view_files,$(1))
+	@ls -l $(1)/9_final.gds $(1)/views
 
 # one folder for the integration, copied whole from the build so that it never mixes two runs
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_VIEWS := $(BUILD_DIR)/views/$(DESIGN).v $(BUILD_DIR)/views/$(DESIGN)_physical.v $(BUILD_DIR)/views/$(DESIGN).lef \
-	$(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_CLOCKS) $(SDC_FILES) $(BUILD_DIR)/scan_chains.txt
+$(1)/handoff/SHA256SUMS: $(1)/9_final.odb $(1)/9_final.def $(1)/9_final.gds $(call handoff_views,$(1))
+	rm -rf $(1)/handoff
+	mkdir -p $(1)/handoff
+	cp $(1)/9_final.odb $(1)/handoff/$(DESIGN).odb
+	cp $(1)/9_final.def $(1)/handoff/$(DESIGN).def
+	cp $(1)/9_final.gds $(1)/handoff/$(DESIGN).gds
+	cp $(call handoff_views,$(1)) $(1)/handoff/
+	cd $(1)/handoff && sha256sum $(DESIGN)* $(notdir $(SDC_FILES)) scan_chains.txt > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
-$(HANDOFF_DIR)/SHA256SUMS: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds $(HANDOFF_VIEWS)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/9_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
-	cp $(BUILD_DIR)/9_final.def $(HANDOFF_DIR)/$(DESIGN).def
-	cp $(BUILD_DIR)/9_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $(DESIGN)* $(notdir $(SDC_FILES)) scan_chains.txt > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
-
-handoff: $(HANDOFF_DIR)/SHA256SUMS
-	@ls -l $(HANDOFF_DIR)
+$(2)handoff: $(1)/handoff/SHA256SUMS
+	@ls -l $(1)/handoff
 
 # every view read back in fresh sessions: the block as a cell of its LEF and Liberty against the port
 # budgets, and flat from the netlist and each corner's parasitics. A truncated Liberty must fail it.
-VIEW_CHECK_DIR := $(BUILD_DIR)/view_check
+$(2)check-views: $(1)/handoff/SHA256SUMS
+	@mkdir -p $(1)/view_check
+	bash tests/cases/view_check_faults.sh $(1)/handoff $(1)/view_check/faults '$$(PNR_RUN)'
+	$$(PYTHON) checks/view_check.py --handoff $(1)/handoff --design $(DESIGN) --work $(1)/view_check --runner '$$(PNR_RUN)'
+endef
 
-check-views: $(HANDOFF_DIR)/SHA256SUMS
-	@mkdir -p $(VIEW_CHECK_DIR)
-	bash tests/cases/view_check_faults.sh $(HANDOFF_DIR) $(VIEW_CHECK_DIR)/faults '$(PNR_RUN)'
-	$(PYTHON) checks/view_check.py --handoff $(HANDOFF_DIR) --design $(DESIGN) --work $(VIEW_CHECK_DIR) --runner '$(PNR_RUN)'
+$(eval $(call release_views,$(BUILD_DIR),))
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+VIEW_CHECK_DIR := $(BUILD_DIR)/view_check
 
 # layout pictures: the floorplan and the routed design for the README, the placed one for the layout notes
 picture: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/3_place.def
@@ -166,6 +168,8 @@ picture: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/3_place.def
 
 # checks
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+include eco/eco.mk
 PYTHON := python3
 
 tools-check:
@@ -175,10 +179,10 @@ tools-check:
 model:
 	$(PYTHON) -m model.selftest
 
-bench:
+bench: $(ECO_SRC)/applied
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_bench
 
-early: $(BUILD_DIR)/3_place.def
+early: $(BUILD_DIR)/3_place.def $(ECO_SRC)/applied
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
 
 check-floorplan: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
@@ -219,9 +223,6 @@ reset-four-state-netlist: $(BUILD_DIR)/views/$(DESIGN).v
 EQUIV_NETLIST := $(BUILD_DIR)/views/$(DESIGN).v
 EQUIV_FAULT := tests/cases/equivalence_feed_valid_inverted.sed
 EQUIV_ENV := DESIGN=$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) RTL_FILES='$(RTL_FILES)' SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out
-
-$(BUILD_DIR)/views/$(DESIGN).v: $(BUILD_DIR)/9_final.odb
-	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
 equivalence: $(EQUIV_NETLIST)
 	$(EQUIV_ENV) $(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD_DIR)/synth $(BUILD_DIR)/equivalence
@@ -273,15 +274,18 @@ check-vt: $(CHECK_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_ARGS :=
 
-signoff: views
+# release 1.1: the whole sign-off of the ECO on a clean build of release 1.0, then the project's own checks
+signoff: eco-views $(ECO_NETLIST) $(ECO_SRC)/applied
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff
-	$(MAKE) check-clock check-bank-slack check-utilization check-vt check-scan reset-four-state reset-four-state-netlist equivalence
+	$(MAKE) eco-checks
 
-ci: model bench reset-four-state place early check-floorplan check-floorplan-faults check-scan check-place-timing \
-	check-route equivalence equivalence-fault
+ci: model bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
+	check-route equivalence equivalence-fault eco-ci
+
 
 clean:
 	rm -rf $(BUILD_DIR)/synth build/count_* $(BUILD_DIR)/views $(BUILD_DIR)/scan_shift $(BUILD_DIR)/scan_shift_faults $(BUILD_DIR)/equivalence $(BUILD_DIR)/equivalence_fault \
 	  $(HANDOFF_DIR) $(VIEW_CHECK_DIR)
 	rm -f $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 5_cts 6_grt 7_route 7_shift 8_eco 9_final,$(addprefix $(BUILD_DIR)/$(stage),.odb .sha256 .log)) \
 	  $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds
+	rm -rf $(ECO_DIR) $(ECO_BUILD)

@@ -165,7 +165,7 @@ offset          name             access  content
 ==============  ===============  ======  =================================================
 0x000           ID               RO      [31:16] 0x4F43, [15:8] revision 0x01, [7:0] ``NUM_COLLECTORS``
 0x004           CTRL             RW      [0] counter enable, [1] counter clear, [10:8] collector enable mask
-0x008           STATUS           RO      [0] main domain out of reset, [1] snapshot busy, [2] CTRL copy in flight or waiting to be sent
+0x008           STATUS           RO      [0] main domain out of reset with its crossing ends open, [1] snapshot busy, [2] CTRL copy in flight or waiting to be sent
 0x00C           SNAPSHOT         WO      any write copies every counter into the snapshot registers
 0x040 + 4i      BANK_CONFLICT i  RO      snapshot of the conflict counter of element bank i (i = 0 to 7, 0x040 to 0x05C)
 0x040 + 4i      BANK_CONFLICT i  RO      snapshot of the conflict counter of scale bank i−8 (i = 8 to 11, 0x060 to 0x06C)
@@ -174,9 +174,9 @@ offset          name             access  content
 
 CTRL resets to 0 in its enable and clear bits and to all ones in the mask bits of the present collectors. Mask bits of collectors that are not present (bit 8+c with c ≥ ``NUM_COLLECTORS``) read as 0 and are ignored. All other bits read as 0.
 
-CTRL is held in the fabric domain and copied to the main domain, where it takes effect some ten ``clk`` cycles after the write. A CTRL write while an earlier copy is still in flight holds ``ahb_hreadyout`` low until that copy has been acknowledged, and then completes and sends the new value. So every CTRL value written reaches the main domain, in order. While the main domain is in reset, as STATUS[0] shows, a CTRL write completes at once and its value is sent after the reset.
+CTRL is held in the fabric domain and copied to the main domain, where it takes effect some ten ``clk`` cycles after the write. A CTRL write while an earlier copy is still in flight holds ``ahb_hreadyout`` low until that copy has been acknowledged, and then completes and sends the new value. So every CTRL value written reaches the main domain, in order. While STATUS[0] is low (the main domain in reset or its crossing ends still closed after one), a CTRL write completes at once and its value is sent when STATUS[0] is high again.
 
-A SNAPSHOT write copies the 13 counters at one ``clk`` edge, and the snapshot registers take the copy when it returns. STATUS[1] is high from the write until the snapshot registers are updated. A SNAPSHOT write while a snapshot is busy holds ``ahb_hreadyout`` low until the earlier one completes. While the main domain is in reset, a SNAPSHOT write completes at once and has no effect. The snapshot registers read 0 after a fabric reset.
+A SNAPSHOT write copies the 13 counters at one ``clk`` edge, and the snapshot registers take the copy when it returns. STATUS[1] is high from the write until the snapshot registers are updated. A SNAPSHOT write while a snapshot is busy holds ``ahb_hreadyout`` low until the earlier one completes. While STATUS[0] is low, a SNAPSHOT write completes at once and has no effect. The snapshot registers read 0 after a fabric reset.
 
 Counters
 --------
@@ -198,7 +198,8 @@ Main domain
 - From edge R0, ``req_ready``, ``wb_ready`` and ``feed_valid`` are low. No request, writeback or set is transferred at any edge after R0 until R1.
 - At the first edge after R0 every queue, collector, feed register and counter, the main end of each crossing and the main copy of CTRL are cleared. Requests and sets in flight are lost. Register contents are kept, and every writeback accepted at or before R0 is written.
 - From edge R1, ``wb_ready`` is high. ``req_ready`` stays low until the fabric has sent CTRL again and the copy has arrived (see Both).
-- The fabric domain sees the main reset through a synchronizer (STATUS[0] low). It abandons any CTRL copy or snapshot in flight, completes CTRL and SNAPSHOT writes at once while the main domain is in reset, keeps its CTRL value, and sends it when the main domain is out of reset. A snapshot abandoned in this way leaves the snapshot registers unchanged.
+- The main ends of the crossings are closed from edge R0. They open again two ``clk`` edges after the main domain has seen, through a synchronizer, that the fabric domain sees them closed, and at the earliest at the first edge after R1. A CTRL copy or snapshot request that the fabric sent before it saw the main reset reaches a closed end and is dropped, so it never takes effect after the reset, whatever the length of the reset and the resolution of the synchronizers.
+- The fabric domain sees the closure of the main ends through a synchronizer (STATUS[0] low). It abandons any CTRL copy or snapshot in flight, completes CTRL and SNAPSHOT writes at once while STATUS[0] is low, keeps its CTRL value, and sends it once STATUS[0] is high again. A snapshot abandoned in this way leaves the snapshot registers unchanged, and no return of it reaches them later.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and at least 3 ``hclk`` cycles, so that the main reset clears every pipeline and is seen by the fabric domain.
 

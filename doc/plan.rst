@@ -142,10 +142,14 @@ What is seen at the ports during and after each reset, and the minimum reset len
      - ``clk``
      - ``rst_n``
      - main synchronous reset, and the gate that holds ``req_ready``, ``wb_ready`` and ``feed_valid`` low
-   * - ``oc_sync``, main reset to fabric
+   * - ``oc_sync``, main closure to fabric
      - ``hclk``
-     - main reset
+     - ``crossing_closed``
      - STATUS[0], fabric ends of both crossings to idle
+   * - ``oc_sync``, closure echo to main
+     - ``clk``
+     - the fabric's view of ``crossing_closed``
+     - opens the main ends of the crossings again
    * - ``oc_sync``, fabric reset to main
      - ``clk``
      - ``hresetn``
@@ -158,6 +162,8 @@ What is seen at the ports during and after each reset, and the minimum reset len
 ``rst_n`` reaches only the first stage of ``oc_reset_sync``, whose two plain flip-flops delay both its assertion and its release. Every main-domain register and port therefore enters and leaves reset at one ``clk`` edge. ``hresetn`` is synchronous to ``hclk`` and drives the fabric's synchronous reset directly, so a transfer in the first ``hclk`` cycle after its release is served.
 
 Each domain sees the other's reset through an ``oc_sync`` and returns its end of both crossings to idle. Either reset therefore leaves both crossings idle. After either release the fabric sends CTRL once it sees both domains out of reset, and ``req_ready`` stays low until that copy has arrived. The minimum lengths cover the synchronizer on each clock, so each domain has seen the other's reset before that reset ends.
+
+The main domain does not send its reset itself to the fabric. The register ``crossing_closed`` is set by the main reset and holds the main ends of the crossings closed, and the fabric sees it through its ``oc_sync``. It is cleared two ``clk`` edges after a second ``oc_sync`` returns the fabric's view of it to the main domain, and not before the main reset ends. The fabric can send a CTRL copy or a snapshot request up to the ``hclk`` edge at which it sees the closure, and the request's synchronizer and the echo's resolve within one ``clk`` edge of each other, so every such request reaches the main end while it is still closed and is dropped there. The fabric sends again only once it sees the ends open, so nothing that it sends after the reset can meet a closed end and be lost. In release 1.0 the main reset went to the fabric directly, and a reset of minimum length could end before such a request arrived (DR-17 in doc/design_review.rst). The rule holds for any ratio of the two clocks, since it rests on the order of events and not on a count of cycles.
 
 Sizing
 ------
