@@ -65,9 +65,18 @@ eco-equivalence: $(ECO_BUILD)/views/$(DESIGN).v $(ECO_NETLIST)
 	DESIGN=$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) RTL_FILES='$(ECO_RTL_FILES)' SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out \
 	  $(EQUIV_RUN) $(ECO_BUILD)/views/$(DESIGN).v $(ECO_DIR)/synth $(ECO_BUILD)/equivalence
 
-# the crossing tests with late-resolving synchronizers, on the 1.1 rtl and bench
+# the crossing tests with late-resolving synchronizers on the 1.1 rtl and bench, after the
+# injector's self-test. The same bench on the rtl of release 1.0 must show both races.
+BENCH_LATE := bash tools/bench_late.sh -b $(ECO_SRC)
+
 bench-late: $(ECO_SRC)/applied
-	bash tools/bench_late.sh $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/bench_late
+	$(BENCH_LATE) --self-test -r $(ECO_SRC)/rtl -o $(ECO_DIR)/bench_late_self
+	$(BENCH_LATE) -j 4 -r $(ECO_SRC)/rtl -l tests/cases/bench_late.list -o $(ECO_DIR)/bench_late
+	$(BENCH_LATE) -j 2 -r rtl -l tests/cases/bench_late_races.list -o $(ECO_DIR)/bench_late_1.0 \
+	  > $(ECO_DIR)/bench_late_1.0.txt; test $$? -eq 1
+	grep -q '^FAIL .*seed=2,late_sync=25 .*counter 0 read' $(ECO_DIR)/bench_late_1.0.txt
+	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(ECO_DIR)/bench_late_1.0.txt
+	@echo "bench late: release 1.0 shows both races, release 1.1 passes"
 
 # spare cells of each kind within reach of every unit, and a layout without them must fail
 check-spares: $(ECO_BUILD)/9_final.def
