@@ -31,19 +31,21 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
 
 eco-synth: $(ECO_NETLIST)
 
-# ECO stages: the fix's cells, their hold in shift mode, then fill and the routed design's checks. Each starts from the database of the one before, and the first from
+# ECO stages: the fix's cells, their hold in shift mode, the spare cells, then the routed design's
+# checks. Each starts from the database of the one before, and the first from
 # the released final layout.
 define eco_stage
 $(ECO_BUILD)/$(2).sha256: $(3) FORCE
 	$$(call stamp,$(3) eco/$(1).tcl $(ECO_SHARED),$$(PNR_VERSION))
 
 $(ECO_BUILD)/$(2).odb: $(ECO_BUILD)/$(2).sha256
-	$$(call run_logged,ECO_IN=$(3) ECO_OUT=$$@ ECO_BASE=$(BUILD_DIR) $(ECO_ENV) $$(PNR_RUN) eco/$(1).tcl,$(ECO_BUILD)/$(2).log)
+	$$(call run_logged,ECO_IN=$(3) ECO_OUT=$$@ ECO_BASE=$(BUILD_DIR) ECO_REPORT=$(ECO_BUILD)/$(2).tsv $(ECO_ENV) $$(PNR_RUN) eco/$(1).tcl,$(ECO_BUILD)/$(2).log)
 endef
 
 $(eval $(call eco_stage,fix,1_fix,$(BUILD_DIR)/9_final.odb))
 $(eval $(call eco_stage,hold,2_hold,$(ECO_BUILD)/1_fix.odb))
-$(eval $(call eco_stage,finish,8_eco,$(ECO_BUILD)/2_hold.odb))
+$(eval $(call eco_stage,spares,3_spares,$(ECO_BUILD)/2_hold.odb))
+$(eval $(call eco_stage,finish,8_eco,$(ECO_BUILD)/3_spares.odb))
 
 $(ECO_BUILD)/9_final.sha256: $(ECO_BUILD)/8_eco.odb FORCE
 	$(call stamp,$(ECO_BUILD)/8_eco.odb flow/final.tcl $(ECO_SHARED),$(PNR_VERSION))

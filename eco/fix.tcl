@@ -327,8 +327,9 @@ foreach register [list $closed $echo_first $echo $echo_previous] {
     [$register findITerm CLK] connect $best
     puts "fix: [$register getName] at [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] um on [$best getName]"
 }
-global_connect
 puts "fix: [llength $new_cells] cells added, $fill_removed fillers and decaps removed"
 
+filler_placement $filler_masters
+global_connect
 route_changes fix
 write_db $::env(ECO_OUT)

@@ -20,6 +20,7 @@ set registers [get_cells {crossing_closed* u_closed_echo.* echo_previous*}]
 if {[llength $registers] != 4} {
     error "hold: found [llength $registers] of the fix's four registers"
 }
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set padded 0
 for {set pass 1} {$pass <= 12} {incr pass} {
     extract_parasitics -for_timing -ext_model_file $extraction_rules
@@ -34,12 +35,18 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     if {![llength $short]} {
         break
     }
+    # the delay cell is made and wired here rather than by the resizer, whose placement of it
+    # moves fill that this stage keeps track of
     foreach pin $short {
         set iterm [sta::sta_to_db_pin $pin]
         set box [[$iterm getInst] getBBox]
-        set buffer [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold_$padded \
-            -net_name eco_hold_net_$padded]
-        place_in_fill [sta::sta_to_db_inst $buffer] [$box xMin] [$box yMin]
+        set delay [odb::dbInst_create $block $delay_master eco_hold_$padded]
+        set delayed [odb::dbNet_create $block eco_hold_net_$padded]
+        [$delay findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $delayed
+        [$delay findITerm Y] connect $delayed
+        place_in_fill $delay [$box xMin] [$box yMin]
         incr padded
     }
 }
@@ -47,6 +54,7 @@ if {$pass > 12} {
     error "hold: the fix's registers are still under the hold aims after $padded delay cells"
 }
 puts "hold: $padded delay cells ahead of the fix's registers, $fill_removed fillers and decaps removed"
+filler_placement $filler_masters
 global_connect
 route_changes hold
 
