@@ -30,7 +30,14 @@ if {!$routed} {
 }
 
 # cut resistances of the platform, as the sign-off extracts them. Without them the pattern
-# rules' own cuts read the clock insertion about 35 ps later than the sign-off does (run 14)
+# rules' own cuts read the clock insertion about 35 ps later than the sign-off does (run 14).
+# setRC.tcl gives them in the units of the first library, and with none read they were taken
+# as ohms, so every cut was extracted 1000 times too low (run 15), so a library comes first
+set units_library [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*]
+if {[llength $units_library] != 1} {
+    error "expected one INVBUF LVT SS library, found [llength $units_library]"
+}
+read_liberty [lindex $units_library 0]
 source $platform_dir/setRC.tcl
 
 # the pattern rules hold one process corner

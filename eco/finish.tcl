@@ -85,5 +85,10 @@ report_checks -path_delay min -through [get_pins -of_objects [get_cells {eco_* c
     -group_path_count 10 -corner fast > $reports/8_eco_fix_hold.rpt
 puts "timing: setup wns [format %.1f [expr {min(0, [worst_slack -max])}]] ps, tns [format %.1f [total_negative_slack -max]] ps,\
     hold worst slack [format %.1f [worst_slack -min]] ps (extracted)"
+# the case on scan_en gives its buffer tree no driver slew in the timer, which then read 222 ps
+# on a scan enable net where the sign-off read 408 ps (run 15), so limits are counted with it free
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco_limits.rpt
 puts "check: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count] limit violations"
+set_case_analysis 0 [get_ports scan_en]
 puts "check: $drc_count router violations, $wiring_faults wiring faults"
