@@ -1,7 +1,7 @@
 Lillebaelt-OC design review
 ===========================
 
-The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, and DR-13 to DR-16 from a second reading of the fixed plan.
+The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, DR-13 to DR-16 from a second reading of the fixed plan, and DR-17 from directed tests of release 1.0 with late-resolving synchronizers.
 
 Figures are hand estimates that rest on simple wire models and the typical-only view of the macros. Bench runs are named ``test=NAME``. The status column gives the outcome of the named test or run on the design as committed, from the run named in runs/README.rst, or "not yet run" where that test or run does not exist yet.
 
@@ -112,16 +112,23 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
      - ``test=ahb`` (back-to-back CTRL and SNAPSHOT writes, each value in force in turn, and back-to-back SNAPSHOT writes under a set in every cycle with ``clk`` slower than ``hclk``), ``test=reset_main``
      - passes (bench check, run 3, and the sign-off bench run of 118cbc3)
 
+   * - DR-17
+     - A main reset of the minimum length (``rst_n`` low for 8 ``clk`` cycles) with synchronizers that resolve one cycle late. The fabric can send a SNAPSHOT request or a CTRL copy up to the ``hclk`` edge at which it sees the reset, and in release 1.0 that request could reach the main end after the reset had ended, where it was taken as new. ``test=reset_min +seed=2 +late_sync=25`` (``make bench-late`` on the 1.0 rtl): the SNAPSHOT request left at 7007.337 ns, the edge at which the fabric saw the reset, arrived at edge R1 (7009.100 ns) and returned the cleared counters into the snapshot registers, so counter 0 read 0 instead of 2 at ``clk`` edge 7405, ``hclk`` edge 3525. ``test=reset_min +seed=3 +late_sync=50``: the reset synchronizer resolved late, so the reset lasted 7 cycles, a copy of CTRL 0x701 arrived after R1, and ``req_ready`` rose at ``clk`` edge 1386 while STATUS still showed the main domain in reset. Other runs counted sets and conflicts under a CTRL value that a later write had disabled, or kept an empty collector mask in force, so that the first set came 15 to 24 cycles late. A SNAPSHOT written after such a reset never returned counts older than itself: a stale return is taken within a few ``clk`` edges of R1, and the new request cannot go out before the stale handshake has closed.
+     - serious
+     - The main ends of the crossings stay closed after a main reset until the main domain sees, through a second synchronizer, that the fabric sees them closed, and two ``clk`` edges more. The fabric sees this closure instead of the main reset, and sends again only once it sees the ends open (``crossing_closed``, ``u_closed_echo`` in the 1.1 rtl, ``eco/rtl.patch``). The rule rests on the order of events, so it holds for any clock ratio.
+     - ``test=reset_min`` and the minimum-reset sweeps of ``test=reset_main`` (a CTRL or SNAPSHOT write in each ``hclk`` cycle from 4 before to 4 after the reset's start and end), run with late resolution by ``make bench-late`` (``tests/cases/bench_late.list``), which also requires ``tests/cases/bench_late_races.list`` to fail on the 1.0 rtl. The sign-off bench runs the same sweeps without late resolution, since it may not reach inside the design.
+     - on the 1.0 rtl 113 of 330 late-resolution runs failed (none at 0% or 10%, 19 of 20 ``test=reset_min`` seeds at 100%). On the 1.1 rtl all 330 pass, and the 44 runs of ``make bench-late`` pass
+
 Open weaknesses
 ---------------
 
 These were found by reasoning, by unit benches of the crossings or by the sign-off's mutants, and are not yet closed.
 
-- A main reset of exactly the minimum length, with a SNAPSHOT write at the moment of reset and the synchronizers resolving late, can let an old snapshot return reach the snapshot registers, or be taken as the answer to a SNAPSHOT written just after the reset. No simulation showed it. The counts involved are those of the first cycles after the reset, when counting is still off.
-- In the same worst case a CTRL copy sent as the main reset starts can arrive just after it ends, so ``req_ready`` rises with the current CTRL value before the fabric's repeated send. No simulation showed it.
 - At ``NUM_COLLECTORS`` = 2 the mutant that forces bit 1 of the dispatch start pointer (``u_dispatch.start``) high changes no port, and at 1 the bit does not exist. The forced bit removes only collector 1 from the lower half of the doubled enable search, where the upper half finds it again, and it never removes collector 0, so every target is unchanged. The bench catches it at 3 collectors, the default, with the first dispatch after a reset (``test=mask``, ``test=reset_main``).
 - A snapshot return delivered in every cycle in which its request is seen, instead of once, is taken twice only if the next snapshot request goes out while the first return is still seen. At the nominal clock periods that send comes at least two ``hclk`` edges after the first return is taken, when its request has already fallen, and the fault changes no port. ``test=ahb`` catches it only with ``clk`` slowed to about twice its nominal period or more.
 - The snapshot return's data register loaded in every cycle but the send gives a copy from a later ``clk`` edge, which the specification allows in normal operation. ``test=reset_main`` catches it only where a main reset lands in the window of about 2 ns in which the cleared counters reach the snapshot registers before the fabric sees the reset (three of the 24 resets of its snapshot sweep, which visits cycles 3 to 8 twice).
 - ``test=workload`` fails at ``NUM_COLLECTORS`` = 1, because its writebacks avoid the banks of the newest request while a single collector is still reading an older one, so conflicts are counted that the test expects to be zero. It passes at 2 and 3.
 - The scan shift simulation runs without delays, so it shows the chains' order, length and polarity but not their timing. Shift timing is judged by the sign-off's slack check in the shift mode.
-- The four-state reset simulation runs the RTL. Gate-level runs of the routed netlist from random and all-ones starts have not been made.
+- The late-resolution option holds a transition for one cycle at most and never twice in a row, so a synchronizer that resolves two cycles late is not simulated. The closure of DR-17 waits two ``clk`` edges after its echo, which covers one late cycle on either side by the reasoning in doc/plan.rst (Resets), not by a test of two.
+- The sign-off bench cannot take the late-resolution option, because the option reaches inside the design, so the races of DR-17 are shown only by ``make bench-late``, which CI and ``make signoff`` run.
+- The ``req_ready`` check of the minimum-reset sweeps takes a STATUS read to show the register as it is in the read's data phase, as the AHB-Lite slave of the block does.

@@ -334,6 +334,132 @@ Full scan uses 16 chains, stitched by location after placement and balanced with
 
 A hand count at ``NUM_COLLECTORS`` = 2 gives about 11,800 flip-flops. There are 4,608 in the collector slots, 4,608 in the feed output and skid registers, about 1,170 at the writeback input, 1,248 in the counters, their copy and the snapshot registers, and about 200 elsewhere. A chain then holds about 740 flip-flops, and the 10% rule allows about 74 between the longest and the shortest. One load shifts in 3.7 us at 200 MHz. The scan stage found 12,039 scan flip-flops at ``NUM_COLLECTORS`` = 2 (752 or 753 a chain) and 14,492 at 3 (905 or 906 a chain), where a load takes 4.5 us.
 
+ECO of release 1.1
+------------------
+
+Release 1.1 is made on the routed database of release 1.0, which make rebuilds from the same commit, so that every placed cell of release 1.0 stays where it is. The RTL change (``eco/rtl.patch``) and the bench's additions (``eco/tb.patch``) are applied to a copy in ``build/eco/src``, and that RTL is synthesized again only as the reference of the equivalence proofs. Four stages in ``eco/`` change the layout, each on the database of the one before.
+
+============  =====================================================================================
+stage         work
+============  =====================================================================================
+fix           the four registers and ten gates of the crossing closure, wired by query to the gates of the released netlist that take the crossings' clear, in fill sites beside the crossings in the west strip
+hold          delay cells ahead of the new registers until their hold reaches the release's aims in shift mode (20 ps, and 40 ps from ``hclk`` to ``clk``)
+spares        the spare cells below
+finish        fill of any gap left, and the routed design's checks and timing as in release 1.0
+============  =====================================================================================
+
+Each stage routes only the nets that it changed, in an incremental session of the router, with the rails' V1 keep-out of the routing stage. Fillers and decaps that give way are removed, and the sites left over are filled again. The sign-off's ``frozen`` check holds the result to the release 1.0 DEF in pins, pin order, outline and placement.
+
+Spare cells
+-----------
+
+The block is placed 576 times on the chip, so a logic fix after release must need metal layers only. Release 1.1 therefore carries clusters of spare cells, which ``eco/spares.tcl`` places in sites freed from fillers and decaps of the released layout. No other cell is moved, resized or removed.
+
+Every cluster holds the same cells. Each cluster has one ``TIELOx1`` whose net holds every spare input of the cluster low. Spare outputs are left open. A low level on every input gives every output except that of the flip-flop a fixed value. The flip-flop's clock is held low as well, so the spares load no clock and no live net.
+
+=====  =======================  ===========  =================================================
+kind   cell                     per cluster  typical use
+=====  =======================  ===========  =================================================
+flop   ``SDFHx1_ASAP7_75t_L``   2            a new state bit or pipeline stage
+icg    ``ICGx1_ASAP7_75t_SL``   1            a gated group of new flip-flops
+ao22   ``AO22x1_ASAP7_75t_L``   2            a 2:1 multiplexer, with an inverter on its select
+aoi21  ``AOI21x1_ASAP7_75t_L``  2            an and-or condition
+oai21  ``OAI21x1_ASAP7_75t_L``  2            an or-and condition
+nand2  ``NAND2x1_ASAP7_75t_L``  3            an added qualifier
+nor2   ``NOR2x1_ASAP7_75t_L``   3            an added qualifier
+buf    ``BUFx2_ASAP7_75t_L``    2            a repeater on a long fix wire, or a hold delay
+inv    ``INVx1_ASAP7_75t_L``    4            a polarity change, and the multiplexer's select
+=====  =======================  ===========  =================================================
+
+The kit has no 2:1 multiplexer, so ``AO22`` with an inverter serves as one. The platform bars the ``xp`` sizes, so the smallest x1 cells are used. The clock gate is SLVT like the gates that synthesis puts in ``oc_clock_gate``, so that a branch gated by a spare later has the same delay as the existing gated branches.
+
+A functional fix usually changes one condition or adds one state bit. That takes two to six gates and at most two flip-flops, for example a qualified enable (``NAND2`` and ``INV``), a new select (``AO22`` and ``INV``), or a state bit with its next-state term (``SDFHx1`` with ``AOI21`` or ``OAI21``). A cluster of 21 spares holds two such fixes. The cluster count is set by reach rather than by the number of fixes.
+
+Reach
+~~~~~
+
+Every cell of every unit must have a free spare of each kind within 50 um, measured as a Manhattan distance between cell centres. At SS an x1 spare adds about 5 ps per fF of load (``INVx1`` gives 13.7 ps at 1 fF and 59.8 ps at 10 fF with a 20 ps input slew), and wire adds 0.17 fF per um, so each um of wire that a spare drives costs about 0.9 ps. A spare at 50 um adds about 45 ps for its own output wire. The net that feeds it gets a similar length on a stronger driver. That fits within the budget slack of the read, writeback and feed paths, and within half that of the arbitration path. The 50 um also keeps an unbuffered fix wire short enough to need no repeater. A fix on a path with less slack must use the ``BUFx2`` spares as repeaters or be made by a base-layer change.
+
+Regions
+~~~~~~~
+
+Regions are found by instance name, from the registers that carry the RTL hierarchy. The cluster centres of a region are the centres of a k-means grouping of those registers, started from the points farthest apart. The spares of a cluster then take the nearest fill of their width around that centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 72 14
+
+   * - region
+     - registers that locate it
+     - clusters
+   * - slice0 to slice3
+     - ``u_read_crossbar.slice[m]`` and the element slots of slice m in every collector
+     - 4 each
+   * - arbiter
+     - ``u_arbiter``, the scale selects and the scale slots of the collectors
+     - 2
+   * - west
+     - ``u_request_queue``, ``u_dispatch``, ``u_writeback`` and ``u_conflict_counters``, those west of the macros
+     - 3
+   * - east
+     - ``u_feed``, those east of the macros
+     - 5
+   * - ahb
+     - ``u_ahb_regs``
+     - 1
+   * - crossings
+     - the request, acknowledge and synchronizer flip-flops of ``u_ctrl_crossing``, ``u_snapshot_request``, ``u_snapshot_return``, ``u_main_reset_seen``, ``u_fabric_reset_seen`` and ``u_reset_sync``
+     - 3
+
+The crossings are located by their control flip-flops. Their held data share the west strip with the counters and are reached from the west clusters. The three crossing clusters stand beside the handshakes under the AHB pins, beside ``u_snapshot_return`` and ``u_main_reset_seen`` in the west strip, and beside ``u_reset_sync`` in the east strip.
+
+Placement
+~~~~~~~~~
+
+A spare goes into a run of fillers and decaps in one row, on the row's sites and in the row's orientation, with status FIRM. The fill that it covers is removed, and the sites left over beside it are filled again. Fill takes the Vt flavour of the cell on its left. A spare of the other flavour therefore has the fill to its right removed and filled again, so that no narrow island of the other flavour is left. Scan flip-flops keep clear of the rails' V1 cuts by the rule of ``flow/rail_cuts.tcl``. The spares and tie nets are dont_touch, so that repair steps do not remove them.
+
+The stage writes a table of the spares (name, master, x and y in um, region) to ``ECO_REPORT``. Spares are named ``spare_REGION_KIND_N``, tie cells ``spare_REGION_tie_N`` and tie nets ``spare_REGION_low_N``. A net must not take its tie cell's name, because netlist readers refuse a cell and a net of the same name.
+
+====================================  =======================
+figure (run 15)                       value
+====================================  =======================
+clusters                              30
+spares                                630
+tie cells                             30
+sites taken                           5,370 (78.3 um2)
+fillers removed                       211 (4.4 um2)
+decaps removed                        558 (119.9 um2)
+fill cells put back                   654 (3,160 sites)
+decap area                            33,749 to 33,668 um2
+====================================  =======================
+
+The spares take 0.56% of the 13,917 um2 of cells with a function and 0.22% of the 35,087 um2 of fill. At TT with every input low, a cluster leaks 47 nW, of which the SLVT clock gate takes 28 nW. The block then leaks 1.4 uW more, or 0.8 mW for the 576 instances on the chip.
+
+Clock pins
+~~~~~~~~~~
+
+The clock pins of the spare flip-flops and clock gates are tied low, not joined to a clock leaf. Joined pins would load the balanced tree and switch every cycle (100 fF of pin capacitance, about 50 uW at TT before the cells' own clock power), and would put 60 registers that the RTL lacks into timing. Tied, they pass the sign-off's structure, crossings and constrained checks with no listing. A fix that uses a spare flip-flop cuts its clock pin from the tie net and joins it to the nearest leaf net of its clock. The spares lie 5.2 um from a ``clk`` leaf buffer at the median and 56.5 um at most, and the AHB cluster lies within 4 um of an ``hclk`` leaf buffer. A leaf has at most 32 sinks, so one more sink moves its arrival little, but the fix must be timed again with the tree as routed.
+
+Scan
+~~~~
+
+The spare flip-flops are not on the scan chains, and the chains keep their lengths. Their SE and SI pins are tied low with the rest, so a used spare runs in functional mode only.
+
+A used spare can stay off the chains. Its state is then neither loaded nor observed by scan, and the faults of its next-state logic and of the logic that only it observes go undetected. For a fix of a few gates that is some tens of stuck-at faults, a negligible share of the block's.
+
+A used spare can also join a chain by a metal change. The link from the QN pin of one chain flip-flop to the SI pin of the next is cut and routed through the spare (QN of the earlier flop to SI of the spare, QN of the spare to SI of the later flop), and SE is joined to the nearest ``scan_en`` buffer output. The chain should be a ``clk`` chain whose stripe holds the spare, so that no lockup latch is needed. The chain grows by one flip-flop, well within the 10% balance, and since ``SDFH`` has QN only, the chain's polarity flips. The chain listing and the test patterns must then be written again, and hold on the two new links must be checked in shift mode.
+
+Check
+~~~~~
+
+``checks/spare_cells.py`` reads the final DEF, finds the units by instance name, and counts a spare as free while every input is on a net driven by a spare tie cell and no output drives anything. It fails when a tie cell drives anything but spare inputs, when a spare is not FIRM or LOCKED, has an open input or a supply pin on no net, or when a unit misses a free spare of some kind within the reach. The units are the regions above, plus ``collectors`` (every collector register) and ``counters``.
+
+.. code-block:: sh
+
+    openroad -python -exit -no_splash checks/spare_cells.py --def FINAL.def [--reach 50]
+
+``tests/cases/spare_cells_faults.sh DEF WORK`` requires the check to fail on three copies of a DEF with spares: one without the spare flip-flops, one without the spares of the east strip, and one whose first tie cell of slice 0 drives a live net.
+
 Budgets
 -------
 
