@@ -113,8 +113,9 @@ def read_results(lines, stem, flat):
                 found["worst"] = (slack(fields[2]), slack(fields[4]))
             elif fields[0] == "group" and len(fields) == 10 and (fields[1], fields[2]) in GROUPS:
                 found["groups"][(fields[1], fields[2])] = (slack(fields[5]), slack(fields[7]), slack(fields[9]))
-            elif fields[0] == "annotation" and len(fields) == 5:
+            elif fields[0] == "annotation" and len(fields) == 7:
                 found["annotation"] = (int(fields[2]), int(fields[4]))
+                found["open_outputs"] = int(fields[6])
             elif fields[0] == "clock" and len(fields) == 8:
                 found.setdefault("clocks", {})[fields[1]] = {key: float(value) for key, value in zip(fields[2::2], fields[3::2])}
             else:
@@ -217,7 +218,7 @@ if "flat" in arguments.parts:
             if unannotated or partial:
                 verdict("FAIL", name, f"{unannotated} drivers without parasitics and {partial} with part of them")
             else:
-                verdict("PASS", name, f"every driver annotated, every port group timed ({seconds:.0f} s)")
+                verdict("PASS", name, f"every driver annotated ({found['open_outputs']} open outputs apart), every port group timed ({seconds:.0f} s)")
 
 
 # black box: the abstract's pins, a wrapper around the block cell and the budgets moved to its pins

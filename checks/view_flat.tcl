@@ -53,12 +53,25 @@ set output [open $::env(VIEW_OUTPUT) w]
 set report [open $::env(VIEW_REPORT) w]
 puts $output "meta flat $::env(VIEW_MODE) $corner"
 
-with_output_to_variable text report_parasitic_annotation
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "report_parasitic_annotation printed no counts: $text"
 }
-puts $output "annotation unannotated $unannotated partial $partial"
+
+# outputs that drive no net, those of the spare cells, have no wire to annotate
+set open_outputs 0
+foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)/(\S+)$} $line -> instance port] || [llength [get_cells -quiet $instance]] != 1} {
+        continue
+    }
+    set pin [get_pins -quiet $instance/$port]
+    if {![llength $pin] || [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr open_outputs
+    }
+}
+set unannotated [expr {$unannotated - $open_outputs}]
+puts $output "annotation unannotated $unannotated partial $partial open $open_outputs"
 
 # the register that the budgets count from, late for a launch and early for a capture
 foreach clock {clk hclk} {
