@@ -208,7 +208,7 @@ Fabric domain
 
 ``hresetn`` is synchronous to ``hclk``. Every fabric register is cleared at each ``hclk`` edge at which ``hresetn`` is low: CTRL to its reset value, the snapshot registers to 0, and the fabric end of each crossing to idle. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, and no transfer is taken. A transfer whose address phase is at the first ``hclk`` edge with ``hresetn`` high is served.
 
-The main domain sees the fabric reset through a synchronizer. It then drops its copy of CTRL: ``req_ready`` falls, counting stops, and the main end of each crossing goes idle. Requests already accepted are completed with the collector mask that was in force, and ``wb_ready`` stays high. Counter values are kept. When the fabric domain is out of reset and sees the main domain out of reset, it sends CTRL (now its reset value), and ``req_ready`` rises when the copy arrives.
+The main domain sees the fabric reset through a synchronizer. It then drops its copy of CTRL: ``req_ready`` falls, counting stops, and the main ends of the crossings close as after a main reset. The fabric sees them closed from the fall of ``hresetn``, so STATUS[0] reads 0 until it sees them open again, within 4 ``clk`` and 3 ``hclk`` cycles after ``hresetn`` rises. Requests already accepted are completed with the collector mask that was in force, and ``wb_ready`` stays high. Counter values are kept. When the fabric domain is out of reset and sees the main domain out of reset, it sends CTRL (now its reset value), and ``req_ready`` rises when the copy arrives.
 
 ``hresetn`` must stay low for at least 2 ``hclk`` cycles and at least 3 ``clk`` cycles.
 

@@ -163,7 +163,7 @@ What is seen at the ports during and after each reset, and the minimum reset len
 
 Each domain sees the other's reset through an ``oc_sync`` and returns its end of both crossings to idle. Either reset therefore leaves both crossings idle. After either release the fabric sends CTRL once it sees both domains out of reset, and ``req_ready`` stays low until that copy has arrived. The minimum lengths cover the synchronizer on each clock, so each domain has seen the other's reset before that reset ends.
 
-The main domain does not send its reset itself to the fabric. The register ``crossing_closed`` is set by the main reset and holds the main ends of the crossings closed, and the fabric sees it through its ``oc_sync``. It is cleared two ``clk`` edges after a second ``oc_sync`` returns the fabric's view of it to the main domain, and not before the main reset ends. The fabric can send a CTRL copy or a snapshot request up to the ``hclk`` edge at which it sees the closure, and the request's synchronizer and the echo's resolve within one ``clk`` edge of each other, so every such request reaches the main end while it is still closed and is dropped there. The fabric sends again only once it sees the ends open, so nothing that it sends after the reset can meet a closed end and be lost. In release 1.0 the main reset went to the fabric directly, and a reset of minimum length could end before such a request arrived (DR-17 in doc/design_review.rst). The rule holds for any ratio of the two clocks, since it rests on the order of events and not on a count of cycles.
+The main domain does not send its reset itself to the fabric. The register ``crossing_closed`` is set by either reset, as the main domain sees them, and holds the main ends of the crossings closed, and the fabric sees it through its ``oc_sync``. It is cleared two ``clk`` edges after a second ``oc_sync`` returns the fabric's view of it to the main domain, and not before the main reset ends. The fabric can send a CTRL copy or a snapshot request up to the ``hclk`` edge at which it sees the closure, and the request's synchronizer and the echo's resolve within one ``clk`` edge of each other, so every such request reaches the main end while it is still closed and is dropped there. The fabric sends again only once it sees the ends open, so nothing that it sends after the reset can meet a closed end and be lost. In release 1.0 the main reset went to the fabric directly, and a reset of minimum length could end before such a request arrived (DR-17 in doc/design_review.rst). The rule holds for any ratio of the two clocks, since it rests on the order of events and not on a count of cycles. The fabric's view is also held closed while ``hresetn`` is low, and the fabric reset sets ``crossing_closed`` as well, so that after a fabric reset the fabric acts only on a view that it took after that reset. Without this a four-state simulation of the ECO's netlist left the fabric's CTRL request unknown when ``hresetn`` came before ``rst_n`` at power-up (run 15, first try).
 
 Sizing
 ------

@@ -180,8 +180,9 @@ proc local_copy {root x y} {
     while {[llength $queue]} {
         lassign [lindex $queue 0] net polarity
         set queue [lrange $queue 1 end]
-        if {!$polarity} {
-            set box [[[$net getFirstOutput] getInst] getBBox]
+        set driver [$net getFirstOutput]
+        if {!$polarity && $driver ne "NULL"} {
+            set box [[$driver getInst] getBBox]
             set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
             if {$best_distance eq "" || $distance < $best_distance} {
                 set best $net
@@ -228,12 +229,16 @@ proc gate {master name inputs output} {
     return $cell
 }
 
-# crossing_closed: set by the main reset, cleared two clk edges after the echo of the fabric's view
+# crossing_closed: set by either reset, cleared two clk edges after the echo of the fabric's view
 set closed_next [new_net eco_crossing_closed_next]
 set echo_open [new_net eco_echo_open]
+set fabric_reset_seen_high [new_net eco_fabric_reset_seen]
+set either_reset [new_net eco_either_reset]
 gate INVx1_ASAP7_75t_L eco_closed_inverter [list A $closed_low] $closed_high
 gate OR2x2_ASAP7_75t_L eco_echo_open_gate [list A $echo_low B $echo_previous_low] $echo_open
-gate AO21x1_ASAP7_75t_L eco_closed_next_gate [list A1 $closed_high A2 $echo_open B [local_copy $main_reset {*}$anchor]] $closed_next
+gate INVx1_ASAP7_75t_L eco_fabric_reset_inverter [list A $fabric_reset_seen_low] $fabric_reset_seen_high
+gate OR2x2_ASAP7_75t_L eco_either_reset_gate [list A [local_copy $main_reset {*}$anchor] B $fabric_reset_seen_high] $either_reset
+gate AO21x1_ASAP7_75t_L eco_closed_next_gate [list A1 $closed_high A2 $echo_open B $either_reset] $closed_next
 [$closed findITerm D] connect $closed_next
 
 # the echo synchronizer and its delayed copy
@@ -247,8 +252,11 @@ gate INVx1_ASAP7_75t_L eco_echo_delay [list A $echo_low] $echo_high
 [$echo findITerm D] connect $echo_first_high
 [$echo_previous findITerm D] connect $echo_high
 
-# the fabric now sees the closure instead of the main reset
-move_pin $main_seen_first D $closed_high
+# the fabric now sees the closure instead of the main reset, and sees it closed during its own reset
+set hresetn_net [[$block findBTerm hresetn] getNet]
+set fabric_view [new_net eco_fabric_view]
+gate NAND2x1_ASAP7_75t_L eco_fabric_view_gate [list A $closed_low B [local_copy $hresetn_net {*}$anchor]] $fabric_view
+move_pin $main_seen_first D $fabric_view
 
 # a request seen while the crossings are closed does not arrive, and the snapshot return sends
 # only while they are open. A net that lets the transfer go is ANDed with the open state, and

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-# hold of the fix's registers in shift mode, which times clk and hclk in phase. The release's
+# hold of the registers whose inputs the fix made, in shift mode, which times clk and hclk in phase. The release's
 # aims stand: 20 ps within a clock and 40 ps from hclk to clk, where the sign-off read 21 ps
 # less than the flow on a crossing path (run 14)
 read_db $::env(ECO_IN)
@@ -16,9 +16,9 @@ global_route -start_incremental
 
 set hold_aim 20.0
 set crossing_hold_aim 40.0
-set registers [get_cells {crossing_closed* u_closed_echo.* echo_previous*}]
-if {[llength $registers] != 4} {
-    error "hold: found [llength $registers] of the fix's four registers"
+set registers [get_cells {crossing_closed* u_closed_echo.* echo_previous* u_main_reset_seen.first_stage*}]
+if {[llength $registers] != 5} {
+    error "hold: found [llength $registers] of the five registers whose inputs the fix made, expected five"
 }
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set padded 0
@@ -51,9 +51,9 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     }
 }
 if {$pass > 12} {
-    error "hold: the fix's registers are still under the hold aims after $padded delay cells"
+    error "hold: the fix's register inputs are still under the hold aims after $padded delay cells"
 }
-puts "hold: $padded delay cells ahead of the fix's registers, $fill_removed fillers and decaps removed"
+puts "hold: $padded delay cells ahead of the fix's register inputs, $fill_removed fillers and decaps removed"
 filler_placement $filler_masters
 global_connect
 route_changes hold

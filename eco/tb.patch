@@ -1,5 +1,5 @@
 diff --git a/tb/oc_ahb.svh b/tb/oc_ahb.svh
-index 20b86c3..729c408 100644
+index 20b86c3..8fd4d4c 100644
 --- a/tb/oc_ahb.svh
 +++ b/tb/oc_ahb.svh
 @@ -46,11 +46,13 @@
@@ -16,7 +16,38 @@ index 20b86c3..729c408 100644
  
    // events behind STATUS and the wait states
    real ctrl_evt_t = -1.0e9;
-@@ -187,6 +189,9 @@
+@@ -59,9 +61,11 @@
+ 
+   assign ahb_hready = dp_ours ? ahb_hreadyout : other_ready;
+ 
++  // a fabric reset also closes the crossings, so the main domain counts as up once the fabric has seen
++  // them open again, within 4 clk and 3 hclk cycles of the rise of hresetn
+   function automatic bit main_stable_up(real now);
+     return rst_n === 1'b1 && hresetn === 1'b1 && now - rst_change_t >= 3.0 * period_ns + 8.0 * hperiod_ns
+-      && now - hrst_rise_t >= 4.0 * hperiod_ns;
++      && now - hrst_rise_t >= 4.0 * hperiod_ns + 5.0 * period_ns;
+   endfunction
+ 
+   function automatic bit main_deep_reset(real now);
+@@ -86,7 +90,7 @@
+     value = 32'h0;
+     mask = 32'hFFFF_FFF8;
+     if (now - rst_change_t >= 3.0 * period_ns + 8.0 * hperiod_ns && hresetn === 1'b1
+-        && now - hrst_rise_t >= 4.0 * hperiod_ns) begin
++        && now - hrst_rise_t >= 4.0 * hperiod_ns + 5.0 * period_ns) begin
+       mask[0] = 1'b1;
+       value[0] = rst_n;
+     end
+@@ -102,7 +106,7 @@
+     end
+ 
+     // deep in a main reset the snapshot is abandoned and CTRL waits to be sent
+-    if (main_deep_reset(now) && hresetn === 1'b1 && now - hrst_rise_t >= 4.0 * hperiod_ns) begin
++    if (main_deep_reset(now) && hresetn === 1'b1 && now - hrst_rise_t >= 4.0 * hperiod_ns + 5.0 * period_ns) begin
+       mask[2:1] = 2'b11;
+       value[2:1] = 2'b10;
+     end
+@@ -187,6 +191,9 @@
          snap_start();
          snap_evt_t = now;
          snap_done_h = hcyc;
@@ -26,7 +57,7 @@ index 20b86c3..729c408 100644
        end else if (!main_deep_reset(now)) begin
          snap_start();
          snap_abandon();
-@@ -196,7 +201,10 @@
+@@ -196,7 +203,10 @@
    endtask
  
    task automatic complete_dp(bit hrs);
@@ -38,7 +69,7 @@ index 20b86c3..729c408 100644
      if (dp_ours && dp_taken) begin
        if (dp.write) begin
          ahb_writes++;
-@@ -289,6 +297,7 @@
+@@ -289,6 +299,7 @@
  
    always @(posedge hclk) begin
      hcyc = hcyc + 1;
