@@ -115,9 +115,9 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
    * - DR-17
      - A main reset of the minimum length (``rst_n`` low for 8 ``clk`` cycles) with synchronizers that resolve one cycle late. The fabric can send a SNAPSHOT request or a CTRL copy up to the ``hclk`` edge at which it sees the reset, and in release 1.0 that request could reach the main end after the reset had ended, where it was taken as new. ``test=reset_min +seed=2 +late_sync=25`` (``make bench-late`` on the 1.0 rtl): the SNAPSHOT request left at 7007.337 ns, the edge at which the fabric saw the reset, arrived at edge R1 (7009.100 ns) and returned the cleared counters into the snapshot registers, so counter 0 read 0 instead of 2 at ``clk`` edge 7405, ``hclk`` edge 3525. ``test=reset_min +seed=3 +late_sync=50``: the reset synchronizer resolved late, so the reset lasted 7 cycles, a copy of CTRL 0x701 arrived after R1, and ``req_ready`` rose at ``clk`` edge 1386 while STATUS still showed the main domain in reset. Other runs counted sets and conflicts under a CTRL value that a later write had disabled, or kept an empty collector mask in force, so that the first set came 15 to 24 cycles late. A SNAPSHOT written after such a reset never returned counts older than itself: a stale return is taken within a few ``clk`` edges of R1, and the new request cannot go out before the stale handshake has closed.
      - serious
-     - The main ends of the crossings stay closed after a main reset until the main domain sees, through a second synchronizer, that the fabric sees them closed, and two ``clk`` edges more. The fabric sees this closure instead of the main reset, and sends again only once it sees the ends open (``crossing_closed``, ``u_closed_echo`` in the 1.1 rtl, ``eco/rtl.patch``). The rule rests on the order of events, so it holds for any clock ratio.
+     - The main ends of the crossings stay closed after a main reset until the main domain sees, through a second synchronizer, that the fabric sees them closed, and two ``clk`` edges more. The fabric sees this closure instead of the main reset, and sends again only once it sees the ends open (``crossing_closed``, ``u_closed_echo`` in the 1.1 rtl, ``eco/rtl.patch``). The rule rests on the order of events, so it holds for any clock ratio. The fabric reset sets the closure too, and the fabric's view is closed while ``hresetn`` is low, so that the four-state reset simulation of the routed netlist passes when ``hresetn`` comes first at power-up (run 15).
      - ``test=reset_min`` and the minimum-reset sweeps of ``test=reset_main`` (a CTRL or SNAPSHOT write in each ``hclk`` cycle from 4 before to 4 after the reset's start and end), run with late resolution by ``make bench-late`` (``tests/cases/bench_late.list``), which also requires ``tests/cases/bench_late_races.list`` to fail on the 1.0 rtl. The sign-off bench runs the same sweeps without late resolution, since it may not reach inside the design.
-     - on the 1.0 rtl 113 of 330 late-resolution runs failed (none at 0% or 10%, 19 of 20 ``test=reset_min`` seeds at 100%). On the 1.1 rtl all 330 pass, and the 44 runs of ``make bench-late`` pass
+     - on the 1.0 rtl 113 of 330 late-resolution runs failed (none at 0% or 10%, 19 of 20 ``test=reset_min`` seeds at 100%). On the 1.1 rtl all 330 pass, and the 44 runs of ``make bench-late`` pass (run 15)
 
 Open weaknesses
 ---------------

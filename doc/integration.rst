@@ -3,6 +3,56 @@ Lillebaelt-OC integration notes
 
 Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM. It runs on the SM's main clock at 1.05 GHz and on the 500 MHz fabric clock for its AHB-Lite registers. Its outline is 360.3 by 320.5 um, with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. It closes the main ends of the clock-domain crossings after a reset until the fabric domain has seen them closed (DR-17 in doc/design_review.rst), and it adds 630 spare cells in 30 clusters for later metal-only changes (doc/plan.rst, Spare cells). Every placed cell of release 1.0 keeps its place, and only fillers and decaps gave way. The views below are those of release 1.1, built by ``make eco-handoff`` into ``build/lillebaelt_oc_eco/handoff/`` and read back by ``make eco-check-views``. ``make handoff`` still builds those of release 1.0.
+
+What the integration sees:
+
+- The LEF abstract is byte for byte that of release 1.0, so pins, pin order, the outline and the blockages are unchanged (``cmp`` of the two LEF files of run 15). The sign-off's ``frozen`` check holds pins, pin order, outline and placement to the release 1.0 DEF.
+- The register map is unchanged, and ID still reads revision 0x01. STATUS[0] now reads 1 only once the main domain is out of reset and its crossing ends are open, which after a reset of either domain comes a few cycles later than before (doc/interface.rst, Resets). Software that waits for STATUS[0] before its first CTRL write needs no change.
+- Clock insertion is unchanged at every corner. The clock tables give the same mean, earliest and latest arrival as release 1.0 to 0.1 ps, with 14,082 ``clk`` sinks instead of 14,078 (the four new registers). The spare flip-flops and clock gates have their clock pins tied and load no tree.
+- Port group slack of the timing models moved by less than 1 ps in every group and corner, as below, so budgets and the top's timing need not be redone beyond reading the new models. The TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure, against the check's 30 ps, and stands in ``signoff/pending``. The model is the more pessimistic of the two.
+- Power at TT is 302.4 mW against 302.5 mW for release 1.0 (sign-off, run 15); the spare cells leak about 1.4 uW.
+- The routed database, DEF, GDS, netlists, SPEF and Liberty must be taken again, since cells were added. Nothing else of the integration's work needs to be redone.
+
+===============  =================  =================  =================
+setup            SS                 TT                 FF
+---------------  -----------------  -----------------  -----------------
+port group       1.0      1.1       1.0      1.1       1.0      1.1
+===============  =======  ========  =======  ========  =======  ========
+request in       98.4     99.0      228.9    229.1     297.5    298.1
+request out      142.7    143.3     231.2    231.4     278.7    279.4
+writeback in     110.5    111.1     227.9    228.1     287.4    288.0
+writeback out    131.5    132.1     207.8    208.0     247.8    248.5
+feed in          94.8     95.4      187.2    187.4     237.3    237.9
+feed out         160.2    160.8     239.3    239.5     284.1    284.8
+AHB in           858.7    858.6     955.4    955.1     1008.2   1007.9
+AHB out          234.3    234.3     270.7    270.1     290.1    289.5
+scan in          158.0    158.6     245.7    245.9     295.3    295.9
+scan out         135.0    135.6     219.5    219.7     262.3    263.0
+resets in        234.3    234.3     270.7    270.1     290.1    289.5
+===============  =======  ========  =======  ========  =======  ========
+
+===============  =================  =================  =================
+hold             SS                 TT                 FF
+---------------  -----------------  -----------------  -----------------
+port group       1.0      1.1       1.0      1.1       1.0      1.1
+===============  =======  ========  =======  ========  =======  ========
+request in       62.5     63.1      35.8     36.0      19.6     20.3
+request out      75.8     76.4      47.0     47.2      28.4     29.0
+writeback in     57.2     57.8      35.4     35.6      19.7     20.4
+writeback out    206.1    206.7     162.4    162.6     135.8    136.4
+feed in          117.2    117.8     70.3     70.5      43.6     44.3
+feed out         37.5     38.1      20.8     21.0      7.8      8.4
+AHB in           63.1     63.1      34.5     34.2      20.3     20.0
+AHB out          53.2     53.2      38.6     38.0      29.8     29.2
+scan in          44.3     44.9      38.1     38.3      23.7     24.4
+scan out         138.8    139.4     97.2     97.5      71.0     71.6
+resets in        53.2     53.2      38.3     38.0      25.5     25.2
+===============  =======  ========  =======  ========  =======  ========
+
 Hand-off views
 --------------
 

@@ -159,6 +159,15 @@ Every run below was made on the full-size design with ``NUM_COLLECTORS`` = 2 unl
      - 0
      - 0 (router); deck clean in its sampled windows
      - 100,164 placed cells, 13,916 um2 of cells, 59.3% utilization, SLVT 1.6%
+   * - 15 release 1.1: functional ECO on the layout of release 1.0, with spare cells
+     - 1.1 patch on 446ac54 / 68f8f58
+     - ECO stages, GDS, views and the whole sign-off from a clean checkout
+     - +20.2 (whole sign-off)
+     - 0
+     - +13.1 (whole sign-off, func and shift)
+     - 0
+     - 0 (router); deck clean in its sampled windows
+     - 100,849 placed cells, 13,998 um2 of cells, 59.4% utilization
 
 Run 1: synthesis at each collector count
 ----------------------------------------
@@ -465,3 +474,39 @@ Release verdict (run 14r). The flow's scripts did not change after commit f8d94d
    SIGNOFF PASS lillebaelt_oc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The sign-off's report marks the run as a release run, with no check left unrun. The project's checks that ``make signoff`` runs after it passed again with the figures of run 14 (clk insertion 336.1 ps and skew 37.7 ps at SS, worst read slack +291.2 ps and worst grant slack +134.5 ps, SLVT 1.6%, 16 chains shifted, the four-state reset simulation of the RTL and of the routed netlist, equivalence). ``make handoff check-views`` on that build passed its 18 checks, with the port group slacks of ``doc/integration.rst`` unchanged. Not run: the deck outside its sampled windows.
+
+Run 15: release 1.1, a functional ECO with spare cells
+------------------------------------------------------
+
+Two races of the crossings at a main reset of minimum length had stood as open weaknesses since release 1.0. The bench's new late-resolution option (``tb/oc_late_sync.sv``, bound to every ``oc_sync`` by ``tools/bench_late.sh``) and the minimum-reset sweeps of ``test=reset_min`` and ``test=reset_main`` showed both on the 1.0 RTL: 113 of 330 runs failed, none at 0% or 10% late resolution (DR-17 in doc/design_review.rst, with the failing runs). A SNAPSHOT or CTRL request that the fabric sent at the ``hclk`` edge at which it saw the reset reached the main end after a reset of 7 or 8 cycles had ended and was taken as new, so the snapshot registers took cleared counts, counting ran under a disabled CTRL value, or ``req_ready`` rose before the fabric's repeated send.
+
+The fix (``eco/rtl.patch``) holds the main ends of the crossings closed after a reset until the main domain has seen, through a second synchronizer, that the fabric sees them closed, and two edges more. The fabric sees the closure instead of the main reset and sends only when it sees the ends open. A first version closed the ends after a main reset alone, and its routed netlist failed the four-state reset simulation when ``hresetn`` came before ``rst_n`` at power-up: the fabric sent CTRL on an unknown view of the main domain, and its request stayed unknown through the main reset. The closure is now set by the fabric reset as well, and the fabric's view is held closed while ``hresetn`` is low. All 330 late-resolution runs pass on the 1.1 RTL, the 44 of ``make bench-late`` in CI, and the sign-off bench, coverage (100%) and mutants (30 of 30, 20 of 20) pass as before.
+
+The ECO starts from the release 1.0 database, which make rebuilt bit for bit (the same DEF checksum as run 14r). ``eco/fix.tcl`` found by query the gate of the released netlist that forms the crossings' clear, the arrival gates of the CTRL and snapshot request crossings and the two gates of the snapshot return's send, and added 4 registers and 13 gates in fill sites beside the crossings in the west strip. ``eco/hold.tcl`` put 8 delay cells ahead of the new register inputs, for the shift-mode hold aims. ``eco/spares.tcl`` added 630 spares and 30 tie cells. The fillers and decaps that gave way were 795 (21 for the fix, 5 for the delay cells, 211 fillers and 558 decaps for the spares), and the sites left over were filled again. Each stage routed only the nets that it changed. The synthesized 1.1 RTL is the reference of the proofs, and the ECO's netlist proved equal to it, and not to the 1.0 RTL.
+
+Extraction. Run 14 had found scan-enable nets at 142 ps and 2.8 kOhm in the flow and 408 ps and 4.7 kOhm in the sign-off (net1501, then driven by a BUFx2). The 142 ps came from the project's checks, whose extraction sourced the platform's ``setRC.tcl`` before any library, so every cut was taken in ohms and extracted 1000 times too low (2.78 kOhm, 4.70 with the cuts right). The stages' own extraction had the cuts right (4.62 kOhm), but read 222 ps, because the case analysis on ``scan_en`` gives its buffer tree no driver slew in the timer. With ``scan_en`` free the stage reads 424 ps, the same eight nets over 320 ps as the sign-off, and 4% above its figure from 11% more capacitance, which errs on the safe side and was not pursued. ``checks/extract.tcl`` now reads a library first, and the ECO's limit count frees ``scan_en``. The flow of release 1.0 keeps its scripts, so its stages still read that tree with the case set. A trial of a limit repair with ``scan_en`` free on run 14's routed layout added 36 buffers and resized 6 cells instead of the 854 BUFx6f of the shift stage, and left no pin over the limit in the sign-off's timing.
+
+The sign-off's ``frozen`` check against the release 1.0 DEF (pins, pin order, outline, placement) passed with 685 cells added (17 of the fix, 8 delay cells, 630 spares and 30 tie cells), 0 removed, 0 resized, 0 moved and 231 nets rerouted, of which 168 existing nets the router moved aside for the tie nets.
+
+==========================================  ==============  ==============  ===============
+figure                                      run 14 (1.0)    run 15 (1.1)    limit
+==========================================  ==============  ==============  ===============
+setup slack, sign-off                       +22.0 ps        +20.2 ps        0
+hold slack, sign-off                        +13.1 ps        +13.1 ps        0
+clock latency, sign-off figure              332.2 ps        332.2 ps
+clock skew, sign-off figure                 45.6 ps         45.6 ps
+clock pin slew at TT, sign-off              56.1 ps         56.1 ps         60
+clk insertion at SS, clock check            336.1 ps        358.6 ps        380
+clk skew at SS, clock check                 37.7 ps         41.9 ps         60
+static IR drop, worst rail, sign-off        2.07%           2.07%           2.5%
+power at TT, sign-off                       302.5 mW        302.4 mW
+placed cells                                100,164         100,849
+registers                                   14,492          14,496
+DRC markers in the sampled windows          0               0               0
+router violations                           0               0               0
+==========================================  ==============  ==============  ===============
+
+The clock check's figures of run 15 are higher because its extraction now takes the cuts at their resistance (see Extraction above): on the same tree, the check of release 1.0's layout had read 336.1 ps with the cuts 1000 times too low. The bank slack table (runs/bank_slack.rst) moved for the same reason, to a worst read slack of +237.3 ps (element bank 2) and a worst grant slack of +115.7 ps (element bank 4). Setup fell by 1.8 ps on the path from the reset synchronizer into ``u_ctrl_crossing.destination_data``, beside the fix's gates. The release run's sign-off: SIGNOFF PASS with 29 checks passed, ``frozen`` among them, and the project's checks of ``make signoff`` passed (clock insertion and skew at three corners, bank slack, utilization, Vt mix 1.6% SLVT, all 16 chains shifted, the four-state reset simulation of the 1.1 RTL and of the ECO's netlist in nine power-up orders and phases, the spare cells with their three planted faults, the late-resolution runs, equivalence of the ECO's netlist and the 1.1 RTL).
+
+Not run or open: the TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure against the view check's 30 ps (``signoff/pending``), and its cause was not examined. DRC ran in the deck's sampled windows only. The late-resolution option holds a transition for one cycle at most. Every macro figure rests on the typical-only SRAM view and is an estimate.
+

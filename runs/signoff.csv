@@ -13,16 +13,16 @@ lillebaelt_oc,bench_latency_scale_bank_0_cycles,4
 lillebaelt_oc,bench_latency_scale_bank_1_cycles,4
 lillebaelt_oc,bench_latency_scale_bank_2_cycles,4
 lillebaelt_oc,bench_latency_scale_bank_3_cycles,4
-lillebaelt_oc,cell_area_um2,13916.5
+lillebaelt_oc,cell_area_um2,13997.7
 lillebaelt_oc,core_area_um2,112563
 lillebaelt_oc,die_area_um2,115486
-lillebaelt_oc,excepted_endpoints,867
+lillebaelt_oc,excepted_endpoints,869
 lillebaelt_oc,exceptions,11
-lillebaelt_oc,hold_slack_ns,0.013094
+lillebaelt_oc,hold_slack_ns,0.013105
 lillebaelt_oc,max_delays_ns,2.856
 lillebaelt_oc,period_ns,0.952
-lillebaelt_oc,power_mw,302.477
-lillebaelt_oc,setup_slack_ns,0.021958
-lillebaelt_oc,synth_cells,58893
-lillebaelt_oc,timed_endpoints,80822
-lillebaelt_oc,wire_length_um,2.93871e+06
+lillebaelt_oc,power_mw,302.396
+lillebaelt_oc,setup_slack_ns,0.020194
+lillebaelt_oc,synth_cells,58894
+lillebaelt_oc,timed_endpoints,80830
+lillebaelt_oc,wire_length_um,2.93948e+06
