@@ -510,3 +510,5 @@ The clock check's figures of run 15 are higher because its extraction now takes 
 
 Not run or open: the TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure against the view check's 30 ps (``signoff/pending``), and its cause was not examined. DRC ran in the deck's sampled windows only. The late-resolution option holds a transition for one cycle at most. Every macro figure rests on the typical-only SRAM view and is an estimate.
 
+
+Release bars (run 15). ``signoff run signoff/lillebaelt_oc.toml --release`` on the same build of 68f8f58, with the renewed ``runs/signoff.csv``, ended SIGNOFF PASS with 30 checks passed, ``record`` and ``frozen`` among them (not applicable: antenna, rebuilt, levels, faults).
