@@ -5,9 +5,10 @@ cd "$(dirname "$0")/.."
 root=$PWD
 
 usage() {
-    echo "usage: tools/bench_late.sh [-r RTL_DIR] [-b BENCH_ROOT] [-o OUT_DIR] [-j JOBS] [-l LIST] ['+test=NAME +seed=N +late_sync=PCT' ...]"
+    echo "usage: tools/bench_late.sh [-r RTL_DIR] [-b BENCH_ROOT] [-o OUT_DIR] [-j JOBS] [-l LIST] [-a '+ARG ...'] ['+test=NAME +seed=N +late_sync=PCT' ...]"
     echo "       tools/bench_late.sh --self-test [-r RTL_DIR] [-b BENCH_ROOT] [-o OUT_DIR]"
     echo "each argument, and each line of LIST, is one run of BENCH_ROOT/tb/lillebaelt_oc_tb.sv with BENCH_ROOT/tb/oc_late_sync.sv"
+    echo "-a adds its plusargs to every run, for example +period_ns=0.833"
     exit 2
 }
 
@@ -16,6 +17,7 @@ bench=$root
 out=$root/build/bench_late
 jobs=2
 list=
+extra=
 self_test=0
 runs=()
 while [ $# -gt 0 ]; do
@@ -25,6 +27,7 @@ while [ $# -gt 0 ]; do
         -o) out=$(cd "$start_dir" && realpath -m "$2"); shift 2 ;;
         -j) jobs=$2; shift 2 ;;
         -l) list=$(cd "$start_dir" && realpath -m "$2"); shift 2 ;;
+        -a) extra=$2; shift 2 ;;
         --self-test) self_test=1; shift ;;
         +*) runs+=("$1"); shift ;;
         -h|--help) usage ;;
@@ -37,6 +40,11 @@ if [ -n "$list" ]; then
         line=${line%%#*}
         [ -n "${line// }" ] && runs+=("$line")
     done < "$list"
+fi
+if [ -n "$extra" ]; then
+    for index in "${!runs[@]}"; do
+        runs[$index]="${runs[$index]} $extra"
+    done
 fi
 [[ "$jobs" =~ ^[1-4]$ ]] || { echo "bench late: -j takes 1 to 4"; exit 2; }
 
