@@ -1,20 +1,49 @@
 include tools/tools.mk
 
+# the part: lillebaelt_oc is the 1.05 GHz part (release 1.0's layout and the ECO of release 1.1),
+# lillebaelt_oc_1200 the 1.2 GHz grade. make grade-TARGET builds TARGET for the grade.
+PART := lillebaelt_oc
 DESIGN := lillebaelt_oc
-BUILD_DIR := build/$(DESIGN)
+BUILD_DIR := build/$(PART)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 NUM_COLLECTORS := 3
 COUNT_SIZES := 1 2 3
 
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SOURCE_FILES := $(sort $(wildcard rtl/*.sv))
+BASE_SRC := build/base/src
+
+# release 1.0's layout is built from the rtl as it stood, which is rtl/ with the ECO's patch
+# taken out again. The grade keeps the outline of release 1.1, times the scan enable tree free
+# in repair, balances hclk to clk and places the spare cells itself.
+ifeq ($(PART),lillebaelt_oc)
+CLK_PERIOD_PS := 952
+CLK_PERIOD_NS := 0.952
+RTL_FILES := $(SOURCE_FILES:%=$(BASE_SRC)/%)
+RTL_READY := $(BASE_SRC)/applied
+PART_ENV :=
+else ifeq ($(PART),lillebaelt_oc_1200)
+CLK_PERIOD_PS := 833
+CLK_PERIOD_NS := 0.833
+RTL_FILES := $(SOURCE_FILES)
+RTL_READY :=
+PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_BALANCE=1 SPARE_CELLS=1
+else
+$(error PART is lillebaelt_oc or lillebaelt_oc_1200)
+endif
+
 SDC_FILE := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
+SIGNOFF_CONFIG := signoff/$(PART).toml
 
-export FLOW_HOME PLATFORM_DIR THREADS
+export FLOW_HOME PLATFORM_DIR THREADS CLK_PERIOD_PS
 
+grade-%:
+	$(MAKE) PART=lillebaelt_oc_1200 $*
+
+.PHONY: release-1.1-layout part-ci part-checks check-spares bench-late
 .PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views handoff check-views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state reset-four-state-netlist equivalence equivalence-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
@@ -35,6 +64,16 @@ define run_logged
 	@$(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
 endef
 
+# release 1.0's rtl
+$(BASE_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(SOURCE_FILES) eco/rtl.patch,release 1.0 sources)
+
+$(BASE_SRC)/applied: $(BASE_SRC)/inputs.sha256
+	rm -rf $(BASE_SRC)/rtl
+	cp -r rtl $(BASE_SRC)/
+	patch -s -R -p1 -d $(BASE_SRC) < eco/rtl.patch
+	touch $@
+
 # synthesis
 define synthesis
 	@test -n "$(RTL_FILES)" || { echo "no rtl/*.sv to synthesize"; exit 1; }
@@ -44,8 +83,8 @@ endef
 synth: $(NETLIST)
 	@cat $(BUILD_DIR)/synth/synth_summary.txt
 
-$(BUILD_DIR)/synth/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) $(SYNTH_VERSION))
+$(BUILD_DIR)/synth/inputs.sha256: $(RTL_READY) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTH_VERSION))
 
 $(NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	$(call synthesis,$(NUM_COLLECTORS))
@@ -57,8 +96,8 @@ count: $(foreach size,$(COUNT_SIZES),build/count_$(size)/$(DESIGN).v)
 	done
 
 .PRECIOUS: build/count_%/inputs.sha256
-build/count_%/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$* $(SYNTH_VERSION))
+build/count_%/inputs.sha256: $(RTL_READY) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$* CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTH_VERSION))
 
 build/count_%/$(DESIGN).v: build/count_%/inputs.sha256
 	$(call synthesis,$*)
@@ -67,11 +106,11 @@ build/count_%/$(DESIGN).v: build/count_%/inputs.sha256
 FLOW_STAGES := floorplan pdn place scan_stitch cts grt route eco_shift eco final
 FLOW_OWN := $(FLOW_STAGES:%=flow/%.tcl) flow/views.tcl flow/picture.tcl
 FLOW_SHARED = $(filter-out $(FLOW_OWN),$(wildcard flow/*.tcl))
-FLOW_ENV := DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+FLOW_ENV := DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(PART_ENV)
 
 define flow_stage
 $(BUILD_DIR)/$(2).sha256: $(3) FORCE
-	$$(call stamp,$(3) $(SDC_FILES) flow/$(1).tcl $$(FLOW_SHARED),$$(PNR_VERSION))
+	$$(call stamp,$(3) $(SDC_FILES) flow/$(1).tcl $$(FLOW_SHARED),$$(PNR_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(PART_ENV))
 
 $(BUILD_DIR)/$(2).odb: $(BUILD_DIR)/$(2).sha256
 	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing"; exit 1; }
@@ -88,7 +127,18 @@ $(eval $(call flow_stage,cts,5_cts,$(BUILD_DIR)/4_scan.odb))
 $(eval $(call flow_stage,grt,6_grt,$(BUILD_DIR)/5_cts.odb))
 $(eval $(call flow_stage,route,7_route,$(BUILD_DIR)/6_grt.odb))
 $(eval $(call flow_stage,eco_shift,7_shift,$(BUILD_DIR)/7_route.odb))
+ifeq ($(PART),lillebaelt_oc)
 $(eval $(call flow_stage,eco,8_eco,$(BUILD_DIR)/7_shift.odb))
+else
+# the spare cells of release 1.1's plan, by the same script as its ECO, on the routed design
+$(BUILD_DIR)/7_spares.sha256: $(BUILD_DIR)/7_shift.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_shift.odb $(SDC_FILES) eco/spares.tcl eco/route_changes.tcl $(FLOW_SHARED),$(PNR_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(PART_ENV))
+
+$(BUILD_DIR)/7_spares.odb: $(BUILD_DIR)/7_spares.sha256
+	$(call run_logged,ECO_IN=$(BUILD_DIR)/7_shift.odb ECO_OUT=$@ ECO_REPORT=$(BUILD_DIR)/7_spares.tsv $(FLOW_ENV) $(PNR_RUN) eco/spares.tcl,$(BUILD_DIR)/7_spares.log)
+
+$(eval $(call flow_stage,eco,8_eco,$(BUILD_DIR)/7_spares.odb))
+endif
 $(eval $(call flow_stage,final,9_final,$(BUILD_DIR)/8_eco.odb))
 
 place: $(BUILD_DIR)/3_place.def
@@ -167,10 +217,11 @@ picture: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/3_place.def
 	cp $(BUILD_DIR)/3_place.png flow/place.png
 
 # checks
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-
-include eco/eco.mk
 PYTHON := python3
+
+ifeq ($(PART),lillebaelt_oc)
+include eco/eco.mk
+endif
 
 tools-check:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) signoff verilator openroad $(PYTHON); do \
@@ -179,11 +230,29 @@ tools-check:
 model:
 	$(PYTHON) -m model.selftest
 
-bench: $(ECO_SRC)/applied
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_bench_$(PART)
 
-early: $(BUILD_DIR)/3_place.def $(ECO_SRC)/applied
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+early: $(BUILD_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early_$(PART)
+
+# the crossing tests with late-resolving synchronizers on the rtl at the part's clock, after the
+# injector's self-test. The same bench on the rtl of release 1.0 must show both races.
+BENCH_LATE := bash tools/bench_late.sh -b .
+BENCH_LATE_DIR := build/bench_late_$(PART)
+
+bench-late: $(BASE_SRC)/applied
+	$(BENCH_LATE) --self-test -r rtl -o $(BENCH_LATE_DIR)/self
+	$(BENCH_LATE) -j 4 -r rtl -a +period_ns=$(CLK_PERIOD_NS) -l tests/cases/bench_late.list -o $(BENCH_LATE_DIR)/rtl
+	$(BENCH_LATE) -j 2 -r $(BASE_SRC)/rtl -l tests/cases/bench_late_races.list -o $(BENCH_LATE_DIR)/release_1.0 \
+	  > $(BENCH_LATE_DIR)/release_1.0.txt; test $$? -eq 1
+	grep -q '^FAIL .*seed=2,late_sync=25 .*counter 0 read' $(BENCH_LATE_DIR)/release_1.0.txt
+	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(BENCH_LATE_DIR)/release_1.0.txt
+	@echo "bench late: release 1.0 shows both races, the rtl passes at $(CLK_PERIOD_PS) ps"
+
+# the layout that the grade is held to by the frozen check
+release-1.1-layout:
+	$(MAKE) PART=lillebaelt_oc build/lillebaelt_oc_eco/9_final.def
 
 check-floorplan: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
 	openroad -python -exit checks/floorplan_check.py --floorplan $(BUILD_DIR)/1_floorplan.def --placed $(BUILD_DIR)/3_place.def \
@@ -200,16 +269,16 @@ check-scan: $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
 	$(PYTHON) checks/scan_shift.py --netlist $(SCAN_SHIFT)/$(DESIGN).v --chains $(BUILD_DIR)/scan_chains.txt --work $(SCAN_SHIFT) --threads $(THREADS)
 	bash tests/cases/scan_shift_faults.sh $(BUILD_DIR) $(DESIGN)
 
-# negative placed slack passes only while signoff/pending lists it, and a made-up negative log must fail
+# negative placed slack passes only while tb/pending lists it, and a made-up negative log must fail
 check-place-timing: $(BUILD_DIR)/3_place.def
 	! $(PYTHON) checks/place_timing.py tests/cases/place_negative.log /dev/null > /dev/null
-	$(PYTHON) checks/place_timing.py $(BUILD_DIR)/3_place.log signoff/pending
+	$(PYTHON) checks/place_timing.py $(BUILD_DIR)/3_place.log tb/pending
 
 # the routed design: unrouted nets, router violations, wiring faults, unconstrained endpoints,
-# constraints that match nothing, supplies and slack, each failing unless signoff/pending lists it
+# constraints that match nothing, supplies and slack, each failing unless tb/pending lists it
 check-route: $(BUILD_DIR)/8_eco.odb
 	! $(PYTHON) checks/route_check.py tests/cases/route_faults.log /dev/null > /dev/null
-	$(PYTHON) checks/route_check.py $(BUILD_DIR)/8_eco.log signoff/pending
+	$(PYTHON) checks/route_check.py $(BUILD_DIR)/8_eco.log tb/pending
 
 # four-state reset simulation from each power-up order, and its bad inputs must fail
 reset-four-state:
@@ -236,7 +305,8 @@ CHECK_DEF ?= $(BUILD_DIR)/9_final.def
 CHECK_DIR ?= $(BUILD_DIR)/checks
 CHECK_SPEF ?= $(CHECK_DIR)/$(basename $(notdir $(CHECK_DEF))).spef
 CHECK_RUN = $(PNR_RUN)
-BANK_SLACK_TABLE ?= runs/bank_slack.rst
+BANK_SLACK_TABLE ?= runs/$(subst lillebaelt_oc,bank_slack,$(PART)).rst
+RUN_NAME ?=
 
 # parasitics of the routed DEF, extracted once for both timing checks. For the clock tree
 # stage's DEF, which has no wires, give CHECK_SPEF= and the sessions estimate from placement.
@@ -255,8 +325,9 @@ check-bank-slack: $(CHECK_DEF) $(CHECK_SPEF)
 	! $(PYTHON) checks/bank_slack.py --measured tests/cases/bank_slack_negative.tsv --table $(CHECK_DIR)/bank_slack_bad.rst \
 	  --pending /dev/null > $(CHECK_DIR)/bank_slack_bad.log
 	grep -q '^FAIL bank_grant_slack:' $(CHECK_DIR)/bank_slack_bad.log
+	@test -n "$(RUN_NAME)" || { echo "give RUN_NAME, the run that the table in $(BANK_SLACK_TABLE) names"; exit 1; }
 	$(PYTHON) checks/bank_slack.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/bank_slack \
-	  --table $(BANK_SLACK_TABLE) --runner '$(CHECK_RUN)'
+	  --table $(BANK_SLACK_TABLE) --run '$(RUN_NAME)' --runner '$(CHECK_RUN)'
 
 check-utilization: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
@@ -274,13 +345,43 @@ check-vt: $(CHECK_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_ARGS :=
 
-# release 1.1: the whole sign-off of the ECO on a clean build of release 1.0, then the project's own checks
-signoff: eco-views $(ECO_NETLIST) $(ECO_SRC)/applied
+# release 1.1: the whole sign-off of the ECO on a clean build of release 1.0, then the project's own checks.
+# The grade: its whole sign-off, then the same checks on its own layout.
+ifeq ($(PART),lillebaelt_oc)
+signoff: eco-views $(ECO_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff
 	$(MAKE) eco-checks
 
-ci: model bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
+part-ci: bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
 	check-route equivalence equivalence-fault eco-ci
+else
+signoff: views $(BUILD_DIR)/handoff/SHA256SUMS release-1.1-layout
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_$(PART)
+	$(MAKE) PART=$(PART) part-checks
+
+part-checks: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/views/$(DESIGN).v
+	$(MAKE) PART=$(PART) check-clock check-bank-slack check-utilization check-vt
+	$(PYTHON) checks/scan_shift.py --netlist $(BUILD_DIR)/views/$(DESIGN).v --chains $(BUILD_DIR)/scan_chains.txt \
+	  --work $(BUILD_DIR)/scan_shift_final --threads $(THREADS)
+	bash tools/reset_four_state.sh $(BUILD_DIR) rtl
+	bash tools/reset_four_state_netlist.sh $(BUILD_DIR)/views/$(DESIGN).v $(BUILD_DIR)/reset_four_state_netlist
+	$(MAKE) PART=$(PART) check-spares bench-late equivalence
+
+part-ci: bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
+	check-route equivalence equivalence-fault check-spares bench-late release-1.1-layout
+	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff_frozen_$(PART)
+endif
+
+# spare cells of each kind within reach of every unit, and a layout without them must fail
+SPARE_DEF = $(if $(filter lillebaelt_oc,$(PART)),$(ECO_BUILD),$(BUILD_DIR))/9_final.def
+
+check-spares: $(SPARE_DEF)
+	bash tests/cases/spare_cells_faults.sh $(SPARE_DEF) $(dir $(SPARE_DEF))checks/spare_faults
+	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF)
+
+ci: model
+	$(MAKE) PART=lillebaelt_oc part-ci
+	$(MAKE) PART=lillebaelt_oc_1200 part-ci
 
 
 clean:

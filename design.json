@@ -1,24 +1,24 @@
 {
   "top": "lillebaelt_oc",
   "files": [
-    "build/eco/src/rtl/oc_sync.sv",
-    "build/eco/src/rtl/oc_reset_sync.sv",
-    "build/eco/src/rtl/oc_handshake.sv",
-    "build/eco/src/rtl/oc_clock_gate.sv",
-    "build/eco/src/rtl/oc_sram_64x256.sv",
-    "build/eco/src/rtl/oc_sram_128x64.sv",
-    "build/eco/src/rtl/oc_element_bank.sv",
-    "build/eco/src/rtl/oc_scale_bank.sv",
-    "build/eco/src/rtl/oc_request_queue.sv",
-    "build/eco/src/rtl/oc_dispatch.sv",
-    "build/eco/src/rtl/oc_writeback.sv",
-    "build/eco/src/rtl/oc_arbiter.sv",
-    "build/eco/src/rtl/oc_read_crossbar.sv",
-    "build/eco/src/rtl/oc_collector.sv",
-    "build/eco/src/rtl/oc_feed.sv",
-    "build/eco/src/rtl/oc_conflict_counters.sv",
-    "build/eco/src/rtl/oc_ahb_regs.sv",
-    "build/eco/src/rtl/lillebaelt_oc.sv"
+    "rtl/oc_sync.sv",
+    "rtl/oc_reset_sync.sv",
+    "rtl/oc_handshake.sv",
+    "rtl/oc_clock_gate.sv",
+    "rtl/oc_sram_64x256.sv",
+    "rtl/oc_sram_128x64.sv",
+    "rtl/oc_element_bank.sv",
+    "rtl/oc_scale_bank.sv",
+    "rtl/oc_request_queue.sv",
+    "rtl/oc_dispatch.sv",
+    "rtl/oc_writeback.sv",
+    "rtl/oc_arbiter.sv",
+    "rtl/oc_read_crossbar.sv",
+    "rtl/oc_collector.sv",
+    "rtl/oc_feed.sv",
+    "rtl/oc_conflict_counters.sv",
+    "rtl/oc_ahb_regs.sv",
+    "rtl/lillebaelt_oc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,11 +48,10 @@
   "bench": {
     "top": "lillebaelt_oc_tb",
     "files": [
-      "build/eco/src/tb/lillebaelt_oc_tb.sv"
+      "tb/lillebaelt_oc_tb.sv"
     ],
     "inc": [
-      "build/eco/src",
-      "build/eco/src/tb"
+      "tb"
     ],
     "seconds": 40,
     "plusargs": [

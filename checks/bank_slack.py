@@ -14,7 +14,7 @@ parser.add_argument("--table", required=True, help="reStructuredText file to wri
 parser.add_argument("--run", default=os.environ.get("RUN_NAME"), help="name of the run for the table's heading (default: RUN_NAME)")
 parser.add_argument("--sdc", help="func mode constraints (default constraints/func.sdc)")
 parser.add_argument("--runner", default=sessions.RUNNER, help="command that runs a Tcl script of OpenROAD commands")
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for the session")
 arguments = parser.parse_args()
 

@@ -17,7 +17,7 @@ parser.add_argument("--insertion", type=float, default=380.0, help="ps")
 parser.add_argument("--skew", type=float, default=60.0, help="ps")
 parser.add_argument("--port-offset", type=float, default=30.0, help="ps from the mean register arrival")
 parser.add_argument("--macros", type=int, default=40, help="macro clock pins on clk")
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
 arguments = parser.parse_args()
 

@@ -12,7 +12,7 @@ parser.add_argument("--placed", required=True, help="DEF written by the placemen
 parser.add_argument("--scripts", default="flow", help="folder of the stage scripts")
 parser.add_argument("--scan", help="DEF written by the scan stage")
 parser.add_argument("--chains", help="chain listing written by the scan stage")
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 arguments = parser.parse_args(sys.argv[1:])
 
 platform = os.environ.get("PLATFORM_DIR") or os.path.expandvars("$FLOW_HOME/platforms/asap7")

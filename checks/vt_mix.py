@@ -8,7 +8,7 @@ import sessions
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
 parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share of the cells, %%")
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 arguments = parser.parse_args(sys.argv[1:])
 
 

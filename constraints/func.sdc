@@ -1,5 +1,10 @@
 # clocks
-create_clock -name clk -period 952 [get_ports clk]
+# the speed grade sets the main clock period in ps, and every bound derived from it follows
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -60,17 +65,17 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdat
 
 # clk and hclk are asynchronous and every path between them ends on a synchronizer's first
 # stage or a held-data register, so each is bounded by one clk period with its hold cut
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # hresetn enters the clk domain only at the first stage of its synchronizer. Its 800 ps
 # input budget leaves too little of one clk period for the wire to that flop, so this
 # single bit is bounded by two clk periods from the hclk edge instead
-set_max_delay 1904 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer, so it is
 # bounded like a crossing rather than timed against clk
-set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

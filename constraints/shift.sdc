@@ -1,7 +1,13 @@
 # clocks
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+set shift_period 5000
+
 # the tester drives clk and hclk in phase at the shift rate and they are timed together
-create_clock -name clk -period 5000 [get_ports clk]
-create_clock -name hclk -period 5000 [get_ports hclk]
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name hclk -period $shift_period [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
@@ -27,9 +33,9 @@ source /opt/signoff/sdc.tcl
 
 # clk: scan chains
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.4 * $shift_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # clk: functional ports keep their func budgets to avoid unconstrained endpoints
@@ -55,5 +61,5 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdat
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer. it keeps
 # the func bound because the path is the same in both modes
-set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -13,7 +13,7 @@ What the integration sees:
 - The LEF abstract is byte for byte that of release 1.0, so pins, pin order, the outline and the blockages are unchanged (``cmp`` of the two LEF files of run 15). The sign-off's ``frozen`` check holds pins, pin order, outline and placement to the release 1.0 DEF.
 - The register map is unchanged, and ID still reads revision 0x01. STATUS[0] now reads 1 only once the main domain is out of reset and its crossing ends are open, which after a reset of either domain comes a few cycles later than before (doc/interface.rst, Resets). Software that waits for STATUS[0] before its first CTRL write needs no change.
 - Clock insertion is unchanged at every corner. The clock tables give the same mean, earliest and latest arrival as release 1.0 to 0.1 ps, with 14,082 ``clk`` sinks instead of 14,078 (the four new registers). The spare flip-flops and clock gates have their clock pins tied and load no tree.
-- Port group slack of the timing models moved by less than 1 ps in every group and corner, as below, so budgets and the top's timing need not be redone beyond reading the new models. The TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure, against the check's 30 ps, and stands in ``signoff/pending``. The model is the more pessimistic of the two.
+- Port group slack of the timing models moved by less than 1 ps in every group and corner, as below, so budgets and the top's timing need not be redone beyond reading the new models. The TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure, against the check's 30 ps, and stands in ``tb/pending``. The model is the more pessimistic of the two.
 - Power at TT is 302.4 mW against 302.5 mW for release 1.0 (sign-off, run 15); the spare cells leak about 1.4 uW.
 - The routed database, DEF, GDS, netlists, SPEF and Liberty must be taken again, since cells were added. Nothing else of the integration's work needs to be redone.
 

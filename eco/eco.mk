@@ -1,29 +1,16 @@
-# release 1.1: the rtl and bench changes as patches on a copy, that rtl synthesized as the
-# reference of the proofs, and the ECO stages on the routed database of release 1.0
+# release 1.1: the rtl of rtl/ synthesized as the reference of the proofs, and the ECO stages on
+# the routed database of release 1.0
 ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_BUILD := build/$(DESIGN)_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SRC)/%)
+ECO_RTL_FILES := $(SOURCE_FILES)
 ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_ENV := DESIGN=$(DESIGN) BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 ECO_SHARED := flow/setup.tcl flow/rail_cuts.tcl eco/free_sites.tcl eco/route_changes.tcl $(SDC_FILES)
 
-.PHONY: eco-src eco-synth eco eco-checks eco-equivalence eco-ci check-eco-route bench-late check-spares
+.PHONY: eco-synth eco eco-checks eco-equivalence eco-ci check-eco-route check-spares
 
-$(ECO_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES),release 1.1 sources)
-
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_DIR)/synth/inputs.sha256: $(ECO_SRC)/applied FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) $(SYNTH_VERSION))
+$(ECO_DIR)/synth/inputs.sha256: FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTH_VERSION))
 
 $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
 	$(call run_logged,DESIGN=$(DESIGN) SYNTH_DIR=$(dir $@) NUM_COLLECTORS=$(NUM_COLLECTORS) SDC_FILE=$(SDC_FILE) \
@@ -67,33 +54,15 @@ eco-equivalence: $(ECO_BUILD)/views/$(DESIGN).v $(ECO_NETLIST)
 	DESIGN=$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) RTL_FILES='$(ECO_RTL_FILES)' SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out \
 	  $(EQUIV_RUN) $(ECO_BUILD)/views/$(DESIGN).v $(ECO_DIR)/synth $(ECO_BUILD)/equivalence
 
-# the crossing tests with late-resolving synchronizers on the 1.1 rtl and bench, after the
-# injector's self-test. The same bench on the rtl of release 1.0 must show both races.
-BENCH_LATE := bash tools/bench_late.sh -b $(ECO_SRC)
-
-bench-late: $(ECO_SRC)/applied
-	$(BENCH_LATE) --self-test -r $(ECO_SRC)/rtl -o $(ECO_DIR)/bench_late_self
-	$(BENCH_LATE) -j 4 -r $(ECO_SRC)/rtl -l tests/cases/bench_late.list -o $(ECO_DIR)/bench_late
-	$(BENCH_LATE) -j 2 -r rtl -l tests/cases/bench_late_races.list -o $(ECO_DIR)/bench_late_1.0 \
-	  > $(ECO_DIR)/bench_late_1.0.txt; test $$? -eq 1
-	grep -q '^FAIL .*seed=2,late_sync=25 .*counter 0 read' $(ECO_DIR)/bench_late_1.0.txt
-	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(ECO_DIR)/bench_late_1.0.txt
-	@echo "bench late: release 1.0 shows both races, release 1.1 passes"
-
-# spare cells of each kind within reach of every unit, and a layout without them must fail
-check-spares: $(ECO_BUILD)/9_final.def
-	bash tests/cases/spare_cells_faults.sh $(ECO_BUILD)/9_final.def $(ECO_BUILD)/checks/spare_faults
-	openroad -python -exit -no_splash checks/spare_cells.py --def $(ECO_BUILD)/9_final.def
-
-# the ECO's routed design, held to signoff/pending like release 1.0's
+# the ECO's routed design, held to tb/pending like release 1.0's
 check-eco-route: $(ECO_BUILD)/8_eco.odb
-	$(PYTHON) checks/route_check.py $(ECO_BUILD)/8_eco.log signoff/pending
+	$(PYTHON) checks/route_check.py $(ECO_BUILD)/8_eco.log tb/pending
 
 # what CI runs of the ECO: its stages, the routed design's checks, the proof against the 1.1 rtl,
 # the late-resolution crossing runs, the spare cells and the sign-off's frozen check
 eco-ci: $(ECO_BUILD)/views/$(DESIGN).v
 	$(MAKE) check-eco-route eco-equivalence bench-late check-spares
-	bash tools/reset_four_state.sh $(ECO_DIR) $(ECO_SRC)/rtl
+	bash tools/reset_four_state.sh $(ECO_DIR) rtl
 	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff_frozen
 
 # the project's own checks on the ECO's layout and rtl
@@ -103,6 +72,6 @@ eco-checks: $(ECO_BUILD)/9_final.def $(ECO_BUILD)/1_floorplan.def $(ECO_BUILD)/s
 	$(MAKE) $(ECO_CHECKS) check-clock check-bank-slack check-utilization check-vt
 	$(PYTHON) checks/scan_shift.py --netlist $(ECO_BUILD)/views/$(DESIGN).v --chains $(ECO_BUILD)/scan_chains.txt \
 	  --work $(ECO_BUILD)/scan_shift --threads $(THREADS)
-	bash tools/reset_four_state.sh $(ECO_DIR) $(ECO_SRC)/rtl
+	bash tools/reset_four_state.sh $(ECO_DIR) rtl
 	bash tools/reset_four_state_netlist.sh $(ECO_BUILD)/views/$(DESIGN).v $(ECO_BUILD)/reset_four_state_netlist
 	$(MAKE) check-spares bench-late eco-equivalence

@@ -187,7 +187,7 @@ Each collector adds about 13,800 cells, mostly the 8:1 element select of its two
 Run 2 and run 5: trial placement and the collector count
 ---------------------------------------------------------
 
-Placement adds buffers and repair cells to the synthesized count: 45,032 became 59,244 cells at N = 2 (run 4) and 33,270 became 48,389 at N = 1 (run 5), factors of 1.32 and 1.45. The N = 3 trial placement ran on a floorplan whose power grid stage failed (64 vias of the M1 to M9 stacks obstructed at the north edge of the taller N = 3 core), so the placement was run without a grid and stopped at the grid check before it printed its count. Scaled by the N = 2 factor, N = 3 comes to about 78,000 placed cells (an estimate), against about 59,000 at N = 2 and 48,000 at N = 1. N = 3 is therefore the value nearest the planned 80,000 cells. The default in ``rtl/lillebaelt_oc.sv`` is still 2 in this commit, because the power grid does not yet build at the N = 3 outline; the change is listed in ``signoff/pending`` as ``num_collectors``.
+Placement adds buffers and repair cells to the synthesized count: 45,032 became 59,244 cells at N = 2 (run 4) and 33,270 became 48,389 at N = 1 (run 5), factors of 1.32 and 1.45. The N = 3 trial placement ran on a floorplan whose power grid stage failed (64 vias of the M1 to M9 stacks obstructed at the north edge of the taller N = 3 core), so the placement was run without a grid and stopped at the grid check before it printed its count. Scaled by the N = 2 factor, N = 3 comes to about 78,000 placed cells (an estimate), against about 59,000 at N = 2 and 48,000 at N = 1. N = 3 is therefore the value nearest the planned 80,000 cells. The default in ``rtl/lillebaelt_oc.sv`` is still 2 in this commit, because the power grid does not yet build at the N = 3 outline; the change is listed in ``tb/pending`` as ``num_collectors``.
 
 Run 2, on the first RTL, showed the feed select as the worst path (-463 ps at a target density of 0.45). A density of 0.35 cut overflow from 10,519 to 7,361 tracks, and the RTL then registered the feed select per slice and the arbiter's eligibility per scale bank.
 
@@ -218,7 +218,7 @@ AHB port in / out               79.4 / 193.1
 reset in                        362.6
 ==============================  ==========
 
-Only the feed path misses. In run 6 its worst path leaves ``u_feed.slice[0].head[1]`` at 63 ps, reaches the select gate at 279 ps after a buffer tree of fanout 576, and then spends 780 ps on the way to the output register, most of it in two BUFx2 cells driving long wires (263 ps and 202 ps each). The select is placed beside the collector slots and the output register in the east strip, so the set crosses the center band after its select. The same flow gave -247.9 ps in run 4 and -145.6 ps in run 4b, so placements of this netlist differ by about 100 ps from run to run. Against that spread, leaving out the fence of the east strip (run 6, -155.6 ps) and adding setup repair at placement (run 7, -208.0 ps) decided nothing, and neither was adopted. Sixteen copies of the head register in place of four (run 8, -207.7 ps) did not help either, so the select's buffer tree is not the cause; the time goes into the wire after the select. Global routing of run 4b overflowed on 10,208 edges (0.1% of the die above capacity, worst spot 109%). The cause is structural: the slice 0 and 1 data must cross most of the center band after the select in the same cycle. The next step is to place the output stage of each slice along its path rather than all in the east strip, or to give the set a register stage on its way east at the cost of one cycle of latency (5 against the limit of 6). The miss is listed in ``signoff/pending`` as ``place_setup_slack``.
+Only the feed path misses. In run 6 its worst path leaves ``u_feed.slice[0].head[1]`` at 63 ps, reaches the select gate at 279 ps after a buffer tree of fanout 576, and then spends 780 ps on the way to the output register, most of it in two BUFx2 cells driving long wires (263 ps and 202 ps each). The select is placed beside the collector slots and the output register in the east strip, so the set crosses the center band after its select. The same flow gave -247.9 ps in run 4 and -145.6 ps in run 4b, so placements of this netlist differ by about 100 ps from run to run. Against that spread, leaving out the fence of the east strip (run 6, -155.6 ps) and adding setup repair at placement (run 7, -208.0 ps) decided nothing, and neither was adopted. Sixteen copies of the head register in place of four (run 8, -207.7 ps) did not help either, so the select's buffer tree is not the cause; the time goes into the wire after the select. Global routing of run 4b overflowed on 10,208 edges (0.1% of the die above capacity, worst spot 109%). The cause is structural: the slice 0 and 1 data must cross most of the center band after the select in the same cycle. The next step is to place the output stage of each slice along its path rather than all in the east strip, or to give the set a register stage on its way east at the cost of one cycle of latency (5 against the limit of 6). The miss is listed in ``tb/pending`` as ``place_setup_slack``.
 
 What was not run: clock tree, routing, the whole sign-off, gate-level simulation, equivalence and the scan shift simulation. The bench was run once under the four-state simulator, where every run fails because the CTRL crossing starts unknown (doc/design_review.rst, open weaknesses).
 
@@ -312,7 +312,7 @@ still moved up to 96 um), and its cause was not found. A second setup repair on 
 places did: the feed path went from -142.7 ps to +185.6 ps on run 12's netlist, and to
 +100.4 ps and then +115.4 ps on the layouts of run 13, whose second legalisation moves no
 cell. The placement goal of -48 ps is met, and ``place_setup_slack`` leaves
-``signoff/pending``.
+``tb/pending``.
 
 Port buffers. The floorplan stage now gives 1,225 ports a BUFx2 of their own; the sign-off's
 port buffer item passes from layout 13a on.
@@ -338,7 +338,7 @@ VSS               4.82%        2.45%        1.83%
 ================  ===========  ===========  ===========
 
 Layout 13b's worst points were again the first rows at the channels' mouths, so layout 13c
-places ten rows there at half density. Both drop rows leave ``signoff/pending``.
+places ten rows there at half density. Both drop rows leave ``tb/pending``.
 
 V1.S.3. The deck's markers lie at the ends of the rails' V1 arrays. On layout 13b, whose router
 was kept away from the arrays by V1 obstructions, the markers inspected in the GDS were all
@@ -381,7 +381,7 @@ check reads 386.7 ps of insertion and 61.2 ps of skew at SS (370.0 and 36.5 ps i
 the tree has the same stages as before, and its wires now run among twice as many rail stacks
 on M6 and M7. A trial of the tree stage with BUFx24 in its buffer list made the builder's own
 latency worse (392 against 380 ps) and was not kept. The slew and the two clock figures are
-listed in ``signoff/pending``; a tighter slew target for the tree is the next step.
+listed in ``tb/pending``; a tighter slew target for the tree is the next step.
 
 The project's other checks on layout 13d pass: utilization 58.5% routed, SLVT 3.8%, the bank
 slack table (worst read +254.9 ps at element bank 3, worst grant +147.8 ps at element bank 4),
@@ -508,7 +508,7 @@ router violations                           0               0               0
 
 The clock check's figures of run 15 are higher because its extraction now takes the cuts at their resistance (see Extraction above): on the same tree, the check of release 1.0's layout had read 336.1 ps with the cuts 1000 times too low. The bank slack table (runs/bank_slack.rst) moved for the same reason, to a worst read slack of +237.3 ps (element bank 2) and a worst grant slack of +115.7 ps (element bank 4). Setup fell by 1.8 ps on the path from the reset synchronizer into ``u_ctrl_crossing.destination_data``, beside the fix's gates. The release run's sign-off: SIGNOFF PASS with 29 checks passed, ``frozen`` among them, and the project's checks of ``make signoff`` passed (clock insertion and skew at three corners, bank slack, utilization, Vt mix 1.6% SLVT, all 16 chains shifted, the four-state reset simulation of the 1.1 RTL and of the ECO's netlist in nine power-up orders and phases, the spare cells with their three planted faults, the late-resolution runs, equivalence of the ECO's netlist and the 1.1 RTL).
 
-Not run or open: the TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure against the view check's 30 ps (``signoff/pending``), and its cause was not examined. DRC ran in the deck's sampled windows only. The late-resolution option holds a transition for one cycle at most. Every macro figure rests on the typical-only SRAM view and is an estimate.
+Not run or open: the TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure against the view check's 30 ps (``tb/pending``), and its cause was not examined. DRC ran in the deck's sampled windows only. The late-resolution option holds a transition for one cycle at most. Every macro figure rests on the typical-only SRAM view and is an estimate.
 
 
 Release bars (run 15). ``signoff run signoff/lillebaelt_oc.toml --release`` on the same build of 68f8f58, with the renewed ``runs/signoff.csv``, ended SIGNOFF PASS with 30 checks passed, ``record`` and ``frozen`` among them (not applicable: antenna, rebuilt, levels, faults).

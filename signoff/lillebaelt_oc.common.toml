@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
@@ -95,3 +87,44 @@ input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# crossings between clk and hclk, in functional operation
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_crossing.request", "u_ctrl_crossing.u_request_sync.q", "u_snapshot_request.request", "u_snapshot_request.u_request_sync.q", "u_snapshot_return.request", "u_snapshot_return.u_request_sync.q"]
+modes = ["func"]
+reason = "request and acknowledge of the four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_crossing.held_data", "u_snapshot_return.held_data"]
+to = ["u_ctrl_crossing.destination_data", "u_snapshot_return.destination_data"]
+modes = ["func"]
+reason = "held data of the handshakes, stable from before the request rises until its acknowledge, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches the clk domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_seen.first_stage"]
+modes = ["func"]
+reason = "the main domain sees the fabric reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossing_closed", "u_main_reset_seen.q"]
+modes = ["func"]
+reason = "the main ends' closure after a main reset reaches the fabric through a two-flop synchronizer, and the fabric's view of it returns to the main domain through another"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last chain ends on hclk flip-flops behind its lockup latch, and scan_out carries no data while scan_en is low"

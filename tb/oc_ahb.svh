@@ -46,11 +46,13 @@
   int ahb_done_tag = 0;
   logic [31:0] ahb_rdata [int];
   int ahb_waits [int];
+  real ahb_done_t [int];
   bit ahb_judge = 1'b0;
   bit hrs_prev = 1'b0;
   int ahb_reads = 0;
   int ahb_writes = 0;
   bit id_learn = 1'b0;
+  real hclk_edge_t = 0.0;
 
   // events behind STATUS and the wait states
   real ctrl_evt_t = -1.0e9;
@@ -59,9 +61,11 @@
 
   assign ahb_hready = dp_ours ? ahb_hreadyout : other_ready;
 
+  // a fabric reset also closes the crossings, so the main domain counts as up once the fabric has seen
+  // them open again, within 4 clk and 3 hclk cycles of the rise of hresetn
   function automatic bit main_stable_up(real now);
     return rst_n === 1'b1 && hresetn === 1'b1 && now - rst_change_t >= 3.0 * period_ns + 8.0 * hperiod_ns
-      && now - hrst_rise_t >= 4.0 * hperiod_ns;
+      && now - hrst_rise_t >= 4.0 * hperiod_ns + 5.0 * period_ns;
   endfunction
 
   function automatic bit main_deep_reset(real now);
@@ -86,7 +90,7 @@
     value = 32'h0;
     mask = 32'hFFFF_FFF8;
     if (now - rst_change_t >= 3.0 * period_ns + 8.0 * hperiod_ns && hresetn === 1'b1
-        && now - hrst_rise_t >= 4.0 * hperiod_ns) begin
+        && now - hrst_rise_t >= 4.0 * hperiod_ns + 5.0 * period_ns) begin
       mask[0] = 1'b1;
       value[0] = rst_n;
     end
@@ -102,7 +106,7 @@
     end
 
     // deep in a main reset the snapshot is abandoned and CTRL waits to be sent
-    if (main_deep_reset(now) && hresetn === 1'b1 && now - hrst_rise_t >= 4.0 * hperiod_ns) begin
+    if (main_deep_reset(now) && hresetn === 1'b1 && now - hrst_rise_t >= 4.0 * hperiod_ns + 5.0 * period_ns) begin
       mask[2:1] = 2'b11;
       value[2:1] = 2'b10;
     end
@@ -187,6 +191,9 @@
         snap_start();
         snap_evt_t = now;
         snap_done_h = hcyc;
+      end else if (mstate == M_IN || mstate == M_LEAVE) begin
+        // the main domain is in reset, so the fabric drops this snapshot or abandons it on seeing the reset
+        snap_evt_t = now;
       end else if (!main_deep_reset(now)) begin
         snap_start();
         snap_abandon();
@@ -196,7 +203,10 @@
   endtask
 
   task automatic complete_dp(bit hrs);
-    if (dp.tag != 0) ahb_waits[dp.tag] = dp_waits;
+    if (dp.tag != 0) begin
+      ahb_waits[dp.tag] = dp_waits;
+      ahb_done_t[dp.tag] = $realtime;
+    end
     if (dp_ours && dp_taken) begin
       if (dp.write) begin
         ahb_writes++;
@@ -289,6 +299,7 @@
 
   always @(posedge hclk) begin
     hcyc = hcyc + 1;
+    hclk_edge_t = $realtime;
     ahb_sample();
   end
 

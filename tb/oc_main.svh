@@ -203,6 +203,8 @@
   int first_wb_after_reset = -1;
   int first_req_after_reset = -1;
   int first_ready_after_reset = -1;
+  real first_ready_t = 0.0;
+  real clk_edge_t = 0.0;
 
   // rst_n and hresetn as driven
   real rst_change_t = 0.0;
@@ -318,7 +320,10 @@
     bit must_high;
     now = $realtime;
     in_fabric_reset = hresetn !== 1'b1 || now < hrst_rise_t + fabric_settle_ns();
-    if (req_ready === 1'b1 && first_ready_after_reset < 0) first_ready_after_reset = cyc;
+    if (req_ready === 1'b1 && first_ready_after_reset < 0) begin
+      first_ready_after_reset = cyc;
+      first_ready_t = now;
+    end
     if (req_ready === 1'b1 && !in_fabric_reset) rr_up = 1'b1;
     if (req_ready === 1'b0 && now > hrst_fall_t) rr_need_low = 1'b0;
     if (hresetn !== 1'b1 && now >= hrst_fall_t + fabric_settle_ns() && req_ready !== 1'b0)
@@ -437,5 +442,6 @@
 
   always @(posedge clk) begin
     cyc = cyc + 1;
+    clk_edge_t = $realtime;
     main_sample();
   end

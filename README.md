@@ -6,7 +6,7 @@ Lillebaelt-OC is the block-scaled operand collector of one tensor sub-partition 
 
 The picture is the floorplan of run 14 in `runs/README.rst` (commit f8d94dd), drawn from its final DEF by `flow/floorplan_picture.py` (`make picture`): the element banks by number in the north and south bands, the four slices west to east with their pin channels, the scale banks in the middle of the center band, the west and east strips, the M8 and M9 straps and the clk tree on M6 and M7. `doc/layout.png` shows the routed layout with every signal layer.
 
-**Release 1.1 is signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 68f8f58 (run 15) ended SIGNOFF PASS with 29 checks passed, `frozen` among them, and the project's own checks that it runs all passed. `signoff/pending` lists one miss of the project's view check (see Release 1.1).
+**Release 1.1 is signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 68f8f58 (run 15) ended SIGNOFF PASS with 29 checks passed, `frozen` among them, and the project's own checks that it runs all passed. `tb/pending` lists one miss of the project's view check (see Release 1.1).
 
 ## Targets and results
 
@@ -77,4 +77,4 @@ The project needs the machine's `signoff` command (the sign-off), the tools that
 | `make signoff` | release 1.1: the whole sign-off of a clean build, then the project's own checks on the ECO's layout |
 | `make picture` | redraws `doc/floorplan.png`, `doc/layout.png` and `flow/place.png` |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, the sign-off's lock, design, bench, coverage and mutants checks on release 1.1, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that `signoff/pending` does not list), and the equivalence proof of the final netlist with its planted fault. It then runs the ECO stages of release 1.1 with their routed-design check, the equivalence proof of the ECO's netlist against the 1.1 RTL, `make bench-late`, `make check-spares`, the four-state reset simulation of the 1.1 RTL and the sign-off's `frozen` check. The whole sign-off (`make signoff`) runs outside CI.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, the sign-off's lock, design, bench, coverage and mutants checks on release 1.1, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that `tb/pending` does not list), and the equivalence proof of the final netlist with its planted fault. It then runs the ECO stages of release 1.1 with their routed-design check, the equivalence proof of the ECO's netlist against the 1.1 RTL, `make bench-late`, `make check-spares`, the four-state reset simulation of the 1.1 RTL and the sign-off's `frozen` check. The whole sign-off (`make signoff`) runs outside CI.
