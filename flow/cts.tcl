@@ -29,11 +29,54 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx24_ASAP7_75t_SL
 
 # the port budgets follow the tree, so the constraints are read again with it in place
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_clock_tree -max_skew 45 -max_slew 75
+
+# shift mode drives clk and hclk in phase and times them together, so hold from hclk to clk
+# registers asks for the difference of their insertion delays. Release 1.1 put that difference,
+# about 230 ps, into delay cells on the crossings, which func bounds by one clk period. Where
+# HCLK_BALANCE is set, the root of hclk is delayed instead until its mean register arrival
+# comes within 15 ps of that of clk
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+if {[info exists ::env(HCLK_BALANCE)]} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm hclk] getNet]
+    set balance_cells 0
+    while {$balance_cells < 12} {
+        set gap [expr {[mean_register_arrival clk] - [mean_register_arrival hclk]}]
+        puts "hclk balance: clk mean arrival lies [format %.1f $gap] ps after that of hclk"
+        if {$gap < 15.0} {
+            break
+        }
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set box [[[lindex [$port_net getITerms] 0] getInst] getBBox]
+        set cell [expr {$gap > 70.0 ? "HB4xp67_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+        insert_buffer -buffer_cell $cell -net [$port_net getName] -load_pins $loads \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name hclk_balance_$balance_cells -net_name hclk_balance_net_$balance_cells
+        incr balance_cells
+        estimate_parasitics -placement
+    }
+    puts "hclk balance: $balance_cells cells at the root of hclk"
+}
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5

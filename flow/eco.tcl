@@ -1,6 +1,11 @@
 source flow/setup.tcl
 
-read_db $build_dir/7_shift.odb
+# a part that places spare cells adds them between the shift stage and this one
+if {[info exists ::env(SPARE_CELLS)]} {
+    read_db $build_dir/7_spares.odb
+} else {
+    read_db $build_dir/7_shift.odb
+}
 set ::clock_tree_built 1
 design_settings
 set block [ord::get_db_block]

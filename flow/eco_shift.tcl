@@ -11,12 +11,8 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 puts "eco shift: before, hold worst slack [format %.1f [worst_slack -min]] ps, setup worst slack [format %.1f [worst_slack -max]] ps"
 
-# weak drivers of wide nets. The sign-off read 408 ps of slew at SS (limit 320) on scan enable
-# nets of 18 to 25 loads driven by a BUFx2, where the flow's extraction read 142 ps (run 14), so
-# such drivers are made larger whatever the flow reads
 remove_fillers
-global_route -start_incremental
-set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
 # only the new and resized cells are legalised, so that the scan flops keep their places clear
 # of the rails' V1 cuts
 proc legalise_only {moving} {
@@ -33,21 +29,29 @@ proc legalise_only {moving} {
     }
 }
 
-set resized {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L} || [$inst isDoNotTouch]} {
-        continue
+# weak drivers of wide nets. The sign-off read 408 ps of slew at SS (limit 320) on scan enable
+# nets of 18 to 25 loads driven by a BUFx2, where the flow's extraction read 142 ps (run 14), so
+# such drivers are made larger whatever the flow reads. Where the repair stages time scan_en
+# free, they see that slew themselves and this is left out
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    global_route -start_incremental
+    set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L} || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 12} {
+            $inst swapMaster $strong
+            dict set resized [$inst getName] 1
+        }
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 12} {
-        $inst swapMaster $strong
-        dict set resized [$inst getName] 1
-    }
+    legalise_only $resized
+    global_route -end_incremental
+    detailed_route -verbose 0
+    puts "eco shift: [dict size $resized] buffers of over 11 loads made BUFx6f"
 }
-legalise_only $resized
-global_route -end_incremental
-detailed_route -verbose 0
-puts "eco shift: [dict size $resized] buffers of over 11 loads made BUFx6f"
 
 # the sign-off times the scan inputs from another clock pin than the constraints' mean
 # arrival, and read one scan_in to SI path 11 ps worse at FF (run 13), so hold aims at 20 ps

@@ -88,6 +88,15 @@ set core_width [expr {max($min_width, sqrt($core_needed * $aspect))}]
 set core_height [expr {max(4 * $element_height + $least_center_band, $core_needed / $core_width)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
+
+# a pin-compatible part takes the die of the part that it replaces
+if {[info exists ::env(DIE_WIDTH_UM)]} {
+    set given_width $::env(DIE_WIDTH_UM)
+    set given_height $::env(DIE_HEIGHT_UM)
+    set sites [expr {round(($given_width - 2 * $core_margin) / $site_width)}]
+    set rows [expr {round(($given_height - 2 * $core_margin) / $row_height)}]
+    puts "die: given as $given_width x $given_height um"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

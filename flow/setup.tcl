@@ -74,9 +74,18 @@ proc set_layer_parasitics {} {
     set_wire_rc -clock -layer M6
 }
 
+# the constraints. Where SCAN_ENABLE_FREE is set, scan_en is left free, since its case analysis
+# leaves the scan enable tree without a driver slew and repair then misses its slew and load
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+
 # constraints and settings of a loaded design
 proc design_settings {} {
-    read_sdc $::sdc_file
+    read_constraints
     set_dont_use $::dont_use
     set_layer_parasitics
 
