@@ -14,8 +14,8 @@ parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"], choices=
 parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
 parser.add_argument("--parts", nargs="+", default=["layout", "blackbox", "flat"], choices=["layout", "blackbox", "flat"])
 parser.add_argument("--above", type=float, default=5.0, help="ps that the model's slack of a port group may exceed the flat one")
-parser.add_argument("--below", type=float, default=30.0, help="ps that it may fall short, since flat timing credits the "
-                    "clock reconvergence of the launching and the reference register, which a cell model cannot hold")
+parser.add_argument("--below", type=float, default=30.0, help="ps that it may fall short. Both bounds hold against flat "
+                    "timing without clock reconvergence pessimism removal, which a cell model cannot hold")
 parser.add_argument("--runner", default=sessions.RUNNER, help="command that runs a Tcl script of OpenROAD commands")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
 arguments = parser.parse_args()
@@ -106,13 +106,14 @@ def slack(word):
 
 def read_results(lines, stem, flat):
     """Worst slacks and port groups of a timing session; a missing or unreadable line raises."""
-    found = {"groups": {}}
+    found = {"groups": {}, "plain": {}}
     for fields in lines[1:-1]:
         try:
             if fields[0] == "worst" and len(fields) == 5:
                 found["worst"] = (slack(fields[2]), slack(fields[4]))
-            elif fields[0] == "group" and len(fields) == 10 and (fields[1], fields[2]) in GROUPS:
-                found["groups"][(fields[1], fields[2])] = (slack(fields[5]), slack(fields[7]), slack(fields[9]))
+            elif fields[0] in ("group", "plain") and len(fields) == 10 and (fields[1], fields[2]) in GROUPS:
+                found[{"group": "groups", "plain": "plain"}[fields[0]]][(fields[1], fields[2])] = \
+                    (slack(fields[5]), slack(fields[7]), slack(fields[9]))
             elif fields[0] == "annotation" and len(fields) == 7:
                 found["annotation"] = (int(fields[2]), int(fields[4]))
                 found["open_outputs"] = int(fields[6])
@@ -125,6 +126,8 @@ def read_results(lines, stem, flat):
     sections = ["worst"] + (["annotation", "clocks"] if flat else [])
     absent = [name for name in sections if name not in found]
     absent += [f"{group} {direction}" for group, direction in GROUPS if (group, direction) not in found["groups"]]
+    if flat:
+        absent += [f"{group} {direction} without CRPR" for group, direction in GROUPS if (group, direction) not in found["plain"]]
     if absent:
         raise sessions.SessionError(f"{stem} has no {', '.join(absent)}")
     return found
@@ -263,20 +266,41 @@ def write_wrapper(pins, path):
         wrapper.write("\n".join(lines) + "\n")
 
 
+def sdc_commands(text):
+    """(line number, command) pairs, with a command that spans lines by braces or a backslash joined."""
+    commands = []
+    pending, start = "", 0
+    for number, line in enumerate(text.splitlines(), 1):
+        if not pending:
+            start = number
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+        pending += line + "\n"
+        if pending.endswith("\\\n") or pending.count("{") > pending.count("}"):
+            continue
+        commands.append((start, pending.replace("\\\n", " ").rstrip()))
+        pending = ""
+    if pending:
+        raise ValueError(f"line {start} opens a command that does not end")
+    return commands
+
+
 def write_wrapper_sdc(source, references, path):
     """The func constraints around the block cell. A budget counts from its reference register's clock
     arrival, late for an input and early for an output (the other way round for hold), which the cell's
     arcs already hold, so inputs gain that arrival and outputs lose it. The cell's checks hold the derates,
     its clock-to-output arcs take the global ones, and the macro derates stay inside."""
     with open(source) as constraints:
-        text = constraints.read().replace("\\\n", " ")
+        commands = sdc_commands(constraints.read())
     clocks = {}
     written = []
-    for number, line in enumerate(text.splitlines(), 1):
+    for number, line in commands:
         words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if words[0] in ("create_clock", "set_clock_uncertainty", "set_case_analysis", "set_driving_cell", "set_load"):
+        if words[0] == "if" and re.fullmatch(r'if \{.*\} \{\s*error "[^"\n]*"\s*\}', line, re.S):
+            written.append(line)
+        elif words[0] == "set" and len(words) == 3 and not words[2].startswith("["):
+            written.append(line)
+        elif words[0] in ("create_clock", "set_clock_uncertainty", "set_case_analysis", "set_driving_cell", "set_load"):
             written.append(line)
         elif words[0] == "set_timing_derate":
             if "get_lib_cells" not in line and "get_cells" not in line:
@@ -370,31 +394,35 @@ def shown(value):
 
 
 table = [["corner", "group", "direction", "model_setup_ps", "flat_setup_ps", "model_hold_ps", "flat_hold_ps",
-          "shift_setup_ps", "shift_hold_ps", "flat_any_setup_ps"]]
+          "shift_setup_ps", "shift_hold_ps", "flat_any_setup_ps", "flat_no_crpr_setup_ps", "flat_no_crpr_hold_ps"]]
 for grade in arguments.corners:
     model = results.get(("blackbox", "func", grade))
     flat = results.get(("flat", "func", grade))
     shift = results.get(("flat", "shift", grade))
     if not (model or flat or shift):
         continue
-    print(f"\n{CORNER[grade]}: port group slack in ps, the model against the budgets and flat in func mode, flat in shift mode")
-    print(f"{'group':18} {'model':>7} {'flat':>7} {'model':>7} {'flat':>7} {'shift':>7} {'shift':>7}")
-    print(f"{'':18} {'setup':>7} {'setup':>7} {'hold':>7} {'hold':>7} {'setup':>7} {'hold':>7}")
+    print(f"\n{CORNER[grade]}: port group slack in ps, the model against the budgets and flat in func mode "
+          "(the model is compared with flat without CRPR), flat in shift mode")
+    print(f"{'group':18} {'model':>7} {'flat':>7} {'no crpr':>7} {'model':>7} {'flat':>7} {'no crpr':>7} {'shift':>7} {'shift':>7}")
+    print(f"{'':18} {'setup':>7} {'setup':>7} {'setup':>7} {'hold':>7} {'hold':>7} {'hold':>7} {'setup':>7} {'hold':>7}")
     differences = []
     for group, direction in GROUPS:
-        figures = {label: found["groups"][(group, direction)] if found else (None, None, None)
-                   for label, found in (("model", model), ("flat", flat), ("shift", shift))}
+        figures = {label: found[kind][(group, direction)] if found else (None, None, None)
+                   for label, kind, found in (("model", "groups", model), ("flat", "groups", flat), ("plain", "plain", flat),
+                                              ("shift", "groups", shift))}
         row = [shown(figures["model"][0]), shown(figures["flat"][0]), shown(figures["model"][1]), shown(figures["flat"][1]),
                shown(figures["shift"][0]), shown(figures["shift"][1])]
-        table.append([CORNER[grade], group, direction] + row + [shown(figures["flat"][2])])
-        print(f"{group + ' ' + direction[:-3]:18} " + " ".join(f"{figure:>7}" for figure in row))
+        table.append([CORNER[grade], group, direction] + row + [shown(figures[label][side])
+                                                                 for label, side in (("flat", 2), ("plain", 0), ("plain", 1))])
+        printed = row[:2] + [shown(figures["plain"][0])] + row[2:4] + [shown(figures["plain"][1])] + row[4:]
+        print(f"{group + ' ' + direction[:-3]:18} " + " ".join(f"{figure:>7}" for figure in printed))
         if model and flat:
             for side, label in ((0, "setup"), (1, "hold")):
-                ours, theirs = figures["model"][side], figures["flat"][side]
+                ours, theirs = figures["model"][side], figures["plain"][side]
                 if (ours is None) != (theirs is None):
-                    differences.append(f"{group} {direction} {label}: model {shown(ours)}, flat {shown(theirs)}")
+                    differences.append(f"{group} {direction} {label}: model {shown(ours)}, flat without CRPR {shown(theirs)}")
                 elif ours is not None and not -arguments.below <= ours - theirs <= arguments.above:
-                    differences.append(f"{group} {direction} {label}: model {ours:.1f}, flat {theirs:.1f}")
+                    differences.append(f"{group} {direction} {label}: model {ours:.1f}, flat without CRPR {theirs:.1f}")
     for label, found in (("model", model), ("flat func", flat), ("flat shift", shift)):
         if found:
             print(f"worst {label}: setup {shown(found['worst'][0])}, hold {shown(found['worst'][1])}")
@@ -407,7 +435,7 @@ for grade in arguments.corners:
         print(f"clk budget reference flat: early {clk['early']:.1f}, late {clk['late']:.1f}, mean {clk['mean']:.1f}"
               + (f"; clock table mean {insertion[grade]['clk'][0]:.1f}" if grade in insertion else ""))
     if model and flat:
-        bounds = f"{arguments.above:g} ps above and {arguments.below:g} ps below flat"
+        bounds = f"{arguments.above:g} ps above and {arguments.below:g} ps below flat without CRPR"
         if differences:
             verdict("FAIL", f"view_model_{grade}", f"beyond {bounds}: {'; '.join(differences)}")
         else:

@@ -84,6 +84,15 @@ foreach clock {clk hclk} {
 }
 puts $output "worst setup [worst_slack -max] hold [worst_slack -min]"
 report_port_groups $output $report
+
+# The model is compared with the groups timed again with CRPR off. Flat timing credits the
+# clock tree that a launching register shares with the budget reference inside the block,
+# which a cell model cannot hold, and the credit changes with the register picked as reference.
+set sta_crpr_enabled 0
+if {[sta::crpr_enabled]} {
+    error "clock reconvergence pessimism removal stays on"
+}
+report_port_groups $output $report plain
 puts $output end
 close $report
 close $output

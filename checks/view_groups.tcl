@@ -23,7 +23,7 @@ proc worst_path_slack {ends} {
 # set_max_delay bounds included, is given apart. A bound with -ignore_clock_latency (the
 # crossings, the resets, the hclk flop at the end of scan chain 15) leaves out the clock
 # latency that a cell model holds, so the model cannot reproduce it.
-proc report_port_groups {output report} {
+proc report_port_groups {output report {label group}} {
     foreach {group patterns} $::port_groups {
         foreach {direction side} {input from output to} {
             set ports [get_ports -quiet -filter "direction == $direction" $patterns]
@@ -39,10 +39,10 @@ proc report_port_groups {output report} {
                 lappend figures [worst_path_slack $ends]
                 with_output_to_variable text [list report_checks -$side $ports -path_delay $delay \
                     -group_path_count 1 -format full_clock -digits 1]
-                puts $report "== $group $direction [dict get {max setup min hold} $delay]\n$text"
+                puts $report "== $label $group $direction [dict get {max setup min hold} $delay]\n$text"
             }
             lappend figures [worst_path_slack [find_timing_paths -$side $ports -path_delay max -group_path_count 1]]
-            puts $output "group $group $direction [llength $ports] setup [lindex $figures 0] hold [lindex $figures 1] any [lindex $figures 2]"
+            puts $output "$label $group $direction [llength $ports] setup [lindex $figures 0] hold [lindex $figures 1] any [lindex $figures 2]"
         }
     }
 }

@@ -45,3 +45,33 @@ folder=$(bad_folder missing_spef)
 rm "$folder/${design}_tt.spef"
 expect_failure missing_spef "^FAIL view_files: .*${design}_tt.spef" \
     --handoff "$folder" --corners tt --modes func --parts flat
+
+# the TT model's scan_out arcs 20 ps slow, so that its hold slack lies 20 ps above flat timing
+# without CRPR. Against flat timing with CRPR, a credit of more than 20 ps would hide it (33 ps
+# at scan_out[14] in release 1.1).
+folder=$(bad_folder scan_out_slow)
+library=$folder/${design}_tt.lib
+rm "$library"
+python3 - "$handoff/${design}_tt.lib" "$library" <<'SCRIPT'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+
+
+def slower(pin):
+    return re.sub(r"(cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\()([^)]*)\)",
+                  lambda table: table[1] + re.sub(r"\d+(?:\.\d+)?", lambda value: f"{float(value[0]) + 20:.2f}", table[2]) + ")",
+                  pin[0])
+
+
+text, pins = re.subn(r'pin\("scan_out\[\d+\]"\)\s*\{.*?\n    \}\n', slower, text, flags=re.S)
+if pins != 16:
+    sys.exit(f"found {pins} scan_out pins, not 16")
+open(sys.argv[2], "w").write(text)
+SCRIPT
+rm "$folder/SHA256SUMS"
+sed "/ ${design}_tt.lib\$/d" "$handoff/SHA256SUMS" > "$folder/SHA256SUMS"
+(cd "$folder" && sha256sum "${design}_tt.lib") >> "$folder/SHA256SUMS"
+expect_failure scan_out_slow "^FAIL view_model_tt: .*scan output hold" \
+    --handoff "$folder" --corners tt --modes func --parts flat blackbox
