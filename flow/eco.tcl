@@ -50,6 +50,12 @@ check_power_grid -net VSS
 
 write_db $build_dir/8_eco.odb
 
+# the figures below take scan_en held low as the sign-off's func mode does, where the repair
+# stages left it free
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # constraint gaps. Unloaded input ports (reserved request bits, unused write data bits), pins
 # held by a tie cell and the rst_n synchronizer's input, which a set_max_delay alone bounds,
 # have no clocked path and are counted apart.
@@ -98,5 +104,6 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_checks -path_delay min -group_path_count 5 -corner fast > $reports/8_eco_hold.rpt
 puts "timing: setup wns [format %.1f [expr {min(0, [worst_slack -max])}]] ps, tns [format %.1f [total_negative_slack -max]] ps,\
     hold worst slack [format %.1f [worst_slack -min]] ps (extracted)"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco_limits.rpt
 puts "check: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count] limit violations"
 puts "check: $drc_count router violations, $wiring_faults wiring faults, $markers markers left"

@@ -86,6 +86,10 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     foreach pin $links {
         set iterm [sta::sta_to_db_pin $pin]
         set box [[$iterm getInst] getBBox]
+        # a macro's pins lie far from its origin, so its delay cell goes to the pin itself
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set box [$iterm getBBox]
+        }
         insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins $pin \
             -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
             -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
