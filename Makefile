@@ -43,7 +43,7 @@ export FLOW_HOME PLATFORM_DIR THREADS CLK_PERIOD_PS
 grade-%:
 	$(MAKE) PART=lillebaelt_oc_1200 $*
 
-.PHONY: release-1.1-layout part-ci part-checks check-spares bench-late
+.PHONY: release-1.1-layout part-ci part-checks check-spares bench-late check-frozen
 .PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views handoff check-views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state reset-four-state-netlist equivalence equivalence-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
@@ -241,10 +241,14 @@ early: $(BUILD_DIR)/3_place.def
 BENCH_LATE := bash tools/bench_late.sh -b .
 BENCH_LATE_DIR := build/bench_late_$(PART)
 
-bench-late: $(BASE_SRC)/applied
+bench-late:
+	rm -rf $(BENCH_LATE_DIR)/release_1.0_src
+	mkdir -p $(BENCH_LATE_DIR)/release_1.0_src
+	cp -r rtl $(BENCH_LATE_DIR)/release_1.0_src/
+	patch -s -R -p1 -d $(BENCH_LATE_DIR)/release_1.0_src < eco/rtl.patch
 	$(BENCH_LATE) --self-test -r rtl -o $(BENCH_LATE_DIR)/self
 	$(BENCH_LATE) -j 4 -r rtl -a +period_ns=$(CLK_PERIOD_NS) -l tests/cases/bench_late.list -o $(BENCH_LATE_DIR)/rtl
-	$(BENCH_LATE) -j 2 -r $(BASE_SRC)/rtl -l tests/cases/bench_late_races.list -o $(BENCH_LATE_DIR)/release_1.0 \
+	$(BENCH_LATE) -j 2 -r $(BENCH_LATE_DIR)/release_1.0_src/rtl -l tests/cases/bench_late_races.list -o $(BENCH_LATE_DIR)/release_1.0 \
 	  > $(BENCH_LATE_DIR)/release_1.0.txt; test $$? -eq 1
 	grep -q '^FAIL .*seed=2,late_sync=25 .*counter 0 read' $(BENCH_LATE_DIR)/release_1.0.txt
 	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(BENCH_LATE_DIR)/release_1.0.txt
@@ -368,7 +372,9 @@ part-checks: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/
 	$(MAKE) PART=$(PART) check-spares bench-late equivalence
 
 part-ci: bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
-	check-route equivalence equivalence-fault check-spares bench-late release-1.1-layout
+	check-route equivalence equivalence-fault check-spares bench-late
+
+check-frozen: release-1.1-layout $(BUILD_DIR)/9_final.def
 	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff_frozen_$(PART)
 endif
 
@@ -379,9 +385,14 @@ check-spares: $(SPARE_DEF)
 	bash tests/cases/spare_cells_faults.sh $(SPARE_DEF) $(dir $(SPARE_DEF))checks/spare_faults
 	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF)
 
+# both parts side by side, each on its own build folder, then the grade's frozen check against
+# the release 1.1 layout that the first one built
 ci: model
-	$(MAKE) PART=lillebaelt_oc part-ci
-	$(MAKE) PART=lillebaelt_oc_1200 part-ci
+	$(MAKE) -j2 ci-lillebaelt_oc ci-lillebaelt_oc_1200
+	$(MAKE) PART=lillebaelt_oc_1200 check-frozen
+
+ci-%:
+	$(MAKE) PART=$* part-ci
 
 
 clean:
