@@ -19,6 +19,73 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts "eco: before, setup worst slack [format %.1f $setup_before] ps, hold worst slack [format %.1f $hold_before] ps"
 
+# register clock pins over the aim. The sign-off read 69.3 ps at TT (limit 60) on a gated leaf
+# that a BUFx8 drives, where this stage reads 81.3 ps at SS (run 16), and the tree repair of a
+# routed clock undid its round for clk. Where ROUTED_CLOCK_SLEW_PS is set, the clock buffer that
+# drives a register clock pin over that slew at SS therefore takes the next size, and only its
+# nets are routed again
+if {[info exists ::env(ROUTED_CLOCK_SLEW_PS)]} {
+    source eco/route_changes.tcl
+    set sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+    set grown {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $::env(ROUTED_CLOCK_SLEW_PS)} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        set inst [$driver getInst]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            error "eco: [get_full_name $pin] is over the clock slew aim, and [$inst getName] cannot take a larger size"
+        }
+        dict set grown [$inst getName] [lindex $sizes [expr {$index + 1}]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $grown [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    dict for {name master} $grown {
+        set inst [$block findInst $name]
+        puts "eco: $name [[$inst getMaster] getName] made $master for its clock pin slew"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name master} $grown {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    route_changes "eco clock"
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    puts "eco: [dict size $grown] clock buffers made larger, setup worst slack [format %.1f [worst_slack -max]] ps,\
+        hold worst slack [format %.1f [worst_slack -min]] ps"
+
+    # the faster leaves launch earlier, which takes hold from the chain links that leave them.
+    # The sign-off read hold at FF 10.5 ps below this stage's figure (run 16), so hold aims at 15 ps
+    if {[worst_slack -min] < 15.0} {
+        repair_routed_timing -extract_args "-ext_model_file $extraction_rules" -hold_margin 15 \
+            -design_args "-slew_margin 20 -cap_margin 10"
+    }
+    filler_placement $filler_masters
+    global_connect
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    set setup_before [worst_slack -max]
+    set hold_before [worst_slack -min]
+    puts "eco: after the clock repair, setup worst slack [format %.1f $setup_before] ps, hold worst slack [format %.1f $hold_before] ps"
+}
+
 if {$setup_before < 0 || $hold_before < 0} {
     remove_fillers
     repair_routed_timing -extract_args "-ext_model_file $extraction_rules" -more_rounds -all_gains
