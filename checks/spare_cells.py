@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
 parser.add_argument("--reach", type=float, default=50.0,
                     help="largest Manhattan distance, um, from a unit's cell to a free spare of each kind")
+parser.add_argument("--unit-reach", nargs="*", default=[], metavar="UNIT=UM",
+                    help="a shorter reach for a unit whose paths have less slack")
 arguments = parser.parse_args(sys.argv[1:])
 
 KINDS = {
@@ -36,6 +38,17 @@ UNITS = {
     "crossings": r"(u_ctrl_crossing|u_snapshot_request|u_snapshot_return|u_main_reset_seen|u_fabric_reset_seen"
                  r"|u_reset_sync)\.",
 }
+reach = {unit: arguments.reach for unit in UNITS}
+for item in arguments.unit_reach:
+    unit, _, value = item.partition("=")
+    if unit not in UNITS:
+        print(f"FAIL spare_reach: --unit-reach names {unit}, which is not a unit")
+        sys.exit(1)
+    try:
+        reach[unit] = float(value)
+    except ValueError:
+        print(f"FAIL spare_reach: --unit-reach {item} gives no distance")
+        sys.exit(1)
 SPARE = re.compile(r"spare_([a-z0-9]+)_([a-z0-9]+)_(\d+)$")
 
 passed = 0
@@ -166,7 +179,8 @@ verdict(not faults, "spare_ties", f"{len(faults)} faults" + (f", first: {faults[
         f" in {len(spares)} spares and {len(ties)} ties"))
 
 # worst distance from a cell of each unit to the nearest free spare of each kind
-print(f"worst distance, um, from a unit's cell to the nearest free spare (reach {arguments.reach:.0f} um)")
+print(f"worst distance, um, from a unit's cell to the nearest free spare (reach {arguments.reach:.0f} um"
+      + "".join(f", {unit} {reach[unit]:.0f} um" for unit in UNITS if reach[unit] != arguments.reach) + ")")
 print(f"{'unit':12}{'cells':>7}" + "".join(f"{kind:>7}" for kind in KINDS))
 results = []
 for unit, points in unit_points.items():
@@ -179,23 +193,23 @@ for unit, points in unit_points.items():
         worst[kind] = max((min(abs(x - sx) + abs(y - sy) for sx, sy in candidates), (x, y, name))
                           for x, y, name in points)
     print(f"{unit:12}{len(points):>7}" + "".join(
-        (f"{worst[kind][0]:>6.1f}" if free[kind] else f"{'none':>6}") + ("*" if worst[kind][0] > arguments.reach else " ")
+        (f"{worst[kind][0]:>6.1f}" if free[kind] else f"{'none':>6}") + ("*" if worst[kind][0] > reach[unit] else " ")
         for kind in KINDS))
     results.append((unit, worst, len(points)))
 print()
 
 for unit, worst, size in results:
-    missed = [kind for kind in KINDS if worst[kind][0] > arguments.reach]
+    missed = [kind for kind in KINDS if worst[kind][0] > reach[unit]]
     farthest = max(worst, key=lambda kind: worst[kind][0])
     distance, (x, y, name) = worst[farthest]
     absent = [kind for kind in missed if not free[kind]]
     if absent:
         verdict(False, "spare_reach", f"{unit}: the layout holds no free {', '.join(absent)}")
     elif missed:
-        verdict(False, "spare_reach", f"{unit}: no free {', '.join(missed)} within {arguments.reach:.0f} um of every"
+        verdict(False, "spare_reach", f"{unit}: no free {', '.join(missed)} within {reach[unit]:.0f} um of every"
                 f" cell of the unit (worst {distance:.1f} um, {farthest}, from {name} at {x:.1f} {y:.1f})")
     else:
-        verdict(True, "spare_reach", f"{unit}: every kind within {arguments.reach:.0f} um of its {size} cells"
+        verdict(True, "spare_reach", f"{unit}: every kind within {reach[unit]:.0f} um of its {size} cells"
                 f" (worst {distance:.1f} um, {farthest}, from {name})")
 
 print(f"{passed} passed, {failed} failed")

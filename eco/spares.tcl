@@ -39,6 +39,17 @@ set regions {
     crossings {^(u_ctrl_crossing|u_snapshot_request|u_snapshot_return|u_main_reset_seen|u_fabric_reset_seen|u_reset_sync)\.(?!held_data|destination_data)} any 3
 }
 
+# a part whose placement spreads the west units over the center band takes their clusters from
+# wherever those registers stand, as many as its shorter reach there needs, and gives the
+# counters clusters of their own, so that their many registers do not draw the west clusters
+if {[info exists ::env(SPARE_WEST_CLUSTERS)]} {
+    set index [lsearch -exact $regions west]
+    lset regions [expr {$index + 1}] {^(u_request_queue|u_dispatch|u_writeback)\.}
+    lset regions [expr {$index + 2}] any
+    lset regions [expr {$index + 3}] $::env(SPARE_WEST_CLUSTERS)
+    lappend regions counters {^u_conflict_counters\.} any $::env(SPARE_COUNTER_CLUSTERS)
+}
+
 set fill_master_names {}
 foreach name $filler_masters {
     dict set fill_master_names $name 1
