@@ -214,13 +214,20 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEW_CHECK_DIR := $(BUILD_DIR)/view_check
 
 # layout pictures: the floorplan and the routed design for the README, the placed one for the layout notes
+# the grade draws only its routed layout, beside the pictures of the 1.05 GHz part
+LAYOUT_PICTURE := doc/$(subst lillebaelt_oc,layout,$(PART)).png
+
 picture: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/3_place.def
+ifeq ($(PART),lillebaelt_oc)
 	$(KLAYOUT_PYTHON) flow/floorplan_picture.py --def $(BUILD_DIR)/9_final.def $(KIT_LEFS:%=--lef %) \
 	  --out doc/floorplan.png
+endif
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_final.def $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl
-	convert $(BUILD_DIR)/9_final.png -resize 560x doc/layout.png
+	convert $(BUILD_DIR)/9_final.png -resize 560x $(LAYOUT_PICTURE)
+ifeq ($(PART),lillebaelt_oc)
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -gui -no_splash flow/picture.tcl
 	cp $(BUILD_DIR)/3_place.png flow/place.png
+endif
 
 # checks
 PYTHON := python3
