@@ -32,9 +32,9 @@ PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_B
 # the spares' reach follows the slack of each region's paths (doc/plan.rst, Spare cells at 1.2 GHz)
 SPARE_ENV := SPARE_WEST_CLUSTERS=24 SPARE_COUNTER_CLUSTERS=2
 SPARE_REACH := --unit-reach west=30
-# register clock pins at SS in the flow's extraction, which keeps them under 60 ps at TT
-# in the sign-off's (runs/README.rst, run 16)
-STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=65
+# register clock pins at SS in the flow's extraction. On wide leaves, where the wire sets the slew,
+# the sign-off reads 0.85 to 0.92 of this at TT, so 60 keeps them under its 60 ps (runs 16 and 17)
+STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=60
 else
 $(error PART is lillebaelt_oc or lillebaelt_oc_1200)
 endif

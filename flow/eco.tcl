@@ -20,60 +20,96 @@ set hold_before [worst_slack -min]
 puts "eco: before, setup worst slack [format %.1f $setup_before] ps, hold worst slack [format %.1f $hold_before] ps"
 
 # register clock pins over the aim. The sign-off read 69.3 ps at TT (limit 60) on a gated leaf
-# that a BUFx8 drives, where this stage reads 81.3 ps at SS (run 16), and the tree repair of a
-# routed clock undid its round for clk. Where ROUTED_CLOCK_SLEW_PS is set, the clock buffer that
-# drives a register clock pin over that slew at SS therefore takes the next size, and only its
-# nets are routed again
+# that this stage read at 81.3 ps at SS (run 16), and after larger drivers 65.7 ps on a leaf of 33
+# registers spread over 70 um that a BUFx24 drives, read here at 71.7 ps (run 17 trial): on such
+# wide leaves the wire sets the slew, which a larger driver does not cure, and the routed tree
+# repair undid its round for clk. Where ROUTED_CLOCK_SLEW_PS is set, each leaf with a register
+# clock pin over that slew at SS is therefore split: a second buffer of the same size beside the
+# far half of its registers takes them over, fed from the leaf buffer's own input net, so that
+# their arrival keeps its depth. Only the nets touched are routed again.
 if {[info exists ::env(ROUTED_CLOCK_SLEW_PS)]} {
     source eco/route_changes.tcl
-    set sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-    set grown {}
+    set leaves {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $::env(ROUTED_CLOCK_SLEW_PS)} {
             continue
         }
-        set driver [[$iterm getNet] getFirstOutput]
-        set inst [$driver getInst]
-        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-        if {$index < 0 || $index == [llength $sizes] - 1} {
-            error "eco: [get_full_name $pin] is over the clock slew aim, and [$inst getName] cannot take a larger size"
-        }
-        dict set grown [$inst getName] [lindex $sizes [expr {$index + 1}]]
+        dict set leaves [[$iterm getNet] getName] 1
     }
     remove_fillers
     global_route -start_incremental
+    set added {}
+    set touched {}
+    foreach name [dict keys $leaves] {
+        set net [$block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set feed [[$driver findITerm A] getNet]
+        if {$feed eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "eco: leaf $name is over the clock slew aim, and its driver [$driver getName] is no buffer"
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+        }
+        set sinks [lsort -real -index 0 $sinks]
+        set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach sink $far {
+            incr sum_x [lindex $sink 2]
+            incr sum_y [lindex $sink 3]
+        }
+        set split [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+        set split_net [odb::dbNet_create $block ${name}_far]
+        $split_net setSigType CLOCK
+        [$split findITerm A] connect $feed
+        [$split findITerm Y] connect $split_net
+        foreach sink $far {
+            set iterm [lindex $sink 1]
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $split setPlacementStatus PLACED
+        dict set added [$split getName] 1
+        foreach touched_net [list $net $split_net $feed] {
+            dict set touched [$touched_net getName] $touched_net
+        }
+        puts "eco: leaf $name of [llength $sinks] sinks split, [llength $far] to [$split getName]"
+    }
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $grown [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
             $inst setPlacementStatus FIRM
             lappend held $inst
         }
-    }
-    dict for {name master} $grown {
-        set inst [$block findInst $name]
-        puts "eco: $name [[$inst getMaster] getName] made $master for its clock pin slew"
-        $inst swapMaster [[ord::get_db] findMaster $master]
     }
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    dict for {name master} $grown {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+    global_connect
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
     route_changes "eco clock"
     extract_parasitics -for_timing -ext_model_file $extraction_rules
-    puts "eco: [dict size $grown] clock buffers made larger, setup worst slack [format %.1f [worst_slack -max]] ps,\
+    puts "eco: [dict size $leaves] clock leaves split, setup worst slack [format %.1f [worst_slack -max]] ps,\
         hold worst slack [format %.1f [worst_slack -min]] ps"
 
-    # the faster leaves launch earlier, which takes hold from the chain links that leave them.
-    # The sign-off read hold at FF 10.5 ps below this stage's figure (run 16), so hold aims at 15 ps
+    # the split leaves move their registers' arrival a little, which takes hold from some chain
+    # links. The sign-off read hold at FF 10.5 ps below this stage's figure (run 16), so hold aims
+    # at 15 ps
     if {[worst_slack -min] < 15.0} {
         repair_routed_timing -extract_args "-ext_model_file $extraction_rules" -hold_margin 15 \
             -design_args "-slew_margin 20 -cap_margin 10"
