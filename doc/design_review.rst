@@ -1,7 +1,7 @@
 Lillebaelt-OC design review
 ===========================
 
-The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, DR-13 to DR-16 from a second reading of the fixed plan, and DR-17 from directed tests of release 1.0 with late-resolving synchronizers.
+The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, DR-13 to DR-16 from a second reading of the fixed plan, DR-17 from directed tests of release 1.0 with late-resolving synchronizers, and DR-18 to DR-23 from a reading of the 1.2 GHz grade's plan against release 1.1's figures.
 
 Figures are hand estimates that rest on simple wire models and the typical-only view of the macros. Bench runs are named ``test=NAME``. The status column gives the outcome of the named test or run on the design as committed, from the run named in runs/README.rst, or "not yet run" where that test or run does not exist yet.
 
@@ -115,9 +115,61 @@ Figures are hand estimates that rest on simple wire models and the typical-only 
    * - DR-17
      - A main reset of the minimum length (``rst_n`` low for 8 ``clk`` cycles) with synchronizers that resolve one cycle late. The fabric can send a SNAPSHOT request or a CTRL copy up to the ``hclk`` edge at which it sees the reset, and in release 1.0 that request could reach the main end after the reset had ended, where it was taken as new. ``test=reset_min +seed=2 +late_sync=25`` (``make bench-late`` on the 1.0 rtl): the SNAPSHOT request left at 7007.337 ns, the edge at which the fabric saw the reset, arrived at edge R1 (7009.100 ns) and returned the cleared counters into the snapshot registers, so counter 0 read 0 instead of 2 at ``clk`` edge 7405, ``hclk`` edge 3525. ``test=reset_min +seed=3 +late_sync=50``: the reset synchronizer resolved late, so the reset lasted 7 cycles, a copy of CTRL 0x701 arrived after R1, and ``req_ready`` rose at ``clk`` edge 1386 while STATUS still showed the main domain in reset. Other runs counted sets and conflicts under a CTRL value that a later write had disabled, or kept an empty collector mask in force, so that the first set came 15 to 24 cycles late. A SNAPSHOT written after such a reset never returned counts older than itself: a stale return is taken within a few ``clk`` edges of R1, and the new request cannot go out before the stale handshake has closed.
      - serious
-     - The main ends of the crossings stay closed after a main reset until the main domain sees, through a second synchronizer, that the fabric sees them closed, and two ``clk`` edges more. The fabric sees this closure instead of the main reset, and sends again only once it sees the ends open (``crossing_closed``, ``u_closed_echo`` in the 1.1 rtl, ``eco/rtl.patch``). The rule rests on the order of events, so it holds for any clock ratio. The fabric reset sets the closure too, and the fabric's view is closed while ``hresetn`` is low, so that the four-state reset simulation of the routed netlist passes when ``hresetn`` comes first at power-up (run 15).
+     - The main ends of the crossings stay closed after a main reset until the main domain sees, through a second synchronizer, that the fabric sees them closed, and two ``clk`` edges more. The fabric sees this closure instead of the main reset, and sends again only once it sees the ends open (``crossing_closed``, ``u_closed_echo`` in ``rtl/lillebaelt_oc.sv``, which ``eco/rtl.patch`` takes back to release 1.0). The fabric's synchronizer ``u_main_reset_seen`` samples ``crossing_closed | ~hresetn``. Only ``crossing_closed`` is asynchronous to ``hclk``, and it comes straight from a flip-flop. ``hresetn`` is driven from an ``hclk`` register of the fabric and timed as an ``hclk`` input (800 ps of the 2 ns period), so the OR can change through ``hresetn`` only early in the cycle and has settled well before the sampling edge. At that edge only ``crossing_closed`` can be changing, so the first stage sees one clean asynchronous transition, as from a plain synchronizer input. The rule rests on the order of events, so it holds for any clock ratio. The fabric reset sets the closure too, and the fabric's view is closed while ``hresetn`` is low, so that the four-state reset simulation of the routed netlist passes when ``hresetn`` comes first at power-up (run 15).
      - ``test=reset_min`` and the minimum-reset sweeps of ``test=reset_main`` (a CTRL or SNAPSHOT write in each ``hclk`` cycle from 4 before to 4 after the reset's start and end), run with late resolution by ``make bench-late`` (``tests/cases/bench_late.list``), which also requires ``tests/cases/bench_late_races.list`` to fail on the 1.0 rtl. The sign-off bench runs the same sweeps without late resolution, since it may not reach inside the design.
      - on the 1.0 rtl 113 of 330 late-resolution runs failed (none at 0% or 10%, 19 of 20 ``test=reset_min`` seeds at 100%). On the 1.1 rtl all 330 pass, and the 44 runs of ``make bench-late`` pass (run 15)
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with everything else of release 1.1 (doc/plan.rst, Speed grade). Its plan was read for the budgets against release 1.1's figures. Run 16 is the grade's first full flow and whole sign-off (runs/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-18
+     - Static IR drop of 2.07% at 1.05 GHz, scaled with the clock, gives 2.3% to 2.4%, about 1 mV under the limit. The worst spot is at the channel mouths, where the macro input hold buffers and the address drivers stand and where timing repair adds cells. The M9 straps are the block's supply pins and cannot move in a pin-compatible part, and a check at placement misses the tree and the repair cells.
+     - serious
+     - M9 is kept. The levers are M8 straps, via arrays and cell density at the mouths. The drop is judged after the tree and repair with the 0.833 ns workload, against a design aim of 2.4% that keeps 0.1 point in reserve below the limit.
+     - sign-off ``ir`` on the placed layout and on each routed trial, with the worst spot named in the run record
+     - meets the aim of 2.4% (run 18: 2.35% on VSS, 16.5 mV, at the repair buffers of slice 3's north channel mouth; 2.26% on VDD at slice 0's south mouth); not run on the placed layout, where the sign-off's power needs routed wires
+   * - DR-19
+     - The crossings were bounded at 952 and 1,904 ps, one and two periods of the 1.05 GHz clock. At 0.833 ns a 952 ps bound lets the request and echo synchronizers of the crossing closure resolve more than one edge apart, which its two-edge wait does not cover, and no locked limit caught it.
+     - serious
+     - The constraints take the period from one variable (``CLK_PERIOD_PS``), and the crossing, ``rst_n`` and ``hresetn`` bounds follow it (833 and 1,666 ps). The longest bound is locked at 1.666 ns.
+     - sign-off ``sdc`` and ``slack`` with the locked bound, ``make grade-bench-late`` at ``+period_ns=0.833``
+     - sdc and slack pass with the 1.666 ns bound (run 18); bench-late at 0.833 ns: 34 of 44 pass, and 10 see ``req_ready`` 25 to 27 ``clk`` cycles after a minimum main reset against the bench's 24, with no other miss (``tb/pending``, ``bench_late_ready``)
+   * - DR-20
+     - The budget's internal row came from runs 10, 12 and 13 under a heading that named run 15, so run 15's own classes at 0.833 ns were unknown, and the writeback outputs were left out.
+     - minor
+     - Run 15's paths were read by class before the first trial, at 0.952 and at 0.833 ns.
+     - run record of the grade's first trial (run 16): worst path of each class at 0.952 and 0.833 ns
+     - done (runs 15 and 16, doc/plan.rst, Budget at 0.833 ns)
+   * - DR-21
+     - Pin compatibility was stated, but only the die area was locked, so a new outline or moved pins would have passed.
+     - minor
+     - Die width and height are locked. The sign-off's ``frozen`` check holds pins, pin order and outline to the release 1.1 DEF, and the floorplan takes the outline as given.
+     - sign-off ``frozen`` (pins, pin order, outline) and the width and height goals
+     - passes (run 18), and the grade's LEF is byte for byte that of release 1.1
+   * - DR-22
+     - The spare cells' 50 um reach fits the 1.05 GHz slack, but at 0.833 ns the arbitration and port input paths have no room for the detour.
+     - minor
+     - The reach is derived again per region from the grade's slack (doc/plan.rst, Spare cells at 1.2 GHz), and where a region's paths cannot take the detour the plan states that a fix there is a base-layer change.
+     - the spare cell check, and the per-region slack of run 16 with the bank table
+     - passes with 30 um for the west units and 50 um elsewhere (run 18)
+   * - DR-23
+     - In the fixed outline one point of utilization is 1,126 um2, about 12% of the synthesized cell area, so a synthesis that trades area for speed moves the part off 56%.
+     - minor
+     - Synthesis keeps the release's settings with the new period. Speed comes first from Vt and sizing after placement.
+     - run record: synthesized and placed cell area and starting utilization against release 1.1's
+     - synthesized 9,234.3 um2 against 9,235.1, placed 11,687.9 um2 against 11,656.1 (release 1.0's placement, which release 1.1 keeps), 56.0% at the floorplan for both (runs 15 and 16)
 
 Open weaknesses
 ---------------
@@ -131,4 +183,8 @@ These were found by reasoning, by unit benches of the crossings or by the sign-o
 - The scan shift simulation runs without delays, so it shows the chains' order, length and polarity but not their timing. Shift timing is judged by the sign-off's slack check in the shift mode.
 - The late-resolution option holds a transition for one cycle at most and never twice in a row, so a synchronizer that resolves two cycles late is not simulated. The closure of DR-17 waits two ``clk`` edges after its echo, which covers one late cycle on either side by the reasoning in doc/plan.rst (Resets), not by a test of two.
 - The sign-off bench cannot take the late-resolution option, because the option reaches inside the design, so the races of DR-17 are shown only by ``make bench-late``, which CI and ``make signoff`` run.
+- At 0.833 ns, with synchronizers that resolve late, ``req_ready`` can rise up to 27 ``clk`` cycles after a minimum main reset, where the bench and doc/interface.rst allow 24 (``make grade-bench-late``, ``tb/pending``). The closure and the CTRL copy take a fixed number of ``hclk`` cycles, which at 0.833 ns span more ``clk`` cycles. Shortening them would change release 1.1's cycles, which the grade keeps, so no fix was tried.
+- On the grade, the reset path into ``u_ctrl_crossing`` still carries 7 delay cells (155.5 ps) of the shift stage, from its 40 ps hold aim on crossings and the 71 ps spread of that crossing's leaves at FF. It has +13.3 ps at 0.833 ns in run 16.
+- The eco stage's clock pin slew aim (60 ps at SS in the flow's extraction) rests on two leaves of runs 16 and 17, which the sign-off read at 0.85 and 0.92 of the flow's figure at TT. A leaf whose wire weighs still more could read higher at TT for the same flow figure.
+- The grade's spare cells cannot serve a metal-only fix at speed on its few paths under 80 ps of slack (feed head to output register, ``feed_ready`` to the skid clock gate, the reset synchronizer into the control crossing). A fix there must be made in the base layers.
 - The ``req_ready`` check of the minimum-reset sweeps takes a STATUS read to show the register as it is in the read's data phase, as the AHB-Lite slave of the block does.

@@ -1,7 +1,73 @@
 Lillebaelt-OC integration notes
 ===============================
 
-Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM. It runs on the SM's main clock at 1.05 GHz and on the 500 MHz fabric clock for its AHB-Lite registers. Its outline is 360.3 by 320.5 um, with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
+Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM, in two parts with the same pins: the 1.05 GHz part (release 1.1) and the 1.2 GHz grade ``lillebaelt_oc_1200`` (release 2.0). Either runs on the SM's main clock and on the 500 MHz fabric clock for its AHB-Lite registers. Its outline is 360.3 by 320.5 um, with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with the function of release 1.1 cycle for cycle. It is a new layout, built by ``make grade-handoff`` into ``build/lillebaelt_oc_1200/handoff/`` and read back by ``make grade-check-views``, with the same views and file names as below. The SM floorplan and its grid take either part.
+
+What the integration sees:
+
+- The LEF abstract is byte for byte that of release 1.1 (``cmp`` of the two LEF files of run 18 and the rebuilt release 1.1): the outline of 360.342 by 320.490 um, the 3,620 pins with their shapes, layers and order, the M9 supply straps, which are the block's supply pins, and the routing blockages. The sign-off's ``frozen`` check holds pins, pin order and outline to the release 1.1 DEF.
+- The constraints take the main clock period from the environment variable ``CLK_PERIOD_PS``, 833 for the grade and 952 for the 1.05 GHz part, and stop with an error without it. The crossing bounds follow it (833 and 1,666 ps), and the port budgets stay in ps.
+- The register map, ID and the behaviour at the ports are those of release 1.1. The one difference that a bench can see is the time from a main reset of minimum length to ``req_ready``, which with late-resolving synchronizers can reach 27 ``clk`` cycles at 0.833 ns against the 24 that doc/interface.rst gives (DR-19, ``tb/pending``).
+- Port group slack of the timing models, against release 1.1's, in ps. The grade's models are timed at 0.833 ns, so each group whose budget is one ``clk`` period has up to 119 ps less to give.
+
+  ===============  =================  =================  =================
+  setup            SS                 TT                 FF
+  ---------------  -----------------  -----------------  -----------------
+  port group       1.1      2.0       1.1      2.0       1.1      2.0
+  ===============  =======  ========  =======  ========  =======  ========
+  request in       99.0     53.8      229.1    161.8     298.1    218.4
+  request out      143.3    38.7      231.4    124.2     279.4    172.4
+  writeback in     111.1    48.8      228.1    145.7     288.0    196.5
+  writeback out    132.1    21.7      208.0    98.6      248.5    142.0
+  feed in          95.4     16.4      187.4    99.1      237.9    139.8
+  feed out         160.8    38.0      239.5    115.9     284.8    158.0
+  AHB in           858.6    773.0     955.1    894.4     1007.9   960.0
+  AHB out          234.3    116.8     270.1    190.2     289.5    230.0
+  scan in          158.6    54.5      245.9    144.8     295.9    192.9
+  scan out         135.6    -5.6      219.7    99.6      263.0    158.3
+  reset in         234.3    116.8     270.1    190.2     289.5    230.0
+  ===============  =======  ========  =======  ========  =======  ========
+
+  ===============  =================  =================  =================
+  hold             SS                 TT                 FF
+  ---------------  -----------------  -----------------  -----------------
+  port group       1.1      2.0       1.1      2.0       1.1      2.0
+  ===============  =======  ========  =======  ========  =======  ========
+  request in       63.1     56.6      36.0     28.1      20.3     13.2
+  request out      76.4     107.3     47.2     72.9      29.0     51.5
+  writeback in     57.8     41.2      35.6     27.1      20.4     13.0
+  writeback out    206.7    204.3     162.6    157.7     136.4    129.3
+  feed in          117.8    59.0      70.5     30.8      44.3     13.3
+  feed out         38.1     37.3      21.0     21.7      8.4      9.9
+  AHB in           63.1     55.3      34.2     32.7      20.0     21.1
+  AHB out          53.2     47.6      38.0     32.0      29.2     21.9
+  scan in          44.9     64.6      38.3     38.1      24.4     21.4
+  scan out         139.4    111.7     97.5     77.1      71.6     55.0
+  reset in         53.2     47.6      38.0     32.0      25.2     21.9
+  ===============  =======  ========  =======  ========  =======  ========
+
+  The scan inputs' hold slack of the grade's models lies 5.3 to 7.0 ps above the flat figure, beyond the check's 5 ps (``tb/pending``), and the scan outputs' setup at SS reads -5.6 ps on the model against +20.5 ps flat, where flat timing credits the clock reconvergence that a model cannot hold. The sign-off times them flat and passes.
+
+- Clock insertion at each corner, from the clock tables of the two hand-offs (midpoint of early and late arrival at a sharp edge, ps):
+
+  ======  =================================  =================================  =====================
+  corner  release 1.1 clk mean / range       grade clk mean / range             hclk mean, 1.1 / 2.0
+  ======  =================================  =================================  =====================
+  SS      316.0 / 297.1 to 337.9             342.2 / 318.3 to 387.8             99.7 / 339.5
+  TT      256.7 / 242.6 to 282.2             277.0 / 252.4 to 318.4             79.8 / 257.6
+  FF      226.4 / 211.5 to 256.6             243.1 / 218.4 to 282.3             69.7 / 214.3
+  ======  =================================  =================================  =====================
+
+  ``hclk`` arrives about 240 ps later than in release 1.1, since its root is delayed to match ``clk`` (doc/plan.rst, Levers). Its port budgets count from its own mean arrival, so the AHB-Lite timing at the top sees only the later clock. The project's clock check reads ``clk`` insertion at 403.7 ps at SS and skew at 64 to 70 ps, over its limits of 380 and 60 ps (``tb/pending``).
+
+- Power at TT is 346.8 mW (sign-off, run 18), 14.7% above release 1.1's 302.4 mW, 267.3 mW of it in the macros at 3.43 and 1.72 mW each, and the static IR drop 2.35% on VSS and 2.26% on VDD (16.5 and 15.8 mV), at the repair buffers of slice 3's north and slice 0's south channel mouths, under the grade's aim of 2.4%. The grid and its M9 straps are those of release 1.1.
+- Everything of the layout must be taken again: the routed database, DEF, GDS, netlists, SPEF, Liberty, clock tables and the scan chain listing, whose order and lengths are new. The top's timing must be redone with the grade's models at 0.833 ns, and its clock tree balanced to the grade's clock tables. The pins, outline and supply straps need no change in the SM floorplan.
+
 
 Release 1.1
 -----------
@@ -13,7 +79,7 @@ What the integration sees:
 - The LEF abstract is byte for byte that of release 1.0, so pins, pin order, the outline and the blockages are unchanged (``cmp`` of the two LEF files of run 15). The sign-off's ``frozen`` check holds pins, pin order, outline and placement to the release 1.0 DEF.
 - The register map is unchanged, and ID still reads revision 0x01. STATUS[0] now reads 1 only once the main domain is out of reset and its crossing ends are open, which after a reset of either domain comes a few cycles later than before (doc/interface.rst, Resets). Software that waits for STATUS[0] before its first CTRL write needs no change.
 - Clock insertion is unchanged at every corner. The clock tables give the same mean, earliest and latest arrival as release 1.0 to 0.1 ps, with 14,082 ``clk`` sinks instead of 14,078 (the four new registers). The spare flip-flops and clock gates have their clock pins tied and load no tree.
-- Port group slack of the timing models moved by less than 1 ps in every group and corner, as below, so budgets and the top's timing need not be redone beyond reading the new models. The TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure, against the check's 30 ps, and stands in ``tb/pending``. The model is the more pessimistic of the two.
+- Port group slack of the timing models moved by less than 1 ps in every group and corner, as below, so budgets and the top's timing need not be redone beyond reading the new models. The TT model's hold slack on the scan outputs lies 32.6 ps below the flat figure. The whole difference is the clock reconvergence credit that flat timing gives where the launching register shares the tree with the budget's reference register, which a cell model cannot hold, and the view check now compares each model with flat timing without that credit (97.5 against 97.3 ps).
 - Power at TT is 302.4 mW against 302.5 mW for release 1.0 (sign-off, run 15); the spare cells leak about 1.4 uW.
 - The routed database, DEF, GDS, netlists, SPEF and Liberty must be taken again, since cells were added. Nothing else of the integration's work needs to be redone.
 
@@ -117,7 +183,7 @@ The budget reference is taken from the flat timing below, with the BUFx2 that th
 Read-back checks
 ~~~~~~~~~~~~~~~~
 
-``make check-views`` reads every view of the folder back in fresh sessions of the place-and-route tool (``checks/view_check.py``, about half a minute). It fails on a missing or empty view, a checksum that does not match, a view that does not read, a session report without one of its sections, and a model port group whose slack lies more than 5 ps above or 30 ps below the flat figure. Slack itself is judged by the sign-off. Before that, ``tests/cases/view_check_faults.sh`` requires the check to fail on a copy of the folder whose SS Liberty is cut in half, which does not read, and on one without the TT SPEF. A model written with ideal clocks, tried once on run 13's layout, read -207.1 ps of setup slack on the request inputs against +109.1 ps flat and failed the comparison.
+``make check-views`` reads every view of the folder back in fresh sessions of the place-and-route tool (``checks/view_check.py``, about half a minute). It fails on a missing or empty view, a checksum that does not match, a view that does not read, a session report without one of its sections, and a model port group whose slack lies more than 5 ps above or 30 ps below the flat figure, timed without clock reconvergence pessimism removal. Slack itself is judged by the sign-off. Before that, ``tests/cases/view_check_faults.sh`` requires the check to fail on a copy of the folder whose SS Liberty is cut in half, which does not read, on one without the TT SPEF, and on one whose TT model has every ``scan_out`` arc 20 ps slow. A model written with ideal clocks, tried once on run 13's layout, read -207.1 ps of setup slack on the request inputs against +109.1 ps flat and failed the comparison.
 
 ========================================  ======================================================  ================================================================
 view                                      read back with                                          result

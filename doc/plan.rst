@@ -337,7 +337,7 @@ A hand count at ``NUM_COLLECTORS`` = 2 gives about 11,800 flip-flops. There are 
 ECO of release 1.1
 ------------------
 
-Release 1.1 is made on the routed database of release 1.0, which make rebuilds from the same commit, so that every placed cell of release 1.0 stays where it is. The RTL change (``eco/rtl.patch``) and the bench's additions (``eco/tb.patch``) are applied to a copy in ``build/eco/src``, and that RTL is synthesized again only as the reference of the equivalence proofs. Four stages in ``eco/`` change the layout, each on the database of the one before.
+Release 1.1 is made on the routed database of release 1.0, which make rebuilds from the same commit, so that every placed cell of release 1.0 stays where it is. The RTL of record is release 1.1's (``rtl/``), and release 1.0's layout is built from it with the ECO's RTL change (``eco/rtl.patch``) applied in reverse to a copy in ``build/base/src``. The 1.1 RTL is synthesized again only as the reference of the equivalence proofs. Four stages in ``eco/`` change the layout, each on the database of the one before.
 
 ============  =====================================================================================
 stage         work
@@ -503,6 +503,84 @@ The budgets below are hand estimates at SS for ``NUM_COLLECTORS`` = 2, all in ps
      - 70 of 380
 
 The 280 um to the farthest address pin starts from the Manhattan distance between the arbiter at the die center and the address pins of the top row in slice 0, about 120 um across and 120 um up. The remaining 40 um allow for detours around the scale macros and the slot flip-flops. The arbitration path has the least slack, and its priority chain grows to seven steps at ``NUM_COLLECTORS`` = 3, so all budgets are derived again after the first synthesis.
+
+Speed grade: 1.2 GHz
+--------------------
+
+``lillebaelt_oc_1200`` is a second part of the block with ``clk`` at 0.833 ns. It has the function of release 1.1 cycle for cycle, from the same RTL (``rtl/``), with ``NUM_COLLECTORS`` = 3, the 40 macros, ``hclk`` at 2.0 ns and shift at 5.0 ns. The port budgets stay in ps (380, 430, 475 and 800 ps), since the neighbours do not change. The part is pin compatible with release 1.1: the outline (360.342 x 320.490 um), the signal pins with their shapes and order, and the M9 supply straps, which are the block's supply pins, are those of release 1.1. It is a new layout made by the same flow, with the settings below switched on by ``make PART=lillebaelt_oc_1200`` (or ``make grade-TARGET``), in ``build/lillebaelt_oc_1200``.
+
+=========================  =======================================================================================
+setting                    effect
+=========================  =======================================================================================
+``CLK_PERIOD_PS=833``      the constraints' period, and with it the crossing bounds of one and two periods (833 and 1,666 ps), the ``rst_n`` bound and the bench's clock (``+period_ns=0.833``)
+``DIE_WIDTH_UM``,          the floorplan takes the die of release 1.1 (6,593 sites by 1,171 rows) instead of deriving it from the cell area, so pins and macros come out at the same places
+``DIE_HEIGHT_UM``
+``SCAN_ENABLE_FREE``       the repair stages leave ``scan_en`` free after reading the constraints, so the scan enable tree has a driver slew and is repaired like any net, and the shift stage's blanket sizing of wide drivers is left out
+``HCLK_BALANCE``           delay cells at the root of ``hclk`` until its mean register arrival lies within 15 ps of that of ``clk``
+``SPARE_CELLS``            the spare cells of release 1.1's plan are placed by ``eco/spares.tcl`` as a stage after the shift stage, with clusters of their own for the west units and the counters
+``ROUTED_CLOCK_SLEW_PS``   each routed clock leaf with a register clock pin over 60 ps at SS in the flow's extraction is split in two, the far half of its registers on a second buffer
+=========================  =======================================================================================
+
+Synthesis keeps the release's settings with the new period, so that the area does not grow from synthesis alone (DR-23 in doc/design_review.rst). It gave 58,516 cells and 9,234.3 um2 against 58,894 cells and 9,235.1 um2 for release 1.1's RTL at 0.952 ns, and the floorplan's starting utilization is 56.0% (the synthesis estimate 55.9%) against 56.0% for release 1.1.
+
+Budget at 0.833 ns
+~~~~~~~~~~~~~~~~~~
+
+Each path class of release 1.1's sign-off (run 15) was read before the first trial, at 0.952 ns and again with the clock at 0.833 ns, where every bound of one period shortens by 119 ps. The third column is the grade's own layout (run 16), all at SS in func mode with the sign-off's extraction. Every figure that involves a macro rests on the macros' typical-only view and is an estimate.
+
+=========================================================  ============  ============  ============
+path class, worst path                                     run 15        run 15        run 16
+                                                           0.952 ns      0.833 ns      0.833 ns
+=========================================================  ============  ============  ============
+bank read, element (bank 2)                                +244.9        +125.9        +134.6
+bank read, scale (bank 0)                                  +481.7        +362.7        +250.9
+grant to address and enables, element                      +133.9        +14.9         +95.3
+grant to address and enables, scale                        +237.6        +118.6        +169.1
+request inputs (``req_valid`` to the request queue)        +111.1        -7.9          +59.4
+writeback inputs (``wb_data`` to its registers)            +132.7        +13.7         +62.6
+``feed_ready`` to the collectors' bank eligibility         +95.3         -23.7         +14.4
+``req_ready``, ``wb_ready``, ``feed_valid`` outputs        +182.8        +63.8         +67.1
+collector slot to feed output register                     +252.0        +133.0        +136.9
+crossing ``clk`` to ``hclk``                               +734.7        +615.7        +657.1
+crossing ``hclk`` to ``clk``, registers                    +292.6        +173.6        +504.5
+``rst_n`` to its synchronizer                              +461.1        +342.1        +377.4
+reset synchronizer into ``u_ctrl_crossing``                +20.2         -98.8         +13.3
+``hresetn`` into the ``clk`` domain                        +423.5        +185.5        +183.4
+clock gate enable from ``feed_ready``                      +93.8         -25.2         +28.0
+other internal (run 16: feed head to output register)      +106.5        -12.5         +25.1
+=========================================================  ============  ============  ============
+
+Levers
+~~~~~~
+
+The reset path into the control crossing was the worst path of release 1.1 (+20.2 ps, -98.8 ps at 0.833 ns). It held 12 delay cells (275.5 ps) that the shift stage had put ahead of ``u_ctrl_crossing.destination_data``. In shift mode the tester drives ``clk`` and ``hclk`` in phase and both are timed together, and the ``SDFH`` library checks hold on D whatever SE is. The ``hclk`` tree was about 245 ps shorter than that of ``clk``, so every path from ``hclk`` to ``clk`` registers asked for that much delay, on paths that func bounds by one ``clk`` period. The grade delays the root of ``hclk`` instead (4 ``HB4xp67`` and one ``BUFx4``, SLVT, after the tree), which takes the mean arrivals of the two clocks to within 15 ps at SS. The path then carries 7 delay cells (155.5 ps) and has +13.3 ps at 0.833 ns. The delay cells left come from the shift stage's 40 ps aim on crossings and from the 71 ps by which the leaves of this crossing differ at FF. The D checks under SE = 1 stand for the capture cycle, in which D is sampled with both clocks in phase, so they are kept. The ``hclk`` budget of ``hresetn`` counts from the mean ``hclk`` arrival, so that path pays for the balance in full and stays at +183 ps.
+
+The port input paths and the grant paths had no cause in logic depth. Run 15's ``feed_ready`` path was a port buffer and a repair chain to 36 eligibility registers, and its grant path carried hold buffers of the shift stage as well. With ``scan_en`` timed free, repair and sizing after placement with SLVT allowed closed them: the grade has 6.4% SLVT cells (6,533 of 102,466) against 1.6% in release 1.1, under the 32% limit. No RTL change was needed, and the RTL of the grade is that of release 1.1.
+
+The clock pins were the last miss. The tree aims at 75 ps at SS, which keeps most clock pins near 50 ps at TT, but on wide leaves (33 registers over some 70 um of the center band, under the collectors' scale clock gates) the wire sets the slew, and the sign-off read 65.7 to 69.3 ps at TT where the limit is 60 (runs 16 and 17). A larger driver did not cure it. The eco stage therefore splits each leaf with a register clock pin over 60 ps at SS in the flow's extraction, with a second buffer of the same size beside the far half of its registers, fed from the same net as the first (197 leaves in run 18), and repairs hold to 15 ps after it.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The macros count 3.43 mW (64x256) and 1.72 mW (128x64) at 1.2 GHz, and the workload runs at 0.833 ns. The grade aims at 2.4% on each rail, which keeps 0.1 point (0.7 mV) in reserve below the limit of 2.5% for the macros' typical-only power. Run 16 read 2.35% on VSS (16.4 mV) at the repair buffers of slice 3's north channel mouth, and 2.26% on VDD at slice 0's south mouth, with 346 mW at TT. The sign-off's drop analysis needs routed wires for its power, so it cannot run on the placed layout (it stops with no routed net to extract), and the placement stage's own analysis reads 5.2% at the four feed clock gates, which drive their 576 flip-flops unbuffered before the tree. The drop is therefore judged on the routed layout only. The grid of release 1.1 is kept unchanged, since the aim is met without its levers (M8 straps over the center band, via arrays, and lower density at the mouths than the half density that placement already keeps there).
+
+Spare cells at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+A spare used in a fix adds its own delay, about 20 ps for an x1 gate, and about 1.2 ps for each um of reach: 0.9 ps per um on the wire that the spare drives and about 0.3 ps per um on the wire to it from a stronger driver. A fix on a path with slack S can therefore use spares within (S - 20) / 1.2 um. The regions' worst slack through their registers in run 16 gives the reach. In run 18 the worst grant path has +75.4 ps (bank table), which allows 46 um, and the arbiter's farthest spare lies 24.9 um away.
+
+=============  ==========  ==================  ===========================================
+region         worst (ps)  reach (um)          share of registers with 80 ps or more
+=============  ==========  ==================  ===========================================
+slice 0 to 3   +99.2       50                  all
+arbiter        +95.3       50                  all
+west           +59.4       30                  the port input registers miss it
+east           +25.1       50                  99.5%
+crossings      +13.3       50                  99.9%
+ahb            +381.7      50                  all
+=============  ==========  ==================  ===========================================
+
+The west units (request queue, dispatch and the writeback registers) take 24 clusters in the grade, placed by a k-means of their registers wherever these stand, since the grade's placement spreads the writeback registers over the western half of the center band. The counters take two clusters of their own. The other regions keep release 1.1's clusters. The east strip and the crossings keep 50 um for all but their few paths under 80 ps (the feed head to output register, ``feed_ready`` to the skid clock gate, and the reset synchronizer into the control crossing), on which a metal-only fix cannot keep the period and a fix must be made in the base layers. ``make grade-check-spares`` holds the west units to 30 um and the others to 50 um.
 
 Runs
 ----

@@ -1,43 +1,57 @@
 # Lillebaelt-OC
 
-Lillebaelt-OC is the block-scaled operand collector of one tensor sub-partition of an AI training GPU. It holds 512 element registers of 1,024 bits, each with a 128-bit scale row, in 32 fakeram7_64x256 and 8 fakeram7_128x64 macros, reads operand pairs A and B for microscaling matrix instructions (FP8 E4M3 and E5M2, FP4 E2M1, blocks of 32 or 16 elements), places each scale byte beside its elements, and delivers one 2,304-bit operand set per cycle to the tensor core. It is one hardened level, `lillebaelt_oc`, in ASAP7 at 1.05 GHz.
+Lillebaelt-OC is the block-scaled operand collector of one tensor sub-partition of an AI training GPU. It holds 512 element registers of 1,024 bits, each with a 128-bit scale row, in 32 fakeram7_64x256 and 8 fakeram7_128x64 macros, reads operand pairs A and B for microscaling matrix instructions (FP8 E4M3 and E5M2, FP4 E2M1, blocks of 32 or 16 elements), places each scale byte beside its elements, and delivers one 2,304-bit operand set per cycle to the tensor core. It is one hardened level, `lillebaelt_oc`, in ASAP7, in two parts with the same pins: the 1.05 GHz part (release 1.1) and the 1.2 GHz grade `lillebaelt_oc_1200` (release 2.0).
 
 ![floorplan](doc/floorplan.png)
 
-The picture is the floorplan of run 14 in `runs/README.rst` (commit f8d94dd), drawn from its final DEF by `flow/floorplan_picture.py` (`make picture`): the element banks by number in the north and south bands, the four slices west to east with their pin channels, the scale banks in the middle of the center band, the west and east strips, the M8 and M9 straps and the clk tree on M6 and M7. `doc/layout.png` shows the routed layout with every signal layer.
+The picture is the floorplan of run 14 in `runs/README.rst` (commit f8d94dd), drawn from its final DEF by `flow/floorplan_picture.py` (`make picture`): the element banks by number in the north and south bands, the four slices west to east with their pin channels, the scale banks in the middle of the center band, the west and east strips, the M8 and M9 straps and the clk tree on M6 and M7. `doc/layout.png` shows the routed layout of the 1.05 GHz part with every signal layer, and `doc/layout_1200.png` that of the grade, run 18, both drawn by `make picture` and `make grade-picture`.
 
-**Release 1.1 is signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 68f8f58 (run 15) ended SIGNOFF PASS with 29 checks passed, `frozen` among them, and the project's own checks that it runs all passed. `tb/pending` lists one miss of the project's view check (see Release 1.1).
+**Release 1.1 is signed off** (run 15, commit 68f8f58, SIGNOFF PASS, and its project checks pass, the view check since its comparison was corrected in release 2.0's work). **Release 2.0, the 1.2 GHz grade, passes the sign-off** (run 18, commit 8d0fcbb, SIGNOFF PASS with 29 checks) **but misses three of the project's own checks**, listed in `tb/pending` (see Release 2.0).
 
 ## Targets and results
 
-All figures are from run 15, the release 1.1 run, unless the row says otherwise. Release 1.0 (run 14) is in `runs/README.rst`.
+The 1.05 GHz part's figures are from run 15, the release 1.1 run of commit 68f8f58, and the grade's from run 18, the release 2.0 run of commit 8d0fcbb, both from a clean checkout (`runs/README.rst`). Where the grade's target differs, the row gives both.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| clock | 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +20.2 ps, hold +13.1 ps, the worst over func and shift at SS, TT and FF | sign-off |
-| latency, request to feed | at most 6 cycles, equal for every bank | 4 cycles on each of 8 element and 4 scale banks | sign-off bench |
-| feed throughput | 2.4 Tb/s | 2,420.2 Gb/s | sign-off bench, workload run |
-| size | about 80,000 placed cells, `NUM_COLLECTORS` 1 to 3 | N = 3: 72,553 cells after placement (trial placements 48,389 / 59,244 / 72,122 at N = 1, 2, 3), 100,849 routed with the ECO's 25 cells and 660 spare and tie cells | runs 1, 4, 5, 10, 14 |
-| starting utilization | 56% | 56.0% at the floorplan, 59.4% routed | check-utilization |
-| outline | aspect ratio 1.0 to 1.25, die at most 116,000 um2 | 360.3 x 320.5 um, 115,486 um2, core aspect 1.13 | sign-off goals |
-| clock insertion and skew | at most 380 ps and 60 ps | clk 358.6 ps and 41.9 ps at SS, 296.0 / 39.8 at TT, 266.6 / 44.9 at FF, hclk 117.1 ps and 7.5 ps at SS (cuts now extracted at their resistance, run 15) | check-clock |
-| clock pin slew | at most 60 ps at TT | 56.1 ps | sign-off clocks |
-| Vt mix | SLVT at most 32% of cells | 1.6% (1,620 of 100,849) | check-vt |
-| static IR drop | at most 2.5% per rail | 2.07% on the worst rail | sign-off |
-| power | | 302.4 mW at TT, 234.4 mW of it in the macros | sign-off |
-| scan | 16 chains, balanced within 10% | 16 chains of 905 and 906 elements, one lockup latch, shift simulated through all 16 | check-scan |
-| DRC and LVS | no class of error beyond a stock block's | router clean, deck clean in the 245 windows it ran, LVS passes | sign-off |
-| bench coverage and mutants | 90% of lines and branches | 100% of 280 lines and 94 branches, 30 of 30 and 20 of 20 mutants caught | sign-off |
-| bank read and grant slack | table for each bank | worst read +237.3 ps (element bank 2), worst grant +115.7 ps (element bank 4), in `runs/bank_slack.rst` | check-bank-slack |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `frozen` among them | sign-off |
+| target | specification | 1.05 GHz part, run 15 | 1.2 GHz grade, run 18 | source |
+|---|---|---|---|---|
+| clock | 1.05 GHz (0.952 ns), and 1.2 GHz (0.833 ns) for the grade, at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +20.2 ps, hold +13.1 ps | setup +15.2 ps, hold +6.0 ps | sign-off, worst over func and shift at SS, TT and FF |
+| latency, request to feed | at most 6 cycles, equal for every bank | 4 cycles on each of 8 element and 4 scale banks | 4 cycles on each bank | sign-off bench |
+| feed throughput | 2.4 Tb/s, and at least 2,764 Gb/s for the grade | 2,420.2 Gb/s | 2,765.9 Gb/s | sign-off bench, workload run |
+| size | about 80,000 placed cells, `NUM_COLLECTORS` 1 to 3 | N = 3: 72,553 cells after placement, 100,849 routed with the ECO's and the spare cells | N = 3: 73,972 after placement, 104,057 routed | runs 1 to 17 |
+| starting utilization | 56% | 56.0% at the floorplan, 59.4% routed | 56.0% at the floorplan in the outline of release 1.1, 59.2% routed | check-utilization |
+| outline | aspect ratio 1.0 to 1.25, die at most 116,000 um2; the grade 360.3 x 320.5 um | 360.3 x 320.5 um, 115,486 um2 | the same, LEF byte for byte that of release 1.1 | sign-off goals and `frozen` |
+| clock insertion and skew | at most 380 ps and 60 ps | clk 358.6 / 41.9 ps at SS, 296.0 / 39.8 at TT, 266.6 / 44.9 at FF | clk 403.7 / 70.2 ps at SS, 329.8 / 66.5 at TT, 290.8 / 64.3 at FF: insertion at SS and skew missed (`tb/pending`); hclk 352.0 / 9.3 ps at SS | check-clock |
+| clock pin slew | at most 60 ps at TT | 56.1 ps | 56.0 ps | sign-off clocks |
+| Vt mix | SLVT at most 32% of cells | 1.6% | 6.5% (6,756 of 104,057) | check-vt |
+| static IR drop | at most 2.5% per rail | 2.07% | 2.35% (VSS, 16.5 mV), aim 2.4% | sign-off |
+| power | | 302.4 mW at TT, 234.4 mW in the macros | 347.0 mW at TT, 267.3 mW in the macros | sign-off |
+| scan | 16 chains, balanced within 10% | 16 chains of 905 and 906 elements, shift simulated through all 16 | the same, shift simulated through all 16 | check-scan |
+| DRC and LVS | no class of error beyond a stock block's | router clean, deck clean in the 245 windows it ran, LVS passes | the same | sign-off |
+| bench coverage and mutants | 90% of lines and branches | 100% of 280 lines and 94 branches, 30 of 30 and 20 of 20 mutants | the same | sign-off |
+| bank read and grant slack | table for each bank | worst read +237.3 ps, worst grant +115.7 ps (`runs/bank_slack.rst`) | worst read +116.4 ps (element bank 2), worst grant +75.4 ps (element bank 6) (`runs/bank_slack_1200.rst`) | check-bank-slack |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `frozen` among them | SIGNOFF PASS, 29 checks, `frozen` among them | sign-off |
 
 Every slack, power and drop figure that involves the macros rests on their typical-only view and is an estimate.
 
+## Release 2.0: the 1.2 GHz grade
+
+`lillebaelt_oc_1200` runs the main clock at 0.833 ns with the function of release 1.1 cycle for cycle, from the same RTL, and is pin compatible with release 1.1: the same outline, signal pins, pin order and M9 supply straps. It is a new layout by the same flow and scripts, with the grade's settings switched on by `make PART=lillebaelt_oc_1200` (`make grade-TARGET` for short), and its own sign-off configuration, `signoff/lillebaelt_oc_1200.toml`, with the locked limits of the grade and a `frozen` check of pins, pin order and outline against the release 1.1 DEF. The constraints take the period from one variable, so the crossing bounds follow it. The levers, the budget at 0.833 ns and the spare cells' reach are in `doc/plan.rst` (Speed grade), the review of the grade in `doc/design_review.rst` (DR-18 to DR-23), what changes for the integration in `doc/integration.rst` (Release 2.0), and the runs in `runs/README.rst` (runs 16 and 17).
+
+The grade's run 18 (`make grade-signoff THREADS=8 SIGNOFF_ARGS=--record RUN_NAME=18` from a clean checkout of 8d0fcbb) ended SIGNOFF PASS with 29 checks passed, `frozen` among them, and its layout came out bit for bit as in the working build. Its project checks ran on that working build, since the clean run stopped at the clock check: the clock check misses `clk` insertion at SS (403.7 ps against 380) and skew at every corner (64.3 to 70.2 ps against 60), the view check misses the scan inputs' hold of the timing models by up to 2 ps beyond its tolerance, and `make grade-bench-late` sees `req_ready` up to 3 `clk` cycles late after a minimum main reset with late-resolving synchronizers. These three stand in `tb/pending`, so **the grade passes the sign-off but is not signed off by the project's own checks**. Bank slack, utilization, Vt mix, scan shift through all 16 chains, the four-state reset runs of the RTL and the routed netlist, equivalence and the spare cells pass.
+
 ## Release 1.1
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0, with the same limits and its own sign-off configuration, `signoff/lillebaelt_oc.toml`, whose `[frozen]` table holds pins, pin order, outline and placement to the release 1.0 DEF. It closes two races of the clock-domain crossings at a reset of minimum length (DR-17 in `doc/design_review.rst`), found by the bench's late-resolving synchronizer option (`make bench-late`), and adds 630 spare cells in 30 clusters for later metal-only changes (`doc/plan.rst`, Spare cells). The RTL change and the bench's additions are patches in `eco/`, which make applies to a copy in `build/eco/src`, and the ECO stages in `eco/` work on the database of release 1.0. What changed for the integration is in `doc/integration.rst` (Release 1.1), and run 15 in `runs/README.rst` gives the figures before and after.
+Release 1.1 is a functional ECO on the routed layout of release 1.0, with the same limits and its own sign-off configuration, `signoff/lillebaelt_oc.toml`, whose `[frozen]` table holds pins, pin order, outline and placement to the release 1.0 DEF. It closes two races of the clock-domain crossings at a reset of minimum length (DR-17 in `doc/design_review.rst`), found by the bench's late-resolving synchronizer option (`make bench-late`), and adds 630 spare cells in 30 clusters for later metal-only changes (`doc/plan.rst`, Spare cells). Its RTL change is folded into `rtl/` and kept as `eco/rtl.patch`, and the ECO stages in `eco/` work on the database of release 1.0. What changed for the integration is in `doc/integration.rst` (Release 1.1), and run 15 in `runs/README.rst` gives the figures before and after.
 
-Release 1.0 is still built by the same commit: `rtl/`, `tb/`, `flow/` and `constraints/` are those of release 1.0, and `make views` or `make handoff` builds its layout and views unchanged (the DEF of run 15's base build has run 14r's checksum). Its own sign-off configuration and records are those of commit 0570508, whose `make signoff` gave SIGNOFF PASS (run 14r).
+## Building each release
+
+| release | commit | command |
+|---|---|---|
+| 2.0, `lillebaelt_oc_1200` | 8d0fcbb or later on main | `make grade-signoff THREADS=8`, or `make grade-handoff` for the views alone |
+| 1.1, `lillebaelt_oc` | 68f8f58, or main | `make signoff THREADS=8`, or `make eco-handoff` |
+| 1.0 | 0570508, or main | `make handoff` (the base layout of release 1.1) |
+
+The RTL and bench of record are those of release 1.1, in `rtl/` and `tb/`. Release 1.0's layout is built from `rtl/` with `eco/rtl.patch` applied in reverse to a copy in `build/base/src`, through the same flow scripts, whose grade settings are off for it. On main its DEF comes out bit for bit as in run 14r, and the ECO of release 1.1 as in run 15 (DEF checksums 421bda72 and bd0414c3). Release 1.1's whole sign-off was not run again on main; its verdict is that of run 15 on 68f8f58.
 
 ## Documents
 
@@ -52,29 +66,31 @@ Release 1.0 is still built by the same commit: `rtl/`, `tb/`, `flow/` and `const
 
 The project needs the machine's `signoff` command (the sign-off), the tools that `tools/README.rst` names, OpenROAD, Verilator and Python 3. `build/` may be a link to a cache folder; `make` rebuilds every result from the committed files.
 
+Every target builds the 1.05 GHz part by default (`PART=lillebaelt_oc`, in `build/lillebaelt_oc/` and `build/lillebaelt_oc_eco/`). `make grade-TARGET` builds the same target for the 1.2 GHz grade (`PART=lillebaelt_oc_1200`, in `build/lillebaelt_oc_1200/`), for example `make grade-place`, `grade-handoff`, `grade-check-views` or `grade-signoff`.
+
 | command | what it does |
 |---|---|
 | `make synth` | synthesis at the default `NUM_COLLECTORS` (3) |
 | `make place` | floorplan, power grid and placement, each stage redone only when its inputs change |
-| `make final` | then scan stitching, clock tree, global and detailed routing, ECO and the final netlists, DEF, SDC and LEF |
+| `make final` | then scan stitching, clock tree, global and detailed routing, the shift stage, for the grade its spare cells, the eco stage and the final netlists, DEF, SDC and LEF |
 | `make views` | the GDS by the KLayout merge, and SPEF and a Liberty model for SS, TT and FF |
-| `make handoff` | the views for the integration, in `build/lillebaelt_oc/handoff/` (see `doc/integration.rst`) |
+| `make handoff` | the views for the integration, in `build/PART/handoff/` (see `doc/integration.rst`) |
 | `make check-views` | reads every hand-off view back and times the block as a cell and flat, after its bad inputs |
 | `make count` | synthesis at 1, 2 and 3 collectors |
 | `make model` | the reference model's self-test |
-| `make bench` | `signoff run signoff/lillebaelt_oc.toml --only lock,design,bench,coverage,mutants` on the release 1.1 RTL and bench |
+| `make bench` | `signoff run signoff/PART.toml --only lock,design,bench,coverage,mutants`, the grade's at `+period_ns=0.833` |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan`, `check-scan`, `check-route` | the project's own floorplan and chain rules, scan shift simulation and routed design check |
 | `make reset-four-state` | the four-state reset simulation of the RTL |
 | `make reset-four-state-netlist` | the four-state reset simulation of the final netlist from an unknown start |
 | `make equivalence` | equivalence of the final netlist and the RTL (`make equivalence-fault` plants a fault that it must find) |
-| `make check-clock`, `check-bank-slack`, `check-utilization`, `check-vt` | the project's checks of clock insertion and skew, bank slack, utilization and Vt mix on the final DEF |
-| `make eco` | release 1.1: the patched RTL and bench, the ECO stages on the release 1.0 database, GDS and views in `build/lillebaelt_oc_eco/` |
+| `make check-clock`, `check-bank-slack`, `check-utilization`, `check-vt` | the project's checks of clock insertion and skew, bank slack (with `RUN_NAME`, the run that the table names), utilization and Vt mix on the final DEF |
+| `make eco` | release 1.1: the ECO stages on the release 1.0 database, GDS and views in `build/lillebaelt_oc_eco/` |
 | `make eco-handoff`, `eco-check-views` | the release 1.1 hand-off views, and their read-back |
-| `make bench-late` | the crossing tests with late-resolving synchronizers on release 1.1, and the two races on the release 1.0 RTL, which must fail |
-| `make check-spares` | every unit within 50 um of a spare of each kind, after three planted faults |
+| `make bench-late` | the crossing tests with late-resolving synchronizers on the RTL at the part's clock, and the two races on the release 1.0 RTL, which must fail |
+| `make check-spares` | every unit within reach of a spare of each kind (50 um, for the grade's west units 30 um), after three planted faults |
 | `make eco-equivalence` | equivalence of the ECO's netlist and the 1.1 RTL |
-| `make signoff` | release 1.1: the whole sign-off of a clean build, then the project's own checks on the ECO's layout |
-| `make picture` | redraws `doc/floorplan.png`, `doc/layout.png` and `flow/place.png` |
+| `make signoff` | the whole sign-off of a clean build, then the project's own checks, on release 1.1's ECO layout or, as `make grade-signoff`, on the grade's layout |
+| `make picture` | redraws `doc/floorplan.png`, `doc/layout.png` and `flow/place.png`, and for the grade `doc/layout_1200.png` |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, the sign-off's lock, design, bench, coverage and mutants checks on release 1.1, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that `tb/pending` does not list), and the equivalence proof of the final netlist with its planted fault. It then runs the ECO stages of release 1.1 with their routed-design check, the equivalence proof of the ECO's netlist against the 1.1 RTL, `make bench-late`, `make check-spares`, the four-state reset simulation of the 1.1 RTL and the sign-off's `frozen` check. The whole sign-off (`make signoff`) runs outside CI.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, then both parts side by side. For the 1.05 GHz part: the sign-off's lock, design, bench, coverage and mutants checks, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that `tb/pending` does not list), the equivalence proof of the final netlist with its planted fault, the ECO stages of release 1.1 with their routed-design check, the proof of the ECO's netlist against the RTL, `make bench-late`, `make check-spares`, the four-state reset simulation of the RTL and the sign-off's `frozen` check. For the grade: the same sign-off checks of the bench at 0.833 ns, its full flow through detailed routing with the same checks, equivalence, the spare cells and `make bench-late` at 0.833 ns, and then its `frozen` check against the release 1.1 layout. The whole sign-off (`make signoff`, `make grade-signoff`) runs outside CI.
