@@ -32,9 +32,14 @@ PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_B
 # the spares' reach follows the slack of each region's paths (doc/plan.rst, Spare cells at 1.2 GHz)
 SPARE_ENV := SPARE_WEST_CLUSTERS=24 SPARE_COUNTER_CLUSTERS=2
 SPARE_REACH := --unit-reach west=30
+# clock leaves of 24 registers, and larger cells above the latest registers, bring the insertion
+# delay under 380 ps at SS (run 19)
+STAGE_ENV_cts := CTS_SINK_CLUSTER_SIZE=24
+STAGE_ENV_grt := CLOCK_LATE_WINDOW_PS=12
 # register clock pins at SS in the flow's extraction. On wide leaves, where the wire sets the slew,
-# the sign-off reads 0.85 to 0.92 of this at TT, so 60 keeps them under its 60 ps (runs 16 and 17)
-STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=60
+# the sign-off reads 0.85 to 0.92 of this at TT, so 64 keeps them under its 60 ps (runs 16, 17
+# and 19). The scan inputs get buffers at their pins for the timing models (run 19)
+STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=64 SCAN_PORT_BUFFERS=1
 else
 $(error PART is lillebaelt_oc or lillebaelt_oc_1200)
 endif

@@ -24,8 +24,12 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 # The levels above the leaves are all BUFx24, which drive the long upper branches from the
 # southwest corner faster than the builder's own choice (doc/plan.rst, Clocking). The slew aim
 # of 75 ps at SS keeps the clock pins near 51 ps at TT, under the 60 ps limit
+set sink_cluster_size 32
+if {[info exists ::env(CTS_SINK_CLUSTER_SIZE)]} {
+    set sink_cluster_size $::env(CTS_SINK_CLUSTER_SIZE)
+}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
-    -sink_clustering_size 32 -max_slew 75 -max_skew 45 -apply_ndr half
+    -sink_clustering_size $sink_cluster_size -max_slew 75 -max_skew 45 -apply_ndr half
 
 # the port budgets follow the tree, so the constraints are read again with it in place
 set ::clock_tree_built 1

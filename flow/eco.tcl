@@ -24,12 +24,11 @@ puts "eco: before, setup worst slack [format %.1f $setup_before] ps, hold worst 
 # registers spread over 70 um that a BUFx24 drives, read here at 71.7 ps (run 17 trial): on such
 # wide leaves the wire sets the slew, which a larger driver does not cure, and the routed tree
 # repair undid its round for clk. Where ROUTED_CLOCK_SLEW_PS is set, each leaf with a register
-# clock pin over that slew at SS is therefore split: a second buffer of the same size beside the
-# far half of its registers takes them over, fed from the leaf buffer's own input net, so that
-# their arrival keeps its depth. Only the nets touched are routed again.
+# clock pin over that slew at SS is therefore split: a second buffer beside the far half of its
+# registers takes them over, fed from the leaf buffer's own input net, so that their arrival
+# keeps its depth. Only the nets touched are routed again.
+set leaves {}
 if {[info exists ::env(ROUTED_CLOCK_SLEW_PS)]} {
-    source eco/route_changes.tcl
-    set leaves {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $::env(ROUTED_CLOCK_SLEW_PS)} {
@@ -37,6 +36,28 @@ if {[info exists ::env(ROUTED_CLOCK_SLEW_PS)]} {
         }
         dict set leaves [[$iterm getNet] getName] 1
     }
+}
+
+# a scan input whose first cell lies far inside reaches the timing model as one lumped
+# capacitance, 17.7 fF on scan_in[13], so the model read its hold 7 ps above flat timing, where
+# the wire's resistance shields the driver (run 18). Where SCAN_PORT_BUFFERS is set, such a
+# port gets a buffer of its own beside the pin.
+set scan_ports {}
+if {[info exists ::env(SCAN_PORT_BUFFERS)]} {
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_in*} [$bterm getName]]} {
+            continue
+        }
+        set net [$bterm getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire getLength] > 20000} {
+            lappend scan_ports $bterm
+        }
+    }
+}
+
+if {[dict size $leaves] || [llength $scan_ports]} {
+    source eco/route_changes.tcl
     remove_fillers
     global_route -start_incremental
     set added {}
@@ -55,17 +76,26 @@ if {[info exists ::env(ROUTED_CLOCK_SLEW_PS)]} {
                 continue
             }
             set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        set sinks [lsort -real -index 0 $sinks]
-        set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+
+        # the registers are cut in two across the longer side of their box, so that each half
+        # spans half the wire, and the half away from the driver goes to the new buffer
+        set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+        set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set half [expr {[llength $sinks] / 2}]
+        set low [lrange $sinks 0 [expr {$half - 1}]]
+        set high [lrange $sinks $half end]
+        set cut [lindex $high 0 $axis]
+        set driver_side [expr {$axis == 1 ? $driver_x : $driver_y}]
+        set far [expr {$driver_side < $cut ? $high : $low}]
         set sum_x 0
         set sum_y 0
         foreach sink $far {
-            incr sum_x [lindex $sink 2]
-            incr sum_y [lindex $sink 3]
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
         }
         set split [odb::dbInst_create $block [$driver getMaster] ${name}_split]
         set split_net [odb::dbNet_create $block ${name}_far]
@@ -73,7 +103,7 @@ if {[info exists ::env(ROUTED_CLOCK_SLEW_PS)]} {
         [$split findITerm A] connect $feed
         [$split findITerm Y] connect $split_net
         foreach sink $far {
-            set iterm [lindex $sink 1]
+            set iterm [lindex $sink 0]
             $iterm disconnect
             $iterm connect $split_net
         }
@@ -85,6 +115,32 @@ if {[info exists ::env(ROUTED_CLOCK_SLEW_PS)]} {
         }
         puts "eco: leaf $name of [llength $sinks] sinks split, [llength $far] to [$split getName]"
     }
+
+    # scan input buffers
+    set core [$block getCoreArea]
+    set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    foreach bterm $scan_ports {
+        set net [$bterm getNet]
+        regexp {\[(\d+)\]} [$bterm getName] -> index
+        set buffer [odb::dbInst_create $block $port_master scan_in_buffer_$index]
+        set buffered_net [odb::dbNet_create $block scan_in_net_$index]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $buffered_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered_net
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - [$port_master getWidth], [$pin_box xMin]))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$port_master getHeight], [$pin_box yMin]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set added [$buffer getName] 1
+        dict set touched [$net getName] $net
+        dict set touched [$buffered_net getName] $buffered_net
+        puts "eco: [$bterm getName] buffered at the pin, [format %.1f [expr {[[$net getWire] getLength] / 1000.0}]] um of wire behind it"
+    }
+
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
@@ -102,10 +158,10 @@ if {[info exists ::env(ROUTED_CLOCK_SLEW_PS)]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    route_changes "eco clock"
+    route_changes "eco clock and scan inputs"
     extract_parasitics -for_timing -ext_model_file $extraction_rules
-    puts "eco: [dict size $leaves] clock leaves split, setup worst slack [format %.1f [worst_slack -max]] ps,\
-        hold worst slack [format %.1f [worst_slack -min]] ps"
+    puts "eco: [dict size $leaves] clock leaves split, [llength $scan_ports] scan inputs buffered, setup worst slack\
+        [format %.1f [worst_slack -max]] ps, hold worst slack [format %.1f [worst_slack -min]] ps"
 
     # the split leaves move their registers' arrival a little, which takes hold from some chain
     # links. The sign-off read hold at FF 10.5 ps below this stage's figure (run 16), so hold aims
