@@ -10,62 +10,62 @@ The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with the function of r
 
 What the integration sees:
 
-- The LEF abstract is byte for byte that of release 1.1 (``cmp`` of the two LEF files of run 18 and the rebuilt release 1.1): the outline of 360.342 by 320.490 um, the 3,620 pins with their shapes, layers and order, the M9 supply straps, which are the block's supply pins, and the routing blockages. The sign-off's ``frozen`` check holds pins, pin order and outline to the release 1.1 DEF.
+- The LEF abstract is byte for byte that of release 1.1 (``cmp`` of the two LEF files of run 19 and the rebuilt release 1.1): the outline of 360.342 by 320.490 um, the 3,620 pins with their shapes, layers and order, the M9 supply straps, which are the block's supply pins, and the routing blockages. The sign-off's ``frozen`` check holds pins, pin order and outline to the release 1.1 DEF.
 - The constraints take the main clock period from the environment variable ``CLK_PERIOD_PS``, 833 for the grade and 952 for the 1.05 GHz part, and stop with an error without it. The crossing bounds follow it (833 and 1,666 ps), and the port budgets stay in ps.
 - The register map, ID and the behaviour at the ports are those of release 1.1. The one difference that a bench can see is the time from a main reset of minimum length to ``req_ready``, which with late-resolving synchronizers can reach 27 ``clk`` cycles at 0.833 ns against the 24 that doc/interface.rst gives (DR-19, ``tb/pending``).
 - Port group slack of the timing models, against release 1.1's, in ps. The grade's models are timed at 0.833 ns, so each group whose budget is one ``clk`` period has up to 119 ps less to give.
 
-  ===============  =================  =================  =================
+  ===============  =======  ========  =======  ========  =======  ========
   setup            SS                 TT                 FF
   ---------------  -----------------  -----------------  -----------------
   port group       1.1      2.0       1.1      2.0       1.1      2.0
   ===============  =======  ========  =======  ========  =======  ========
-  request in       99.0     53.8      229.1    161.8     298.1    218.4
-  request out      143.3    38.7      231.4    124.2     279.4    172.4
-  writeback in     111.1    48.8      228.1    145.7     288.0    196.5
-  writeback out    132.1    21.7      208.0    98.6      248.5    142.0
-  feed in          95.4     16.4      187.4    99.1      237.9    139.8
-  feed out         160.8    38.0      239.5    115.9     284.8    158.0
-  AHB in           858.6    773.0     955.1    894.4     1007.9   960.0
-  AHB out          234.3    116.8     270.1    190.2     289.5    230.0
-  scan in          158.6    54.5      245.9    144.8     295.9    192.9
-  scan out         135.6    -5.6      219.7    99.6      263.0    158.3
-  reset in         234.3    116.8     270.1    190.2     289.5    230.0
+  request in       99.0     63.5      229.1    164.2     298.1    216.8
+  request out      143.3    68.6      231.4    154.3     279.4    201.0
+  writeback in     111.1    80.3      228.1    163.6     288.0    204.9
+  writeback out    132.1    44.3      208.0    123.7     248.5    166.0
+  feed in          95.4     17.8      187.4    91.5      237.9    130.8
+  feed out         160.8    50.8      239.5    128.7     284.8    173.2
+  AHB in           858.6    775.8     955.1    897.0     1007.9   962.8
+  AHB out          234.3    177.5     270.1    231.0     289.5    260.8
+  scan in          158.6    23.2      245.9    120.7     295.9    174.9
+  scan out         135.6    -12.2     219.7    94.1      263.0    152.4
+  reset in         234.3    177.5     270.1    231.0     289.5    260.8
   ===============  =======  ========  =======  ========  =======  ========
 
-  ===============  =================  =================  =================
+  ===============  =======  ========  =======  ========  =======  ========
   hold             SS                 TT                 FF
   ---------------  -----------------  -----------------  -----------------
   port group       1.1      2.0       1.1      2.0       1.1      2.0
   ===============  =======  ========  =======  ========  =======  ========
-  request in       63.1     56.6      36.0     28.1      20.3     13.2
-  request out      76.4     107.3     47.2     72.9      29.0     51.5
-  writeback in     57.8     41.2      35.6     27.1      20.4     13.0
-  writeback out    206.7    204.3     162.6    157.7     136.4    129.3
-  feed in          117.8    59.0      70.5     30.8      44.3     13.3
-  feed out         38.1     37.3      21.0     21.7      8.4      9.9
-  AHB in           63.1     55.3      34.2     32.7      20.0     21.1
-  AHB out          53.2     47.6      38.0     32.0      29.2     21.9
-  scan in          44.9     64.6      38.3     38.1      24.4     21.4
-  scan out         139.4    111.7     97.5     77.1      71.6     55.0
-  reset in         53.2     47.6      38.0     32.0      25.2     21.9
+  request in       63.1     65.9      36.0     39.2      20.3     24.3
+  request out      76.4     101.2     47.2     66.2      29.0     43.3
+  writeback in     57.8     57.4      35.6     39.9      20.4     23.6
+  writeback out    206.7    177.0     162.6    132.7     136.4    104.0
+  feed in          117.8    71.8      70.5     44.6      44.3     29.2
+  feed out         38.1     35.1      21.0     21.1      8.4      7.0
+  AHB in           63.1     58.1      34.2     34.8      20.0     22.4
+  AHB out          53.2     40.6      38.0     27.4      29.2     19.7
+  scan in          44.9     87.6      38.3     58.5      24.4     37.8
+  scan out         139.4    118.8     97.5     82.0      71.6     58.3
+  reset in         53.2     40.6      38.0     27.4      25.2     19.7
   ===============  =======  ========  =======  ========  =======  ========
 
-  The scan inputs' hold slack of the grade's models lies 5.3 to 7.0 ps above the flat figure, beyond the check's 5 ps (``tb/pending``), and the scan outputs' setup at SS reads -5.6 ps on the model against +20.5 ps flat, where flat timing credits the clock reconvergence that a model cannot hold. The sign-off times them flat and passes.
+  Each scan input has a buffer at its pin, so the models hold no lumped wire on these pins and their scan input hold lies within 0.5 ps of flat timing (in run 18 it lay up to 7 ps above it). The scan outputs' setup at SS reads -12.2 ps on the model against +25.0 ps flat, where flat timing credits the clock reconvergence that a model cannot hold (-12.0 ps flat without that credit). The sign-off times them flat.
 
 - Clock insertion at each corner, from the clock tables of the two hand-offs (midpoint of early and late arrival at a sharp edge, ps):
 
   ======  =================================  =================================  =====================
   corner  release 1.1 clk mean / range       grade clk mean / range             hclk mean, 1.1 / 2.0
   ======  =================================  =================================  =====================
-  SS      316.0 / 297.1 to 337.9             342.2 / 318.3 to 387.8             99.7 / 339.5
-  TT      256.7 / 242.6 to 282.2             277.0 / 252.4 to 318.4             79.8 / 257.6
-  FF      226.4 / 211.5 to 256.6             243.1 / 218.4 to 282.3             69.7 / 214.3
+  SS      316.0 / 297.1 to 337.9             332.6 / 309.5 to 362.5             99.7 / 329.9
+  TT      256.7 / 242.6 to 282.2             270.7 / 250.4 to 301.8             79.8 / 252.2
+  FF      226.4 / 211.5 to 256.6             238.8 / 220.0 to 270.3             69.7 / 210.9
   ======  =================================  =================================  =====================
 
-  ``hclk`` arrives about 240 ps later than in release 1.1, since its root is delayed to match ``clk`` (doc/plan.rst, Levers). Its port budgets count from its own mean arrival, so the AHB-Lite timing at the top sees only the later clock. The project's clock check reads ``clk`` insertion at 403.7 ps at SS and skew at 64 to 70 ps, over its limits of 380 and 60 ps (``tb/pending``).
+  ``hclk`` arrives about 240 ps later than in release 1.1, since its root is delayed to match ``clk`` (doc/plan.rst, Levers). Its port budgets count from its own mean arrival, so the AHB-Lite timing at the top sees only the later clock. The project's clock check, which takes every register and macro clock pin with the input buffer of the constraints, reads 376.4 ps of ``clk`` insertion at SS and 51.8, 50.3 and 49.0 ps of skew at SS, TT and FF, within its limits of 380 and 60 ps.
 
-- Power at TT is 346.8 mW (sign-off, run 18), 14.7% above release 1.1's 302.4 mW, 267.3 mW of it in the macros at 3.43 and 1.72 mW each, and the static IR drop 2.35% on VSS and 2.26% on VDD (16.5 and 15.8 mV), at the repair buffers of slice 3's north and slice 0's south channel mouths, under the grade's aim of 2.4%. The grid and its M9 straps are those of release 1.1.
+- Power at TT is 347.2 mW (sign-off, run 19), 14.8% above release 1.1's 302.4 mW, 267.3 mW of it in the macros at 3.43 and 1.72 mW each. The static IR drop is 2.46% on VDD (17.2 mV, at a repair buffer at (51.6, 98.6) um) and 2.35% on VSS (16.4 mV, slice 3's north channel mouth), within the limit of 2.5% but above the grade's aim of 2.4%, so the top has 0.04 points of the block's share in reserve rather than 0.1. The grid and its M9 straps are those of release 1.1.
 - Everything of the layout must be taken again: the routed database, DEF, GDS, netlists, SPEF, Liberty, clock tables and the scan chain listing, whose order and lengths are new. The top's timing must be redone with the grade's models at 0.833 ns, and its clock tree balanced to the grade's clock tables. The pins, outline and supply straps need no change in the SM floorplan.
 
 
@@ -83,7 +83,7 @@ What the integration sees:
 - Power at TT is 302.4 mW against 302.5 mW for release 1.0 (sign-off, run 15); the spare cells leak about 1.4 uW.
 - The routed database, DEF, GDS, netlists, SPEF and Liberty must be taken again, since cells were added. Nothing else of the integration's work needs to be redone.
 
-===============  =================  =================  =================
+===============  =======  ========  =======  ========  =======  ========
 setup            SS                 TT                 FF
 ---------------  -----------------  -----------------  -----------------
 port group       1.0      1.1       1.0      1.1       1.0      1.1
@@ -101,7 +101,7 @@ scan out         135.0    135.6     219.5    219.7     262.3    263.0
 resets in        234.3    234.3     270.7    270.1     290.1    289.5
 ===============  =======  ========  =======  ========  =======  ========
 
-===============  =================  =================  =================
+===============  =======  ========  =======  ========  =======  ========
 hold             SS                 TT                 FF
 ---------------  -----------------  -----------------  -----------------
 port group       1.0      1.1       1.0      1.1       1.0      1.1

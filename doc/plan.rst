@@ -518,7 +518,10 @@ setting                    effect
 ``SCAN_ENABLE_FREE``       the repair stages leave ``scan_en`` free after reading the constraints, so the scan enable tree has a driver slew and is repaired like any net, and the shift stage's blanket sizing of wide drivers is left out
 ``HCLK_BALANCE``           delay cells at the root of ``hclk`` until its mean register arrival lies within 15 ps of that of ``clk``
 ``SPARE_CELLS``            the spare cells of release 1.1's plan are placed by ``eco/spares.tcl`` as a stage after the shift stage, with clusters of their own for the west units and the counters
-``ROUTED_CLOCK_SLEW_PS``   each routed clock leaf with a register clock pin over 60 ps at SS in the flow's extraction is split in two, the far half of its registers on a second buffer
+``CTS_SINK_CLUSTER_SIZE``  clock leaves of at most 24 registers instead of 32
+``CLOCK_LATE_WINDOW_PS``   before global routing, the clock cells above the registers within 12 ps of the latest ``clk`` arrival are made a size larger while that brings the latest arrival forward
+``ROUTED_CLOCK_SLEW_PS``   each routed clock leaf with a register clock pin over 64 ps at SS in the flow's extraction is cut in two across the longer side of its registers' box, the half away from the driver on a second buffer
+``SCAN_PORT_BUFFERS``      each scan input whose first cell lies more than 20 um of wire inside gets a buffer at its pin
 =========================  =======================================================================================
 
 Synthesis keeps the release's settings with the new period, so that the area does not grow from synthesis alone (DR-23 in doc/design_review.rst). It gave 58,516 cells and 9,234.3 um2 against 58,894 cells and 9,235.1 um2 for release 1.1's RTL at 0.952 ns, and the floorplan's starting utilization is 56.0% (the synthesis estimate 55.9%) against 56.0% for release 1.1.
@@ -557,17 +560,19 @@ The reset path into the control crossing was the worst path of release 1.1 (+20.
 
 The port input paths and the grant paths had no cause in logic depth. Run 15's ``feed_ready`` path was a port buffer and a repair chain to 36 eligibility registers, and its grant path carried hold buffers of the shift stage as well. With ``scan_en`` timed free, repair and sizing after placement with SLVT allowed closed them: the grade has 6.4% SLVT cells (6,533 of 102,466) against 1.6% in release 1.1, under the 32% limit. No RTL change was needed, and the RTL of the grade is that of release 1.1.
 
-The clock pins were the last miss. The tree aims at 75 ps at SS, which keeps most clock pins near 50 ps at TT, but on wide leaves (33 registers over some 70 um of the center band, under the collectors' scale clock gates) the wire sets the slew, and the sign-off read 65.7 to 69.3 ps at TT where the limit is 60 (runs 16 and 17). A larger driver did not cure it. The eco stage therefore splits each leaf with a register clock pin over 60 ps at SS in the flow's extraction, with a second buffer of the same size beside the far half of its registers, fed from the same net as the first (197 leaves in run 18), and repairs hold to 15 ps after it.
+The clock pins were the next miss. The tree aims at 75 ps at SS, which keeps most clock pins near 50 ps at TT, but on wide leaves (33 registers over some 70 um of the center band, under the collectors' scale clock gates) the wire sets the slew, and the sign-off read 65.7 to 69.3 ps at TT where the limit is 60 (runs 16 and 17). A larger driver did not cure it. Run 18 split each leaf over 60 ps at SS in the flow's extraction, with a second buffer beside the half of its registers farthest from the driver, fed from the same net as the first. That passed the sign-off, but the 197 second buffers loaded the gated branches' feed nets, and the project's clock check read 403.7 ps of insertion and 70.2 ps of skew at SS.
+
+Run 19 builds the tree with leaves of 24 registers, which gave the earliest latest arrival of the leaf sizes tried in the builder's estimate (366.6 ps against 381.5 ps with 32) and routed at 378.3 ps. Before global routing, the clock cells within three levels above every register within 12 ps of the latest one are made a size larger (21 cells in one round, and a second round, which made the latest arrival later, was taken back), which routed at 373.0 ps. The eco stage now cuts a wide leaf across the longer side of its registers' box, since on leaves whose registers surround the driver the farther half by distance still spanned the leaf, and it splits only leaves over 64 ps at SS, which the sign-off's ratio of 0.85 to 0.92 keeps under 59 ps at TT. Each split makes both halves faster and their feed net slower, so the number of splits sets the skew: 59 splits at 62 ps gave 62.0 ps of skew, 48 at 64 ps gave 53.2 ps. A larger clock gate (``ICGx8DC``) shortened the gated branches by 20 ps but left the gates' enables from ``feed_ready`` 27 ps short at the tree stage, and the tool's repair of the routed tree was undone by the tool itself for its slew. The trials are in runs/README.rst (run 19).
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The macros count 3.43 mW (64x256) and 1.72 mW (128x64) at 1.2 GHz, and the workload runs at 0.833 ns. The grade aims at 2.4% on each rail, which keeps 0.1 point (0.7 mV) in reserve below the limit of 2.5% for the macros' typical-only power. Run 16 read 2.35% on VSS (16.4 mV) at the repair buffers of slice 3's north channel mouth, and 2.26% on VDD at slice 0's south mouth, with 346 mW at TT. The sign-off's drop analysis needs routed wires for its power, so it cannot run on the placed layout (it stops with no routed net to extract), and the placement stage's own analysis reads 5.2% at the four feed clock gates, which drive their 576 flip-flops unbuffered before the tree. The drop is therefore judged on the routed layout only. The grid of release 1.1 is kept unchanged, since the aim is met without its levers (M8 straps over the center band, via arrays, and lower density at the mouths than the half density that placement already keeps there).
+The macros count 3.43 mW (64x256) and 1.72 mW (128x64) at 1.2 GHz, and the workload runs at 0.833 ns. The grade aims at 2.4% on each rail, which keeps 0.1 point (0.7 mV) in reserve below the limit of 2.5% for the macros' typical-only power. Run 16 read 2.35% on VSS (16.4 mV) at the repair buffers of slice 3's north channel mouth, and 2.26% on VDD at slice 0's south mouth, with 346 mW at TT. Run 19, with its new tree and repair, read 2.46% on VDD (17.2 mV) at a repair buffer at (51.6, 98.6) um and 2.35% on VSS, with 347 mW at TT, which misses the aim by 0.06 points and keeps 0.04 points of reserve. It was not worked on before the release. The sign-off's drop analysis needs routed wires for its power, so it cannot run on the placed layout (it stops with no routed net to extract), and the placement stage's own analysis reads 5.2% at the four feed clock gates, which drive their 576 flip-flops unbuffered before the tree. The drop is therefore judged on the routed layout only. The grid of release 1.1 is kept unchanged, since the aim is met without its levers (M8 straps over the center band, via arrays, and lower density at the mouths than the half density that placement already keeps there).
 
 Spare cells at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A spare used in a fix adds its own delay, about 20 ps for an x1 gate, and about 1.2 ps for each um of reach: 0.9 ps per um on the wire that the spare drives and about 0.3 ps per um on the wire to it from a stronger driver. A fix on a path with slack S can therefore use spares within (S - 20) / 1.2 um. The regions' worst slack through their registers in run 16 gives the reach. In run 18 the worst grant path has +75.4 ps (bank table), which allows 46 um, and the arbiter's farthest spare lies 24.9 um away.
+A spare used in a fix adds its own delay, about 20 ps for an x1 gate, and about 1.2 ps for each um of reach: 0.9 ps per um on the wire that the spare drives and about 0.3 ps per um on the wire to it from a stronger driver. A fix on a path with slack S can therefore use spares within (S - 20) / 1.2 um. The regions' worst slack through their registers in run 16 gives the reach. In run 19 the worst grant path has +112.8 ps (bank table), which allows 77 um, and the arbiter's farthest spare lies 25.5 um away.
 
 =============  ==========  ==================  ===========================================
 region         worst (ps)  reach (um)          share of registers with 80 ps or more
