@@ -85,7 +85,8 @@ run_one() {
     status=0
     # from the bench root, so that its includes are found before the checkout's own tb/
     cd "$bench"
-    timeout 300 poppy sim -f "$files" -I "$bench" --top lillebaelt_oc_tb --threads 1 --build-threads 1 --seed "${seed:-1}" -nospecify \
+    timeout 300 poppy sim -f "$files" -I "$bench" ${RTL_DEFINES:+$(printf -- ' -D %s' $RTL_DEFINES)} --top lillebaelt_oc_tb \
+        --threads 1 --build-threads 1 --seed "${seed:-1}" -nospecify \
         $plusargs > "$out/$name.log" 2>&1 || status=$?
     seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
     late=$(sed -n 's/^LATE SYNC SUMMARY: \([0-9]*\) late.*/\1/p' "$out/$name.log" | tail -1)

@@ -69,7 +69,9 @@ fi
 # reference
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top "$DESIGN" -G NUM_COLLECTORS="$NUM_COLLECTORS" "${lib_args[@]}" "${removed[@]}" \
+defines=()
+for name in ${RTL_DEFINES:-}; do defines+=(-D "$name"); done
+gatesyn ref --top "$DESIGN" -G NUM_COLLECTORS="$NUM_COLLECTORS" "${defines[@]}" "${lib_args[@]}" "${removed[@]}" \
     --threads "$THREADS" -o "$work/in/ref.v" --findings "$work/in/ref.found" $rtl > "$work/ref.log" 2>&1 \
     || { tail -n 20 "$work/ref.log"; fail "reference failed, see $work/ref.log"; }
 [ -f "$work/in/ref.v" ] && [ -f "$work/in/ref.v.boxes" ] || fail "reference not written"

@@ -24,7 +24,8 @@ grep -q '^primitive altos_latch' "$work/icg_sl.v" && grep -q '^module ICGx1_ASAP
 simulate() {
     local name=$1 rtl=$2 order=$3 seed=$4
     { ls "$rtl"/*.sv sim/*.sv; echo "$work/icg_sl.v"; echo tests/cases/reset_four_state_tb.sv; } > "$work/$name.f"
-    timeout 60 poppy sim -f "$work/$name.f" --top reset_four_state_tb --seed "$seed" -nospecify \
+    timeout 60 poppy sim -f "$work/$name.f" ${RTL_DEFINES:+$(printf -- ' -D %s' $RTL_DEFINES)} --top reset_four_state_tb \
+        --seed "$seed" -nospecify \
         +order="$order" +seed="$seed" > "$work/$name.log" 2>&1
 }
 

@@ -52,7 +52,11 @@ set_port_buffer BUFx2_ASAP7_75t_L
 set_layout_estimate -figures {derate 0.05}
 
 # design
-read_rtl -top $design -parameter NUM_COLLECTORS=$::env(NUM_COLLECTORS) {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach name $::env(RTL_DEFINES) { lappend defines -define $name }
+}
+read_rtl -top $design -parameter NUM_COLLECTORS=$::env(NUM_COLLECTORS) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # the port budgets count from the mean clock arrival at the registers. synthesis counts
