@@ -22,12 +22,15 @@ CLK_PERIOD_PS := 952
 CLK_PERIOD_NS := 0.952
 RTL_FILES := $(SOURCE_FILES:%=$(BASE_SRC)/%)
 RTL_READY := $(BASE_SRC)/applied
+RTL_DEFINES :=
 PART_ENV :=
 else ifeq ($(PART),lillebaelt_oc_1200)
 CLK_PERIOD_PS := 833
 CLK_PERIOD_NS := 0.833
 RTL_FILES := $(SOURCE_FILES)
 RTL_READY :=
+# the grade's crossing closure drains the fabric's requests (rtl/lillebaelt_oc.sv)
+RTL_DEFINES := OC_DRAIN_CROSSINGS
 PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_BALANCE=1 SPARE_CELLS=1
 # the spares' reach follows the slack of each region's paths (doc/plan.rst, Spare cells at 1.2 GHz)
 SPARE_ENV := SPARE_WEST_CLUSTERS=24 SPARE_COUNTER_CLUSTERS=2
@@ -49,7 +52,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 SIGNOFF_CONFIG := signoff/$(PART).toml
 
-export FLOW_HOME PLATFORM_DIR THREADS CLK_PERIOD_PS
+export FLOW_HOME PLATFORM_DIR THREADS CLK_PERIOD_PS RTL_DEFINES
 
 grade-%:
 	$(MAKE) PART=lillebaelt_oc_1200 $*
@@ -95,7 +98,7 @@ synth: $(NETLIST)
 	@cat $(BUILD_DIR)/synth/synth_summary.txt
 
 $(BUILD_DIR)/synth/inputs.sha256: $(RTL_READY) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(RTL_DEFINES) $(SYNTH_VERSION))
 
 $(NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	$(call synthesis,$(NUM_COLLECTORS))
@@ -108,7 +111,7 @@ count: $(foreach size,$(COUNT_SIZES),build/count_$(size)/$(DESIGN).v)
 
 .PRECIOUS: build/count_%/inputs.sha256
 build/count_%/inputs.sha256: $(RTL_READY) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$* CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$* CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(RTL_DEFINES) $(SYNTH_VERSION))
 
 build/count_%/$(DESIGN).v: build/count_%/inputs.sha256
 	$(call synthesis,$*)
@@ -266,26 +269,13 @@ bench-late:
 	patch -s -R -p1 -d $(BENCH_LATE_DIR)/release_1.0_src < eco/rtl.patch
 	$(BENCH_LATE) --self-test -r rtl -o $(BENCH_LATE_DIR)/self
 	$(BENCH_LATE) -j 4 -r rtl -a +period_ns=$(CLK_PERIOD_NS) -l tests/cases/bench_late.list -o $(BENCH_LATE_DIR)/rtl \
-	  > $(BENCH_LATE_DIR)/rtl.txt || $(BENCH_LATE_OPEN)
+	  > $(BENCH_LATE_DIR)/rtl.txt || { cat $(BENCH_LATE_DIR)/rtl.txt; exit 1; }
 	@tail -1 $(BENCH_LATE_DIR)/rtl.txt
 	$(BENCH_LATE) -j 2 -r $(BENCH_LATE_DIR)/release_1.0_src/rtl -l tests/cases/bench_late_races.list -o $(BENCH_LATE_DIR)/release_1.0 \
 	  > $(BENCH_LATE_DIR)/release_1.0.txt; test $$? -eq 1
 	grep -q '^FAIL .*seed=2,late_sync=25 .*counter 0 read' $(BENCH_LATE_DIR)/release_1.0.txt
 	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(BENCH_LATE_DIR)/release_1.0.txt
 	@echo "bench late: release 1.0 shows both races, and the rtl at $(CLK_PERIOD_PS) ps is counted above"
-
-# late-resolution runs that miss only the bound on req_ready after a main reset pass as open while
-# tb/pending lists bench_late_ready. The bench reports such a run as req_ready still low at the
-# bound and then low with no set outstanding in each cycle until it rises. Any other miss, a
-# missing count line or an unlisted key fails.
-BENCH_LATE_OPEN = { grep -q '^[0-9]* passed, [0-9]* failed$$' $(BENCH_LATE_DIR)/rtl.txt \
-	  && ! grep -h -e '^MISS' -e '^ERROR' -e '^FATAL' -e '^LATE SYNC ERROR' $(BENCH_LATE_DIR)/rtl/*.log \
-	    | grep -v -e '^MISS .*: req_ready still 0 24 cycles after the main domain left reset$$' \
-	      -e '^MISS .*: req_ready 0 with 0 sets outstanding$$' | grep -q . \
-	  && ! grep '^FAIL' $(BENCH_LATE_DIR)/rtl.txt | grep -v 'MISS .*: req_ready still 0 24 cycles after the main domain left reset$$' | grep -q . \
-	  && grep -q '^bench_late_ready ' tb/pending \
-	  && echo "OPEN bench_late_ready: $$(grep -c '^FAIL' $(BENCH_LATE_DIR)/rtl.txt) runs see req_ready later than 24 clk cycles after R1"; } \
-	  || { cat $(BENCH_LATE_DIR)/rtl.txt; exit 1; }
 
 # the layout that the grade is held to by the frozen check
 release-1.1-layout:

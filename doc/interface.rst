@@ -136,13 +136,13 @@ Writeback and read of one register
 
 A request accepted at edge q reads its registers at edge q+2 or later. A writeback accepted at edge w changes the register at edge w+1. A read in the same cycle as the write to its bank is refused and retried, so it returns the new value.
 
-=============================================  ==================================================
-writeback to register r accepted at edge w     value of r in the set of a request accepted at q
-=============================================  ==================================================
-w ≤ q+1                                        the written value (or a later one, per the rows below)
-q+2 ≤ w, before the set is taken at the port   either the old or the new value, the order is free
-at or after the edge at which the set is taken never the written value
-=============================================  ==================================================
+==============================================  ======================================================
+writeback to register r accepted at edge w      value of r in the set of a request accepted at q
+==============================================  ======================================================
+w ≤ q+1                                         the written value (or a later one, per the rows below)
+q+2 ≤ w, before the set is taken at the port    either the old or the new value, the order is free
+at or after the edge at which the set is taken  never the written value
+==============================================  ======================================================
 
 Without contention the read is at edge q+2, so a writeback accepted at q+2 or later is not seen. Under contention the read can be later and can return the newer value. The set can therefore carry any value that register r held between edge q+2 and the edge at which the set is taken. If A and B name the same register, both carry the same value.
 
@@ -199,6 +199,7 @@ Main domain
 - At the first edge after R0 every queue, collector, feed register and counter, the main end of each crossing and the main copy of CTRL are cleared. Requests and sets in flight are lost. Register contents are kept, and every writeback accepted at or before R0 is written.
 - From edge R1, ``wb_ready`` is high. ``req_ready`` stays low until the fabric has sent CTRL again and the copy has arrived (see Both).
 - The main ends of the crossings are closed from edge R0. They open again two ``clk`` edges after the main domain has seen, through a synchronizer, that the fabric domain sees them closed, and at the earliest at the first edge after R1. A CTRL copy or snapshot request that the fabric sent before it saw the main reset reaches a closed end and is dropped, so it never takes effect after the reset, whatever the length of the reset and the resolution of the synchronizers.
+- In the 1.2 GHz grade the fabric withdraws a CTRL copy or snapshot request as soon as it sees the main ends closed, without waiting for its acknowledge, and the main ends stay closed until no such request is left in the main domain's synchronizers. A withdrawn request is therefore never delivered, and the fabric's next send does not wait for both edges of its acknowledge. The 1.05 GHz part keeps such a request raised until it is acknowledged.
 - The fabric domain sees the closure of the main ends through a synchronizer (STATUS[0] low). It abandons any CTRL copy or snapshot in flight, completes CTRL and SNAPSHOT writes at once while STATUS[0] is low, keeps its CTRL value, and sends it once STATUS[0] is high again. A snapshot abandoned in this way leaves the snapshot registers unchanged, and no return of it reaches them later.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and at least 3 ``hclk`` cycles, so that the main reset clears every pipeline and is seen by the fabric domain.
@@ -215,7 +216,7 @@ The main domain sees the fabric reset through a synchronizer. It then drops its 
 Both
 ~~~~
 
-With both resets asserted, each domain behaves as above. The block is ready for requests once both are out of reset and the CTRL copy sent after the later release has arrived. At the nominal clock periods ``req_ready`` rises at most 24 ``clk`` cycles after the later of edge R1 and the rise of ``hresetn``. After either reset, CTRL as read over AHB equals the copy in force in the main domain once STATUS[2] is low.
+With both resets asserted, each domain behaves as above. The block is ready for requests once both are out of reset and the CTRL copy sent after the later release has arrived. At the nominal clock periods of either part (``clk`` at 0.952 or 0.833 ns, ``hclk`` at 2 ns) ``req_ready`` rises at most 24 ``clk`` cycles after the later of edge R1 and the rise of ``hresetn``. After either reset, CTRL as read over AHB equals the copy in force in the main domain once STATUS[2] is low.
 
 No register needs a known value before the reset of its own domain, so at power-up the two resets can be applied in either order, with or without overlap, each at its minimum length. ``wb_ready`` and ``feed_valid`` are known from edge R0, and the AHB outputs from the fall of ``hresetn``, whatever the other domain does. ``req_ready`` is known once both domains have been in reset, and the block must not be used before then.
 

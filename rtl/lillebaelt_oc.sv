@@ -62,11 +62,27 @@ module lillebaelt_oc #(
   logic crossing_closed;
   logic closed_echo;
   logic echo_previous;
+  logic ctrl_request_seen;
+  logic snapshot_request_seen;
+  logic fabric_requests_drained;
+  logic fabric_request_reset;
+
+  // the 1.2 GHz grade drops the fabric's requests into the main domain as soon as the fabric sees the main ends
+  // closed, and reopens them only once no such request is left in their synchronizers. The CTRL copy after a
+  // reset then waits for neither edge of a dropped request's acknowledge, which at 1.2 GHz took req_ready past
+  // its 24 cycles
+`ifdef OC_DRAIN_CROSSINGS
+  assign fabric_requests_drained = ~ctrl_request_seen & ~snapshot_request_seen;
+  assign fabric_request_reset = ~hresetn | main_reset_seen;
+`else
+  assign fabric_requests_drained = 1'b1;
+  assign fabric_request_reset = ~hresetn;
+`endif
 
   always_ff @(posedge clk) begin
     if (main_reset | fabric_reset_seen)
       crossing_closed <= 1'b1;
-    else if (closed_echo & echo_previous)
+    else if (closed_echo & echo_previous & fabric_requests_drained)
       crossing_closed <= 1'b0;
   end
 
@@ -113,7 +129,7 @@ module lillebaelt_oc #(
     .WIDTH (5)
   ) u_ctrl_crossing (
     .source_clk        (hclk),
-    .source_reset      (~hresetn),
+    .source_reset      (fabric_request_reset),
     .source_clear      (fabric_clear),
     .source_send       (ctrl_send),
     .source_data       (ctrl_data),
@@ -121,6 +137,7 @@ module lillebaelt_oc #(
     .destination_clk   (clk),
     .destination_clear (main_clear),
     .destination_valid (ctrl_arrived),
+    .destination_busy  (ctrl_request_seen),
     .destination_data  (ctrl_copy)
   );
 
@@ -128,7 +145,7 @@ module lillebaelt_oc #(
     .WIDTH (1)
   ) u_snapshot_request (
     .source_clk        (hclk),
-    .source_reset      (~hresetn),
+    .source_reset      (fabric_request_reset),
     .source_clear      (fabric_clear),
     .source_send       (snapshot_request_send),
     .source_data       (1'b1),
@@ -136,6 +153,7 @@ module lillebaelt_oc #(
     .destination_clk   (clk),
     .destination_clear (main_clear),
     .destination_valid (snapshot_request),
+    .destination_busy  (snapshot_request_seen),
     .destination_data  ()
   );
 
@@ -151,6 +169,7 @@ module lillebaelt_oc #(
     .destination_clk   (hclk),
     .destination_clear (fabric_clear),
     .destination_valid (snapshot_valid),
+    .destination_busy  (),
     .destination_data  (snapshot_data)
   );
 

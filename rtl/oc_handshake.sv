@@ -10,6 +10,7 @@ module oc_handshake #(
   input  logic             destination_clk,
   input  logic             destination_clear,
   output logic             destination_valid,
+  output logic             destination_busy,
   output logic [WIDTH-1:0] destination_data
 );
 
@@ -32,8 +33,9 @@ module oc_handshake #(
 
   // a clear from the other domain leaves a raised request up until its acknowledge is seen, because dropping it
   // early would let that late acknowledge complete the next request, or change held_data while it is captured.
-  // the source domain's own reset drops it at once, which is safe because that reset's minimum length and the
-  // wait for the first send after it outlast the acknowledge of the dropped request
+  // source_reset drops it at once. That is safe for the source domain's own reset, whose minimum length and the
+  // wait for the first send after it outlast the acknowledge of the dropped request, and for a clear that keeps the
+  // destination closed until request_seen has fallen (destination_busy), as the 1.2 GHz grade's closure does
   always_ff @(posedge source_clk) begin
     if (source_reset)
       request <= 1'b0;
@@ -62,6 +64,7 @@ module oc_handshake #(
   end
 
   assign destination_valid = request_seen & ~request_handled & ~destination_clear;
+  assign destination_busy = request_seen;
 
   always_ff @(posedge destination_clk) begin
     if (destination_valid)
