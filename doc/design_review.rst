@@ -145,7 +145,7 @@ The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with everything else o
      - serious
      - The constraints take the period from one variable (``CLK_PERIOD_PS``), and the crossing, ``rst_n`` and ``hresetn`` bounds follow it (833 and 1,666 ps). The longest bound is locked at 1.666 ns.
      - sign-off ``sdc`` and ``slack`` with the locked bound, ``make grade-bench-late`` at ``+period_ns=0.833``
-     - sdc and slack pass with the 1.666 ns bound (run 19); bench-late at 0.833 ns: 34 of 44 pass, and 10 see ``req_ready`` 25 to 27 ``clk`` cycles after a minimum main reset against the bench's 24, with no other miss (``tb/pending``, ``bench_late_ready``)
+     - sdc and slack pass with the 1.666 ns bound (runs 19 and 20). bench-late at 0.833 ns on release 1.1's RTL: 34 of 44 passed, and 10 saw ``req_ready`` 25 to 27 ``clk`` cycles after a minimum main reset against the bench's 24 (run 19). With the grade's crossing drain (DR-24) 44 of 44 pass (run 20)
    * - DR-20
      - The budget's internal row came from runs 10, 12 and 13 under a heading that named run 15, so run 15's own classes at 0.833 ns were unknown, and the writeback outputs were left out.
      - minor
@@ -170,6 +170,12 @@ The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with everything else o
      - Synthesis keeps the release's settings with the new period. Speed comes first from Vt and sizing after placement.
      - run record: synthesized and placed cell area and starting utilization against release 1.1's
      - synthesized 9,234.3 um2 against 9,235.1, placed 11,687.9 um2 against 11,656.1 (release 1.0's placement, which release 1.1 keeps), 56.0% at the floorplan for both (runs 15 and 16)
+   * - DR-24
+     - The grade's crossing drain (``OC_DRAIN_CROSSINGS``) withdraws a fabric request when the fabric sees the ends closed and reopens them only once the request's synchronizer output is low. With ``clk`` at 3.3 ns and ``hresetn`` low for 5 ``hclk`` cycles (10 ns, then within the 3 ``clk`` cycle minimum), ``crossing_closed`` rose only after the fabric's synchronizer had sampled it with ``hresetn`` high. The fabric saw the ends open for two ``hclk`` cycles and sent CTRL, the main end reopened on the echo of the fabric reset's own closure with that request still in the first synchronizer stage, the withdrawn copy was delivered, and its late acknowledge completed the next CTRL copy, which the main domain never saw. STATUS[2] read low with the new CTRL value not in force.
+     - minor (no case at either part's clock periods, where the 2 ``hclk`` cycle minimum is the longer bound)
+     - ``hresetn`` must stay low for at least 4 ``clk`` cycles as well as 2 ``hclk`` cycles, so that the main domain has closed its ends before the fabric first samples them with ``hresetn`` high (doc/interface.rst, Fabric domain). The same fault cannot arise on the 1.05 GHz part, which keeps the request raised until it is acknowledged.
+     - a test of CTRL writes around minimum fabric resets at slow ``clk`` with a check for stale acknowledges, written for this review in a copy of the locked bench and not kept in the project; ``make grade-bench-late``
+     - at 3.3 ns, 5 of 36 late-resolution runs lost a CTRL copy with the 10 ns reset and none with 14 ns (7 ``hclk`` cycles, at least 4 ``clk`` cycles); at 0.833 ns none of 36, and about 960 further runs of the bench's reset and AHB tests showed no stale acknowledge and no delivery of a withdrawn request. The test is not in ``make bench-late``, whose bench is locked
 
 Open weaknesses
 ---------------

@@ -199,7 +199,7 @@ Main domain
 - At the first edge after R0 every queue, collector, feed register and counter, the main end of each crossing and the main copy of CTRL are cleared. Requests and sets in flight are lost. Register contents are kept, and every writeback accepted at or before R0 is written.
 - From edge R1, ``wb_ready`` is high. ``req_ready`` stays low until the fabric has sent CTRL again and the copy has arrived (see Both).
 - The main ends of the crossings are closed from edge R0. They open again two ``clk`` edges after the main domain has seen, through a synchronizer, that the fabric domain sees them closed, and at the earliest at the first edge after R1. A CTRL copy or snapshot request that the fabric sent before it saw the main reset reaches a closed end and is dropped, so it never takes effect after the reset, whatever the length of the reset and the resolution of the synchronizers.
-- In the 1.2 GHz grade the fabric withdraws a CTRL copy or snapshot request as soon as it sees the main ends closed, without waiting for its acknowledge, and the main ends stay closed until no such request is left in the main domain's synchronizers. A withdrawn request is therefore never delivered, and the fabric's next send does not wait for both edges of its acknowledge. The 1.05 GHz part keeps such a request raised until it is acknowledged.
+- In the 1.2 GHz grade the fabric withdraws a CTRL copy or snapshot request as soon as it sees the main ends closed, without waiting for its acknowledge, and the main ends stay closed until the output of the request's synchronizer in the main domain is low. With both resets at least their minimum length a withdrawn request is never delivered, and the fabric's next send does not wait for both edges of its acknowledge. The 1.05 GHz part keeps such a request raised until it is acknowledged.
 - The fabric domain sees the closure of the main ends through a synchronizer (STATUS[0] low). It abandons any CTRL copy or snapshot in flight, completes CTRL and SNAPSHOT writes at once while STATUS[0] is low, keeps its CTRL value, and sends it once STATUS[0] is high again. A snapshot abandoned in this way leaves the snapshot registers unchanged, and no return of it reaches them later.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and at least 3 ``hclk`` cycles, so that the main reset clears every pipeline and is seen by the fabric domain.
@@ -211,7 +211,7 @@ Fabric domain
 
 The main domain sees the fabric reset through a synchronizer. It then drops its copy of CTRL: ``req_ready`` falls, counting stops, and the main ends of the crossings close as after a main reset. The fabric sees them closed from the fall of ``hresetn``, so STATUS[0] reads 0 until it sees them open again, within 4 ``clk`` and 3 ``hclk`` cycles after ``hresetn`` rises. Requests already accepted are completed with the collector mask that was in force, and ``wb_ready`` stays high. Counter values are kept. When the fabric domain is out of reset and sees the main domain out of reset, it sends CTRL (now its reset value), and ``req_ready`` rises when the copy arrives.
 
-``hresetn`` must stay low for at least 2 ``hclk`` cycles and at least 3 ``clk`` cycles.
+``hresetn`` must stay low for at least 2 ``hclk`` cycles and at least 4 ``clk`` cycles. The main domain then closes its crossing ends before the fabric's synchronizer first samples them with ``hresetn`` high, so the fabric's view stays closed without a gap. At the nominal clock periods of both parts the 2 ``hclk`` cycles are the longer bound.
 
 Both
 ~~~~
