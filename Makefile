@@ -36,9 +36,9 @@ PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_B
 SPARE_ENV := SPARE_WEST_CLUSTERS=24 SPARE_COUNTER_CLUSTERS=2
 SPARE_REACH := --unit-reach west=30
 # clock leaves of 24 registers, and larger cells above the latest registers, bring the insertion
-# delay under 380 ps at SS (run 19)
+# delay under 380 ps at SS (runs 19 and 20)
 STAGE_ENV_cts := CTS_SINK_CLUSTER_SIZE=24
-STAGE_ENV_grt := CLOCK_LATE_WINDOW_PS=12
+STAGE_ENV_grt := CLOCK_LATE_WINDOW_PS=20 CLOCK_LATE_LEVELS=5
 # register clock pins at SS in the flow's extraction. On wide leaves, where the wire sets the slew,
 # the sign-off reads 0.85 to 0.92 of this at TT, so 64 keeps them under its 60 ps (runs 16, 17
 # and 19). The scan inputs get buffers at their pins for the timing models (run 19)

@@ -8,10 +8,9 @@ file mkdir $reports
 
 # the latest clk registers set the insertion delay. Where CLOCK_LATE_WINDOW_PS is set, the clock
 # cells within three levels above every register that lies within that window of the latest
-# are made a size larger, round by round, while the latest arrival falls by more than 1 ps.
-# A round that makes it later is taken back, since larger inputs slow the level above. The
-# arrivals are estimated from placement with the layer values, as in the trial of run 19,
-# whose sized tree routed 5 ps earlier than the builder's own.
+# are tried a size larger one by one, round by round, while a round brings the latest arrival
+# forward by more than 1 ps. The arrivals are estimated from placement with the layer values,
+# as in the trial of run 19, whose sized tree routed 5 ps earlier than the builder's own.
 if {[info exists ::env(CLOCK_LATE_WINDOW_PS)]} {
     set block [ord::get_db_block]
     set ::clock_cell_sizes [dict create {*}{
@@ -47,45 +46,58 @@ if {[info exists ::env(CLOCK_LATE_WINDOW_PS)]} {
         return NULL
     }
 
-    estimate_parasitics -placement
+    proc clk_latest {} {
+        estimate_parasitics -placement
+        return [lindex [clk_sink_arrivals] 0 0]
+    }
+
     set window $::env(CLOCK_LATE_WINDOW_PS)
+    set levels 3
+    if {[info exists ::env(CLOCK_LATE_LEVELS)]} {
+        set levels $::env(CLOCK_LATE_LEVELS)
+    }
+    set latest [clk_latest]
     for {set round 0} {$round < 6} {incr round} {
-        set arrivals [clk_sink_arrivals]
-        set latest [lindex $arrivals 0 0]
         set chosen {}
-        foreach arrival $arrivals {
+        foreach arrival [clk_sink_arrivals] {
             if {[lindex $arrival 0] < $latest - $window} {
                 break
             }
             regexp {^(.*)/([^/]+)$} [lindex $arrival 1] -> inst_name pin_name
-            for {set level 0} {$level < 3} {incr level} {
+            for {set level 0} {$level < $levels} {incr level} {
                 set driver [pin_driver $inst_name $pin_name]
                 if {$driver eq "NULL"} {
                     break
                 }
                 set master [[$driver getMaster] getName]
-                if {[dict exists $::clock_cell_sizes $master]} {
+                if {[dict exists $::clock_cell_sizes $master] && ![dict exists $chosen [$driver getName]]} {
                     dict set chosen [$driver getName] $master
                 }
                 set inst_name [$driver getName]
                 set pin_name [expr {[string match ICG* $master] ? "CLK" : "A"}]
             }
         }
+
+        # each cell is kept larger only if that brings the latest arrival forward, since a
+        # larger cell that shares its driver with other branches can slow them more (run 20)
+        set start $latest
+        set kept 0
         dict for {name master} $chosen {
-            [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $::clock_cell_sizes $master]]
+            set inst [$block findInst $name]
+            $inst swapMaster [[ord::get_db] findMaster [dict get $::clock_cell_sizes $master]]
+            set sized_latest [clk_latest]
+            if {$sized_latest < $latest - 0.2} {
+                set latest $sized_latest
+                incr kept
+            } else {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
         }
         detailed_placement
-        estimate_parasitics -placement
-        set sized_latest [lindex [clk_sink_arrivals] 0 0]
-        puts [format "clock sizing: round %d, %d cells a size larger, latest clk arrival %.1f -> %.1f ps" \
-            $round [dict size $chosen] $latest $sized_latest]
-        if {$sized_latest >= $latest - 1.0} {
-            dict for {name master} $chosen {
-                [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-            }
-            detailed_placement
-            estimate_parasitics -placement
-            puts "clock sizing: round $round taken back"
+        set latest [clk_latest]
+        puts [format "clock sizing: round %d, %d of %d cells a size larger, latest clk arrival %.1f -> %.1f ps" \
+            $round $kept [dict size $chosen] $start $latest]
+        if {$kept == 0 || $latest >= $start - 1.0} {
             break
         }
     }
