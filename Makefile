@@ -33,7 +33,7 @@ RTL_READY :=
 RTL_DEFINES := OC_DRAIN_CROSSINGS
 PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_BALANCE=1 SPARE_CELLS=1
 # the spares' reach follows the slack of each region's paths (doc/plan.rst, Spare cells at 1.2 GHz)
-SPARE_ENV := SPARE_WEST_CLUSTERS=24 SPARE_COUNTER_CLUSTERS=2
+SPARE_ENV := SPARE_WEST_CLUSTERS=24 SPARE_COUNTER_CLUSTERS=2 SPARE_AHB_CLUSTERS=2
 SPARE_REACH := --unit-reach west=30
 # clock leaves of 24 registers, and larger cells above the latest registers, bring the insertion
 # delay under 380 ps at SS (runs 19 and 20)

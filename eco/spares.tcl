@@ -50,6 +50,13 @@ if {[info exists ::env(SPARE_WEST_CLUSTERS)]} {
     lappend regions counters {^u_conflict_counters\.} any $::env(SPARE_COUNTER_CLUSTERS)
 }
 
+# the grade's placement spreads the AHB registers along the north edge beyond one cluster's
+# reach (run 21: a nand2 50.2 um from u_ahb_regs.phase_read), so a part may give them more
+if {[info exists ::env(SPARE_AHB_CLUSTERS)]} {
+    set index [lsearch -exact $regions ahb]
+    lset regions [expr {$index + 3}] $::env(SPARE_AHB_CLUSTERS)
+}
+
 set fill_master_names {}
 foreach name $filler_masters {
     dict set fill_master_names $name 1
