@@ -139,13 +139,13 @@ The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with everything else o
      - serious
      - M9 is kept. The levers are M8 straps, via arrays and cell density at the mouths. The drop is judged after the tree and repair with the 0.833 ns workload, against a design aim of 2.4% that keeps 0.1 point in reserve below the limit.
      - sign-off ``ir`` on the placed layout and on each routed trial, with the worst spot named in the run record
-     - passes the limit but misses the aim of 2.4% (run 19: 2.46% on VDD, 17.2 mV, at a repair buffer at (51.6, 98.6) um; 2.35% on VSS at slice 3's north channel mouth; run 18 had 2.35% and 2.26%); not run on the placed layout, where the sign-off's power needs routed wires
+     - meets the aim in run 22: 2.37% on VSS (16.6 mV at a slew repair buffer at (287.0, 221.9) um) and 2.28% on VDD. Run 19 passed the limit but missed the aim (2.46% on VDD, 17.2 mV, at a repair buffer at (51.6, 98.6) um). No grid lever was applied. Not run on the placed layout, where the sign-off's power needs routed wires
    * - DR-19
      - The crossings were bounded at 952 and 1,904 ps, one and two periods of the 1.05 GHz clock. At 0.833 ns a 952 ps bound lets the request and echo synchronizers of the crossing closure resolve more than one edge apart, which its two-edge wait does not cover, and no locked limit caught it.
      - serious
      - The constraints take the period from one variable (``CLK_PERIOD_PS``), and the crossing, ``rst_n`` and ``hresetn`` bounds follow it (833 and 1,666 ps). The longest bound is locked at 1.666 ns.
      - sign-off ``sdc`` and ``slack`` with the locked bound, ``make grade-bench-late`` at ``+period_ns=0.833``
-     - sdc and slack pass with the 1.666 ns bound (runs 19 and 20). bench-late at 0.833 ns on release 1.1's RTL: 34 of 44 passed, and 10 saw ``req_ready`` 25 to 27 ``clk`` cycles after a minimum main reset against the bench's 24 (run 19). With the grade's crossing drain (DR-24) 44 of 44 pass (run 20)
+     - sdc and slack pass with the 1.666 ns bound (runs 19, 20 and 22). bench-late at 0.833 ns on release 1.1's RTL: 34 of 44 passed, and 10 saw ``req_ready`` 25 to 27 ``clk`` cycles after a minimum main reset against the bench's 24 (run 19). With the grade's crossing drain (DR-24) 44 of 44 pass (runs 20 and 22)
    * - DR-20
      - The budget's internal row came from runs 10, 12 and 13 under a heading that named run 15, so run 15's own classes at 0.833 ns were unknown, and the writeback outputs were left out.
      - minor
@@ -157,19 +157,19 @@ The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with everything else o
      - minor
      - Die width and height are locked. The sign-off's ``frozen`` check holds pins, pin order and outline to the release 1.1 DEF, and the floorplan takes the outline as given.
      - sign-off ``frozen`` (pins, pin order, outline) and the width and height goals
-     - passes (run 19), and the grade's LEF is byte for byte that of release 1.1
+     - passes (runs 19 and 22), and the grade's LEF is byte for byte that of release 1.1
    * - DR-22
      - The spare cells' 50 um reach fits the 1.05 GHz slack, but at 0.833 ns the arbitration and port input paths have no room for the detour.
      - minor
      - The reach is derived again per region from the grade's slack (doc/plan.rst, Spare cells at 1.2 GHz), and where a region's paths cannot take the detour the plan states that a fix there is a base-layer change.
      - the spare cell check, and the per-region slack of run 16 with the bank table
-     - passes with 30 um for the west units and 50 um elsewhere (run 19: west within 27.6 um, others within 47.7 um)
+     - passes with 30 um for the west units and 50 um elsewhere (run 22: west within 25.4 um, others within 44.3 um, the AHB unit with two clusters within 7.9 um; run 21 failed the AHB unit at 50.2 um with one cluster)
    * - DR-23
      - In the fixed outline one point of utilization is 1,126 um2, about 12% of the synthesized cell area, so a synthesis that trades area for speed moves the part off 56%.
      - minor
      - Synthesis keeps the release's settings with the new period. Speed comes first from Vt and sizing after placement.
      - run record: synthesized and placed cell area and starting utilization against release 1.1's
-     - synthesized 9,234.3 um2 against 9,235.1, placed 11,687.9 um2 against 11,656.1 (release 1.0's placement, which release 1.1 keeps), 56.0% at the floorplan for both (runs 15 and 16)
+     - synthesized 9,234.3 um2 against 9,235.1, placed 11,687.9 um2 against 11,656.1 (release 1.0's placement, which release 1.1 keeps), 56.0% at the floorplan for both (runs 15 and 16). With the grade's RTL option 9,248.9 um2 synthesized, 11,633.2 um2 placed and 56.0% at the floorplan (run 22)
    * - DR-24
      - The grade's crossing drain (``OC_DRAIN_CROSSINGS``) withdraws a fabric request when the fabric sees the ends closed and reopens them only once the request's synchronizer output is low. With ``clk`` at 3.3 ns and ``hresetn`` low for 5 ``hclk`` cycles (10 ns, then within the 3 ``clk`` cycle minimum), ``crossing_closed`` rose only after the fabric's synchronizer had sampled it with ``hresetn`` high. The fabric saw the ends open for two ``hclk`` cycles and sent CTRL, the main end reopened on the echo of the fabric reset's own closure with that request still in the first synchronizer stage, the withdrawn copy was delivered, and its late acknowledge completed the next CTRL copy, which the main domain never saw. STATUS[2] read low with the new CTRL value not in force.
      - minor (no case at either part's clock periods, where the 2 ``hclk`` cycle minimum is the longer bound)
@@ -189,10 +189,10 @@ These were found by reasoning, by unit benches of the crossings or by the sign-o
 - The scan shift simulation runs without delays, so it shows the chains' order, length and polarity but not their timing. Shift timing is judged by the sign-off's slack check in the shift mode.
 - The late-resolution option holds a transition for one cycle at most and never twice in a row, so a synchronizer that resolves two cycles late is not simulated. The closure of DR-17 waits two ``clk`` edges after its echo, which covers one late cycle on either side by the reasoning in doc/plan.rst (Resets), not by a test of two.
 - The sign-off bench cannot take the late-resolution option, because the option reaches inside the design, so the races of DR-17 are shown only by ``make bench-late``, which CI and ``make signoff`` run.
-- At 0.833 ns, with synchronizers that resolve late, ``req_ready`` can rise up to 27 ``clk`` cycles after a minimum main reset, where the bench and doc/interface.rst allow 24 (``make grade-bench-late``, ``tb/pending``). The closure and the CTRL copy take a fixed number of ``hclk`` cycles, which at 0.833 ns span more ``clk`` cycles. Shortening them would change release 1.1's cycles, which the grade keeps, so no fix was tried.
+- The grade's crossing drain (DR-24) rests on the order of events at its synchronizers, argued edge by edge in doc/plan.rst (Reset recovery) and tried in the bench's late-resolution runs with one late cycle at most. The test that showed its fault at a slow ``clk`` was written in a copy of the locked bench and is not kept, so ``make grade-bench-late`` does not cover a fabric reset shorter than 4 ``clk`` cycles, which the interface no longer allows.
 - On the grade, the reset path into ``u_ctrl_crossing`` still carries 7 delay cells (155.5 ps) of the shift stage, from its 40 ps hold aim on crossings and the 71 ps spread of that crossing's leaves at FF. It has +13.3 ps at 0.833 ns in run 16.
-- The eco stage's clock pin slew aim (64 ps at SS in the flow's extraction) rests on two leaves of runs 16 and 17, which the sign-off read at 0.85 and 0.92 of the flow's figure at TT. A leaf whose wire weighs still more could read higher at TT than 60 ps. The check's own extraction gave at most 0.87 on run 19's layout, and the sign-off read 56.2 ps there.
-- Each leaf split of the eco stage makes its two halves faster and its feed net slower, so the grade's clock skew grows with the number of splits (48.0 ps on the routed layout, 51.8 ps after 44 splits in run 19). The tree builder's latest arrival moved by 10 to 30 ps between close settings, so the grade's insertion of 376.4 ps at SS leaves 3.6 ps to the limit on a tree that another placement could build later.
-- The grade's static IR drop of 2.46% on VDD (run 19) keeps 0.04 points below the limit, less than the plan's reserve of 0.1 point for the macros' typical-only power. The worst spot is a repair buffer at (51.6, 98.6) um, and none of the plan's levers (M8 straps, via arrays, density at the mouths) was applied to it.
+- The eco stage's clock pin slew aim (64 ps at SS in the flow's extraction) rests on two leaves of runs 16 and 17, which the sign-off read at 0.85 and 0.92 of the flow's figure at TT. A leaf whose wire weighs still more could read higher at TT than 60 ps. The check's own extraction gave at most 0.87 on run 19's layout, and the sign-off read 56.2 ps there and 54.3 ps on run 22's.
+- Each leaf split of the eco stage makes its two halves faster and its feed net slower, so the grade's clock skew grows with the number of splits (51.8 ps after 44 splits in run 19, 54.1 ps after 37 in run 22). The tree builder's latest arrival moved by 10 to 30 ps between close settings and with the netlist (run 20 routed 388.6 ps before the sizing was changed), so the grade's insertion of 378.9 ps at SS leaves 1.1 ps to the limit on a tree that another placement could build later.
+- The grade's static IR drop of 2.37% (run 22) meets the plan's aim only through its placement and repair, since no grid lever was applied: run 19's layout read 2.46%. A later change that moves repair cells into the channel mouths can take the reserve again.
 - The grade's spare cells cannot serve a metal-only fix at speed on its few paths under 80 ps of slack (feed head to output register, ``feed_ready`` to the skid clock gate, the reset synchronizer into the control crossing). A fix there must be made in the base layers.
 - The ``req_ready`` check of the minimum-reset sweeps takes a STATUS read to show the register as it is in the read's data phase, as the AHB-Lite slave of the block does.

@@ -10,27 +10,27 @@ The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with the function of r
 
 What the integration sees:
 
-- The LEF abstract is byte for byte that of release 1.1 (``cmp`` of the two LEF files of run 19 and the rebuilt release 1.1): the outline of 360.342 by 320.490 um, the 3,620 pins with their shapes, layers and order, the M9 supply straps, which are the block's supply pins, and the routing blockages. The sign-off's ``frozen`` check holds pins, pin order and outline to the release 1.1 DEF.
+- The LEF abstract is byte for byte that of release 1.1 (``cmp`` of the two LEF files of run 22 and the rebuilt release 1.1): the outline of 360.342 by 320.490 um, the 3,620 pins with their shapes, layers and order, the M9 supply straps, which are the block's supply pins, and the routing blockages. The sign-off's ``frozen`` check holds pins, pin order and outline to the release 1.1 DEF.
 - The constraints take the main clock period from the environment variable ``CLK_PERIOD_PS``, 833 for the grade and 952 for the 1.05 GHz part, and stop with an error without it. The crossing bounds follow it (833 and 1,666 ps), and the port budgets stay in ps.
-- The register map, ID and the behaviour at the ports are those of release 1.1. The one difference that a bench can see is the time from a main reset of minimum length to ``req_ready``, which with late-resolving synchronizers can reach 27 ``clk`` cycles at 0.833 ns against the 24 that doc/interface.rst gives (DR-19, ``tb/pending``).
-- Port group slack of the timing models, against release 1.1's, in ps. The grade's models are timed at 0.833 ns, so each group whose budget is one ``clk`` period has up to 119 ps less to give.
+- The register map, ID and the behaviour at the ports are those of release 1.1, with one difference after a reset. The grade builds its RTL with ``OC_DRAIN_CROSSINGS``: the fabric withdraws a CTRL copy or snapshot request that a main reset has made moot at once instead of waiting for its acknowledge, so ``req_ready`` rises within the 24 ``clk`` cycles of doc/interface.rst at 0.833 ns, where release 1.1's RTL could take 27 (doc/plan.rst, Reset recovery). ``hresetn`` must stay low for 4 ``clk`` cycles as well as 2 ``hclk`` cycles (DR-24), which the 2 ``hclk`` cycles already give at the nominal periods, so the SM's reset sequencing needs no change.
+- Port group slack of the timing models (run 22), against release 1.1's, in ps. The grade's models are timed at 0.833 ns, so each group whose budget is one ``clk`` period has up to 119 ps less to give.
 
   ===============  =======  ========  =======  ========  =======  ========
   setup            SS                 TT                 FF
   ---------------  -----------------  -----------------  -----------------
   port group       1.1      2.0       1.1      2.0       1.1      2.0
   ===============  =======  ========  =======  ========  =======  ========
-  request in       99.0     63.5      229.1    164.2     298.1    216.8
-  request out      143.3    68.6      231.4    154.3     279.4    201.0
-  writeback in     111.1    80.3      228.1    163.6     288.0    204.9
-  writeback out    132.1    44.3      208.0    123.7     248.5    166.0
-  feed in          95.4     17.8      187.4    91.5      237.9    130.8
-  feed out         160.8    50.8      239.5    128.7     284.8    173.2
-  AHB in           858.6    775.8     955.1    897.0     1007.9   962.8
-  AHB out          234.3    177.5     270.1    231.0     289.5    260.8
-  scan in          158.6    23.2      245.9    120.7     295.9    174.9
-  scan out         135.6    -12.2     219.7    94.1      263.0    152.4
-  reset in         234.3    177.5     270.1    231.0     289.5    260.8
+  request in       99.0     16.8      229.1    130.4     298.1    192.9
+  request out      143.3    31.8      231.4    120.8     279.4    172.1
+  writeback in     111.1    27.5      228.1    134.3     288.0    191.0
+  writeback out    132.1    17.4      208.0    96.6      248.5    142.9
+  feed in          95.4     17.3      187.4    88.3      237.9    128.7
+  feed out         160.8    65.7      239.5    134.5     284.8    177.6
+  AHB in           858.6    809.1     955.1    915.8     1007.9   973.6
+  AHB out          234.3    152.7     270.1    215.0     289.5    246.9
+  scan in          158.6    24.5      245.9    118.7     295.9    174.2
+  scan out         135.6    -5.5      219.7    92.7      263.0    150.1
+  reset in         234.3    152.7     270.1    215.0     289.5    246.9
   ===============  =======  ========  =======  ========  =======  ========
 
   ===============  =======  ========  =======  ========  =======  ========
@@ -38,34 +38,34 @@ What the integration sees:
   ---------------  -----------------  -----------------  -----------------
   port group       1.1      2.0       1.1      2.0       1.1      2.0
   ===============  =======  ========  =======  ========  =======  ========
-  request in       63.1     65.9      36.0     39.2      20.3     24.3
-  request out      76.4     101.2     47.2     66.2      29.0     43.3
-  writeback in     57.8     57.4      35.6     39.9      20.4     23.6
-  writeback out    206.7    177.0     162.6    132.7     136.4    104.0
-  feed in          117.8    71.8      70.5     44.6      44.3     29.2
-  feed out         38.1     35.1      21.0     21.1      8.4      7.0
-  AHB in           63.1     58.1      34.2     34.8      20.0     22.4
-  AHB out          53.2     40.6      38.0     27.4      29.2     19.7
-  scan in          44.9     87.6      38.3     58.5      24.4     37.8
-  scan out         139.4    118.8     97.5     82.0      71.6     58.3
-  reset in         53.2     40.6      38.0     27.4      25.2     19.7
+  request in       63.1     81.7      36.0     45.8      20.3     24.8
+  request out      76.4     138.0     47.2     91.3      29.0     63.6
+  writeback in     57.8     62.5      35.6     39.2      20.4     23.1
+  writeback out    206.7    213.7     162.6    161.0     136.4    132.1
+  feed in          117.8    82.9      70.5     47.8      44.3     31.2
+  feed out         38.1     39.6      21.0     21.9      8.4      10.3
+  AHB in           63.1     60.3      34.2     34.8      20.0     20.7
+  AHB out          53.2     40.1      38.0     27.9      29.2     20.6
+  scan in          44.9     93.8      38.3     54.3      24.4     34.9
+  scan out         139.4    136.8     97.5     89.4      71.6     63.8
+  reset in         53.2     40.1      38.0     27.9      25.2     20.6
   ===============  =======  ========  =======  ========  =======  ========
 
-  Each scan input has a buffer at its pin, so the models hold no lumped wire on these pins and their scan input hold lies within 0.5 ps of flat timing (in run 18 it lay up to 7 ps above it). The scan outputs' setup at SS reads -12.2 ps on the model against +25.0 ps flat, where flat timing credits the clock reconvergence that a model cannot hold (-12.0 ps flat without that credit). The sign-off times them flat.
+  Each scan input has a buffer at its pin, so the models hold no lumped wire on these pins and their scan input hold lies within 0.2 ps of flat timing (in run 18 it lay up to 7 ps above it). The scan outputs' setup at SS reads -5.5 ps on the model against +13.5 ps flat, where flat timing credits the clock reconvergence that a model cannot hold (-4.8 ps flat without that credit). The sign-off times them flat.
 
 - Clock insertion at each corner, from the clock tables of the two hand-offs (midpoint of early and late arrival at a sharp edge, ps):
 
   ======  =================================  =================================  =====================
   corner  release 1.1 clk mean / range       grade clk mean / range             hclk mean, 1.1 / 2.0
   ======  =================================  =================================  =====================
-  SS      316.0 / 297.1 to 337.9             332.6 / 309.5 to 362.5             99.7 / 329.9
-  TT      256.7 / 242.6 to 282.2             270.7 / 250.4 to 301.8             79.8 / 252.2
-  FF      226.4 / 211.5 to 256.6             238.8 / 220.0 to 270.3             69.7 / 210.9
+  SS      316.0 / 297.1 to 337.9             329.8 / 303.0 to 356.9             99.7 / 338.3
+  TT      256.7 / 242.6 to 282.2             267.4 / 243.0 to 293.1             79.8 / 256.1
+  FF      226.4 / 211.5 to 256.6             234.9 / 211.2 to 261.9             69.7 / 212.6
   ======  =================================  =================================  =====================
 
-  ``hclk`` arrives about 240 ps later than in release 1.1, since its root is delayed to match ``clk`` (doc/plan.rst, Levers). Its port budgets count from its own mean arrival, so the AHB-Lite timing at the top sees only the later clock. The project's clock check, which takes every register and macro clock pin with the input buffer of the constraints, reads 376.4 ps of ``clk`` insertion at SS and 51.8, 50.3 and 49.0 ps of skew at SS, TT and FF, within its limits of 380 and 60 ps.
+  ``hclk`` arrives about 240 ps later than in release 1.1, since its root is delayed to match ``clk`` (doc/plan.rst, Levers). Its port budgets count from its own mean arrival, so the AHB-Lite timing at the top sees only the later clock. The project's clock check, which takes every register and macro clock pin with the input buffer of the constraints, reads 378.9 ps of ``clk`` insertion at SS and 54.1, 50.1 and 50.3 ps of skew at SS, TT and FF, within its limits of 380 and 60 ps (run 22).
 
-- Power at TT is 347.2 mW (sign-off, run 19), 14.8% above release 1.1's 302.4 mW, 267.3 mW of it in the macros at 3.43 and 1.72 mW each. The static IR drop is 2.46% on VDD (17.2 mV, at a repair buffer at (51.6, 98.6) um) and 2.35% on VSS (16.4 mV, slice 3's north channel mouth), within the limit of 2.5% but above the grade's aim of 2.4%, so the top has 0.04 points of the block's share in reserve rather than 0.1. The grid and its M9 straps are those of release 1.1.
+- Power at TT is 346.0 mW (sign-off, run 22), 14.4% above release 1.1's 302.4 mW, 267.1 mW of it in the macros at 3.43 and 1.72 mW each. The static IR drop is 2.37% on VSS (16.6 mV, at a slew repair buffer at (287.0, 221.9) um) and 2.28% on VDD (16.0 mV), within the grade's aim of 2.4%, so the top keeps 0.13 points of the block's 2.5% in reserve. The figures rest on the macros' typical-only view and are estimates. The grid and its M9 straps are those of release 1.1.
 - Everything of the layout must be taken again: the routed database, DEF, GDS, netlists, SPEF, Liberty, clock tables and the scan chain listing, whose order and lengths are new. The top's timing must be redone with the grade's models at 0.833 ns, and its clock tree balanced to the grade's clock tables. The pins, outline and supply straps need no change in the SM floorplan.
 
 

@@ -507,7 +507,7 @@ The 280 um to the farthest address pin starts from the Manhattan distance betwee
 Speed grade: 1.2 GHz
 --------------------
 
-``lillebaelt_oc_1200`` is a second part of the block with ``clk`` at 0.833 ns. It has the function of release 1.1 cycle for cycle, from the same RTL (``rtl/``), with ``NUM_COLLECTORS`` = 3, the 40 macros, ``hclk`` at 2.0 ns and shift at 5.0 ns. The port budgets stay in ps (380, 430, 475 and 800 ps), since the neighbours do not change. The part is pin compatible with release 1.1: the outline (360.342 x 320.490 um), the signal pins with their shapes and order, and the M9 supply straps, which are the block's supply pins, are those of release 1.1. It is a new layout made by the same flow, with the settings below switched on by ``make PART=lillebaelt_oc_1200`` (or ``make grade-TARGET``), in ``build/lillebaelt_oc_1200``.
+``lillebaelt_oc_1200`` is a second part of the block with ``clk`` at 0.833 ns. It has the function of release 1.1 cycle for cycle, from the same RTL (``rtl/``) with one option of the crossing closure (``OC_DRAIN_CROSSINGS``, Reset recovery below), with ``NUM_COLLECTORS`` = 3, the 40 macros, ``hclk`` at 2.0 ns and shift at 5.0 ns. The port budgets stay in ps (380, 430, 475 and 800 ps), since the neighbours do not change. The part is pin compatible with release 1.1: the outline (360.342 x 320.490 um), the signal pins with their shapes and order, and the M9 supply straps, which are the block's supply pins, are those of release 1.1. It is a new layout made by the same flow, with the settings below switched on by ``make PART=lillebaelt_oc_1200`` (or ``make grade-TARGET``), in ``build/lillebaelt_oc_1200``.
 
 =========================  =======================================================================================
 setting                    effect
@@ -519,12 +519,14 @@ setting                    effect
 ``HCLK_BALANCE``           delay cells at the root of ``hclk`` until its mean register arrival lies within 15 ps of that of ``clk``
 ``SPARE_CELLS``            the spare cells of release 1.1's plan are placed by ``eco/spares.tcl`` as a stage after the shift stage, with clusters of their own for the west units and the counters
 ``CTS_SINK_CLUSTER_SIZE``  clock leaves of at most 24 registers instead of 32
-``CLOCK_LATE_WINDOW_PS``   before global routing, the clock cells above the registers within 12 ps of the latest ``clk`` arrival are made a size larger while that brings the latest arrival forward
+``CLOCK_LATE_WINDOW_PS``,  before global routing, each clock cell within five levels above the registers within 20 ps of the latest ``clk`` arrival is tried a size larger, and kept so only where that brings the latest arrival forward
+``CLOCK_LATE_LEVELS``
 ``ROUTED_CLOCK_SLEW_PS``   each routed clock leaf with a register clock pin over 64 ps at SS in the flow's extraction is cut in two across the longer side of its registers' box, the half away from the driver on a second buffer
 ``SCAN_PORT_BUFFERS``      each scan input whose first cell lies more than 20 um of wire inside gets a buffer at its pin
+``RTL_DEFINES``            ``OC_DRAIN_CROSSINGS`` for synthesis, the equivalence reference and the simulations of the RTL, and in ``design_1200.json`` for the sign-off
 =========================  =======================================================================================
 
-Synthesis keeps the release's settings with the new period, so that the area does not grow from synthesis alone (DR-23 in doc/design_review.rst). It gave 58,516 cells and 9,234.3 um2 against 58,894 cells and 9,235.1 um2 for release 1.1's RTL at 0.952 ns, and the floorplan's starting utilization is 56.0% (the synthesis estimate 55.9%) against 56.0% for release 1.1.
+Synthesis keeps the release's settings with the new period, so that the area does not grow from synthesis alone (DR-23 in doc/design_review.rst). It gave 58,516 cells and 9,234.3 um2 for release 1.1's RTL at 0.833 ns, and 58,858 cells and 9,248.9 um2 with the grade's option (run 22), against 58,894 cells and 9,235.1 um2 for release 1.1 at 0.952 ns. The floorplan's starting utilization is 56.0% for both parts.
 
 Budget at 0.833 ns
 ~~~~~~~~~~~~~~~~~~
@@ -558,21 +560,28 @@ Levers
 
 The reset path into the control crossing was the worst path of release 1.1 (+20.2 ps, -98.8 ps at 0.833 ns). It held 12 delay cells (275.5 ps) that the shift stage had put ahead of ``u_ctrl_crossing.destination_data``. In shift mode the tester drives ``clk`` and ``hclk`` in phase and both are timed together, and the ``SDFH`` library checks hold on D whatever SE is. The ``hclk`` tree was about 245 ps shorter than that of ``clk``, so every path from ``hclk`` to ``clk`` registers asked for that much delay, on paths that func bounds by one ``clk`` period. The grade delays the root of ``hclk`` instead (4 ``HB4xp67`` and one ``BUFx4``, SLVT, after the tree), which takes the mean arrivals of the two clocks to within 15 ps at SS. The path then carries 7 delay cells (155.5 ps) and has +13.3 ps at 0.833 ns. The delay cells left come from the shift stage's 40 ps aim on crossings and from the 71 ps by which the leaves of this crossing differ at FF. The D checks under SE = 1 stand for the capture cycle, in which D is sampled with both clocks in phase, so they are kept. The ``hclk`` budget of ``hresetn`` counts from the mean ``hclk`` arrival, so that path pays for the balance in full and stays at +183 ps.
 
-The port input paths and the grant paths had no cause in logic depth. Run 15's ``feed_ready`` path was a port buffer and a repair chain to 36 eligibility registers, and its grant path carried hold buffers of the shift stage as well. With ``scan_en`` timed free, repair and sizing after placement with SLVT allowed closed them: the grade has 6.4% SLVT cells (6,533 of 102,466) against 1.6% in release 1.1, under the 32% limit. No RTL change was needed, and the RTL of the grade is that of release 1.1.
+The port input paths and the grant paths had no cause in logic depth. Run 15's ``feed_ready`` path was a port buffer and a repair chain to 36 eligibility registers, and its grant path carried hold buffers of the shift stage as well. With ``scan_en`` timed free, repair and sizing after placement with SLVT allowed closed them: the grade has 6.4% SLVT cells (6,533 of 102,466) against 1.6% in release 1.1, under the 32% limit. No RTL change was needed for timing.
 
 The clock pins were the next miss. The tree aims at 75 ps at SS, which keeps most clock pins near 50 ps at TT, but on wide leaves (33 registers over some 70 um of the center band, under the collectors' scale clock gates) the wire sets the slew, and the sign-off read 65.7 to 69.3 ps at TT where the limit is 60 (runs 16 and 17). A larger driver did not cure it. Run 18 split each leaf over 60 ps at SS in the flow's extraction, with a second buffer beside the half of its registers farthest from the driver, fed from the same net as the first. That passed the sign-off, but the 197 second buffers loaded the gated branches' feed nets, and the project's clock check read 403.7 ps of insertion and 70.2 ps of skew at SS.
 
-Run 19 builds the tree with leaves of 24 registers, which gave the earliest latest arrival of the leaf sizes tried in the builder's estimate (366.6 ps against 381.5 ps with 32) and routed at 378.3 ps. Before global routing, the clock cells within three levels above every register within 12 ps of the latest one are made a size larger (21 cells in one round, and a second round, which made the latest arrival later, was taken back), which routed at 373.0 ps. The eco stage now cuts a wide leaf across the longer side of its registers' box, since on leaves whose registers surround the driver the farther half by distance still spanned the leaf, and it splits only leaves over 64 ps at SS, which the sign-off's ratio of 0.85 to 0.92 keeps under 59 ps at TT. Each split makes both halves faster and their feed net slower, so the number of splits sets the skew: 59 splits at 62 ps gave 62.0 ps of skew, 48 at 64 ps gave 53.2 ps. A larger clock gate (``ICGx8DC``) shortened the gated branches by 20 ps but left the gates' enables from ``feed_ready`` 27 ps short at the tree stage, and the tool's repair of the routed tree was undone by the tool itself for its slew. The trials are in runs/README.rst (run 19).
+Run 19 builds the tree with leaves of 24 registers, which gave the earliest latest arrival of the leaf sizes tried in the builder's estimate (366.6 ps against 381.5 ps with 32) and routed at 378.3 ps. Before global routing, the clock cells within three levels above every register within 12 ps of the latest one are made a size larger (21 cells in one round, and a second round, which made the latest arrival later, was taken back), which routed at 373.0 ps. The eco stage now cuts a wide leaf across the longer side of its registers' box, since on leaves whose registers surround the driver the farther half by distance still spanned the leaf, and it splits only leaves over 64 ps at SS, which the sign-off's ratio of 0.85 to 0.92 keeps under 59 ps at TT. Each split makes both halves faster and their feed net slower, so the number of splits sets the skew: 59 splits at 62 ps gave 62.0 ps of skew, 48 at 64 ps gave 53.2 ps. A larger clock gate (``ICGx8DC``) shortened the gated branches by 20 ps but left the gates' enables from ``feed_ready`` 27 ps short at the tree stage, and the tool's repair of the routed tree was undone by the tool itself for its slew. The trials are in runs/README.rst (run 19). The netlist of the grade's RTL option (run 20) built a tree on which sizing every cell of the round together made the latest arrival later, since some larger cells loaded drivers that other late branches share, and the routed layout read 388.6 ps. The sizing therefore tries each cell alone and keeps it larger only where the latest arrival comes forward, over a window of 20 ps and five levels, which reaches the branch buffers above the gates: 4 of 128 cells, 407.3 to 393.9 ps in the stage's estimate, and 378.9 ps of insertion with 54.1 ps of skew at SS on the final layout (run 22).
+
+Reset recovery
+~~~~~~~~~~~~~~
+
+After a main reset of minimum length, ``req_ready`` must rise within 24 ``clk`` cycles of edge R1 (doc/interface.rst, Both). With release 1.1's RTL at 0.833 ns, 10 of the 44 late-resolution runs of ``make grade-bench-late`` took 25 to 27 cycles (run 19). In each, the fabric had raised a CTRL copy at the ``hclk`` edge before it saw the main ends closed. That request was dropped at the closed end, but the fabric kept it raised until its acknowledge arrived and then waited for the acknowledge to fall, so the copy after the reset waited for two more crossings into each domain, about 10 ``clk`` cycles of synchronizer delay at 0.833 ns.
+
+The grade therefore defines ``OC_DRAIN_CROSSINGS``. The fabric withdraws its requests into the main domain (the CTRL copy and the snapshot request) as soon as it sees the ends closed, and the main ends reopen only when the output of each request's synchronizer is low as well (``destination_busy`` of ``oc_handshake``). A request raised at the latest at the edge where the fabric sees the closure reaches that output before the earliest reopening, so it is consumed under the clear, and any acknowledge of it reaches the fabric before the fabric sees the ends open, where ``source_busy`` covers it. The closure itself still takes the same synchronizers. Without the define the logic is that of release 1.1, whose netlists synthesize as before. The worst case seen is 20 ``clk`` cycles after R1 at 0.833 ns, and all 44 runs pass, as do 200 further late-resolution runs of the reset and AHB tests at 0.833 and 0.952 ns (run 20). The review of the change (DR-24 in doc/design_review.rst) found that a fabric reset shorter than 4 ``clk`` cycles could let the fabric see the ends open before the main domain had closed them, so the minimum length of ``hresetn`` is now 4 ``clk`` cycles as well as 2 ``hclk`` cycles, of which the latter is the longer at both parts' periods.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The macros count 3.43 mW (64x256) and 1.72 mW (128x64) at 1.2 GHz, and the workload runs at 0.833 ns. The grade aims at 2.4% on each rail, which keeps 0.1 point (0.7 mV) in reserve below the limit of 2.5% for the macros' typical-only power. Run 16 read 2.35% on VSS (16.4 mV) at the repair buffers of slice 3's north channel mouth, and 2.26% on VDD at slice 0's south mouth, with 346 mW at TT. Run 19, with its new tree and repair, read 2.46% on VDD (17.2 mV) at a repair buffer at (51.6, 98.6) um and 2.35% on VSS, with 347 mW at TT, which misses the aim by 0.06 points and keeps 0.04 points of reserve. It was not worked on before the release. The sign-off's drop analysis needs routed wires for its power, so it cannot run on the placed layout (it stops with no routed net to extract), and the placement stage's own analysis reads 5.2% at the four feed clock gates, which drive their 576 flip-flops unbuffered before the tree. The drop is therefore judged on the routed layout only. The grid of release 1.1 is kept unchanged, since the aim is met without its levers (M8 straps over the center band, via arrays, and lower density at the mouths than the half density that placement already keeps there).
+The macros count 3.43 mW (64x256) and 1.72 mW (128x64) at 1.2 GHz, and the workload runs at 0.833 ns. The grade aims at 2.4% on each rail, which keeps 0.1 point (0.7 mV) in reserve below the limit of 2.5% for the macros' typical-only power. Run 16 read 2.35% on VSS (16.4 mV) at the repair buffers of slice 3's north channel mouth, and 2.26% on VDD at slice 0's south mouth, with 346 mW at TT. Run 19, with its new tree and repair, read 2.46% on VDD (17.2 mV) at a repair buffer at (51.6, 98.6) um and 2.35% on VSS, with 347 mW at TT, which missed the aim by 0.06 points. Run 22, with the grade's RTL option and its own placement and repair, reads 2.37% on VSS (16.6 mV at a slew repair buffer at (287.0, 221.9) um) and 2.28% on VDD (16.0 mV), which meets the aim with 0.13 points of reserve. No grid lever was applied in either run, so the figure follows the placement and can move with it. The sign-off's drop analysis needs routed wires for its power, so it cannot run on the placed layout (it stops with no routed net to extract), and the placement stage's own analysis reads 5.2% at the four feed clock gates, which drive their 576 flip-flops unbuffered before the tree. The drop is therefore judged on the routed layout only. The grid of release 1.1 is kept unchanged, since run 22 meets the aim without its levers (M8 straps over the center band, via arrays, and lower density at the mouths than the half density that placement already keeps there).
 
 Spare cells at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A spare used in a fix adds its own delay, about 20 ps for an x1 gate, and about 1.2 ps for each um of reach: 0.9 ps per um on the wire that the spare drives and about 0.3 ps per um on the wire to it from a stronger driver. A fix on a path with slack S can therefore use spares within (S - 20) / 1.2 um. The regions' worst slack through their registers in run 16 gives the reach. In run 19 the worst grant path has +112.8 ps (bank table), which allows 77 um, and the arbiter's farthest spare lies 25.5 um away.
+A spare used in a fix adds its own delay, about 20 ps for an x1 gate, and about 1.2 ps for each um of reach: 0.9 ps per um on the wire that the spare drives and about 0.3 ps per um on the wire to it from a stronger driver. A fix on a path with slack S can therefore use spares within (S - 20) / 1.2 um. The regions' worst slack through their registers in run 16 gives the reach. In run 22 the worst grant path has +78.7 ps (bank table), which allows 48 um, and the arbiter's farthest spare lies 19.7 um away.
 
 =============  ==========  ==================  ===========================================
 region         worst (ps)  reach (um)          share of registers with 80 ps or more
@@ -585,7 +594,7 @@ crossings      +13.3       50                  99.9%
 ahb            +381.7      50                  all
 =============  ==========  ==================  ===========================================
 
-The west units (request queue, dispatch and the writeback registers) take 24 clusters in the grade, placed by a k-means of their registers wherever these stand, since the grade's placement spreads the writeback registers over the western half of the center band. The counters take two clusters of their own. The other regions keep release 1.1's clusters. The east strip and the crossings keep 50 um for all but their few paths under 80 ps (the feed head to output register, ``feed_ready`` to the skid clock gate, and the reset synchronizer into the control crossing), on which a metal-only fix cannot keep the period and a fix must be made in the base layers. ``make grade-check-spares`` holds the west units to 30 um and the others to 50 um.
+The west units (request queue, dispatch and the writeback registers) take 24 clusters in the grade, placed by a k-means of their registers wherever these stand, since the grade's placement spreads the writeback registers over the western half of the center band. The counters take two clusters of their own, and the AHB registers two instead of one, since the grade's placement spreads them along the north edge beyond one cluster's reach (run 21). The other regions keep release 1.1's clusters. The east strip and the crossings keep 50 um for all but their few paths under 80 ps (the feed head to output register, ``feed_ready`` to the skid clock gate, and the reset synchronizer into the control crossing), on which a metal-only fix cannot keep the period and a fix must be made in the base layers. ``make grade-check-spares`` holds the west units to 30 um and the others to 50 um.
 
 Runs
 ----

@@ -40,16 +40,16 @@ lillebaelt_oc_1200,bench_latency_scale_bank_0_cycles,4
 lillebaelt_oc_1200,bench_latency_scale_bank_1_cycles,4
 lillebaelt_oc_1200,bench_latency_scale_bank_2_cycles,4
 lillebaelt_oc_1200,bench_latency_scale_bank_3_cycles,4
-lillebaelt_oc_1200,cell_area_um2,14129.6
+lillebaelt_oc_1200,cell_area_um2,14099
 lillebaelt_oc_1200,core_area_um2,112563
 lillebaelt_oc_1200,die_area_um2,115486
 lillebaelt_oc_1200,excepted_endpoints,869
 lillebaelt_oc_1200,exceptions,11
-lillebaelt_oc_1200,hold_slack_ns,0.012372
+lillebaelt_oc_1200,hold_slack_ns,0.01272
 lillebaelt_oc_1200,max_delays_ns,2.499
 lillebaelt_oc_1200,period_ns,0.833
-lillebaelt_oc_1200,power_mw,347.201
-lillebaelt_oc_1200,setup_slack_ns,0.017764
-lillebaelt_oc_1200,synth_cells,58516
+lillebaelt_oc_1200,power_mw,345.978
+lillebaelt_oc_1200,setup_slack_ns,0.017247
+lillebaelt_oc_1200,synth_cells,58858
 lillebaelt_oc_1200,timed_endpoints,80838
-lillebaelt_oc_1200,wire_length_um,3.0344e+06
+lillebaelt_oc_1200,wire_length_um,2.9696e+06

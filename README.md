@@ -4,40 +4,42 @@ Lillebaelt-OC is the block-scaled operand collector of one tensor sub-partition 
 
 ![floorplan](doc/floorplan.png)
 
-The picture is the floorplan of run 14 in `runs/README.rst` (commit f8d94dd), drawn from its final DEF by `flow/floorplan_picture.py` (`make picture`): the element banks by number in the north and south bands, the four slices west to east with their pin channels, the scale banks in the middle of the center band, the west and east strips, the M8 and M9 straps and the clk tree on M6 and M7. `doc/layout.png` shows the routed layout of the 1.05 GHz part with every signal layer, and `doc/layout_1200.png` that of the grade, run 19, both drawn by `make picture` and `make grade-picture`.
+The picture is the floorplan of run 14 in `runs/README.rst` (commit f8d94dd), drawn from its final DEF by `flow/floorplan_picture.py` (`make picture`): the element banks by number in the north and south bands, the four slices west to east with their pin channels, the scale banks in the middle of the center band, the west and east strips, the M8 and M9 straps and the clk tree on M6 and M7. `doc/layout.png` shows the routed layout of the 1.05 GHz part with every signal layer, and `doc/layout_1200.png` that of the grade, run 22, both drawn by `make picture` and `make grade-picture`.
 
-**Release 1.1 is signed off** (run 15, commit 68f8f58, SIGNOFF PASS, and its project checks pass, the view check since its comparison was corrected in release 2.0's work). **Release 2.0, the 1.2 GHz grade, passes the sign-off** (run 19, commit ac8bd15, SIGNOFF PASS with 29 checks) **and every project check but one**: after a main reset of minimum length with late-resolving synchronizers, `req_ready` can rise up to 3 `clk` cycles later than the bench allows, listed in `tb/pending` (see Release 2.0).
+**Release 1.1 is signed off** (run 15, commit 68f8f58, SIGNOFF PASS, and its project checks pass, the view check since its comparison was corrected in release 2.0's work). **Release 2.0, the 1.2 GHz grade, is signed off** (run 22, commit ad9fa03, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty).
 
 ## Targets and results
 
-The 1.05 GHz part's figures are from run 15, the release 1.1 run of commit 68f8f58, and the grade's from run 19, the release 2.0 run of commit ac8bd15, both from a clean checkout (`runs/README.rst`). Where the grade's target differs, the row gives both.
+The 1.05 GHz part's figures are from run 15, the release 1.1 run of commit 68f8f58, and the grade's from run 22, the release 2.0 run of commit ad9fa03, both from a clean checkout (`runs/README.rst`). Where the grade's target differs, the row gives both.
 
-| target | specification | 1.05 GHz part, run 15 | 1.2 GHz grade, run 19 | source |
+| target | specification | 1.05 GHz part, run 15 | 1.2 GHz grade, run 22 | source |
 |---|---|---|---|---|
-| clock | 1.05 GHz (0.952 ns), and 1.2 GHz (0.833 ns) for the grade, at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +20.2 ps, hold +13.1 ps | setup +17.8 ps, hold +12.4 ps | sign-off, worst over func and shift at SS, TT and FF |
+| clock | 1.05 GHz (0.952 ns), and 1.2 GHz (0.833 ns) for the grade, at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +20.2 ps, hold +13.1 ps | setup +17.2 ps, hold +12.7 ps | sign-off, worst over func and shift at SS, TT and FF |
 | latency, request to feed | at most 6 cycles, equal for every bank | 4 cycles on each of 8 element and 4 scale banks | 4 cycles on each bank | sign-off bench |
 | feed throughput | 2.4 Tb/s, and at least 2,764 Gb/s for the grade | 2,420.2 Gb/s | 2,765.9 Gb/s | sign-off bench, workload run |
-| size | about 80,000 placed cells, `NUM_COLLECTORS` 1 to 3 | N = 3: 72,553 cells after placement, 100,849 routed with the ECO's and the spare cells | N = 3: 73,972 after placement, 104,820 routed | runs 1 to 19 |
-| starting utilization | 56% | 56.0% at the floorplan, 59.4% routed | 56.0% at the floorplan in the outline of release 1.1, 59.4% routed | check-utilization |
+| size | about 80,000 placed cells, `NUM_COLLECTORS` 1 to 3 | N = 3: 72,553 cells after placement, 100,849 routed with the ECO's and the spare cells | N = 3: 73,776 after placement, 105,070 routed | runs 1 to 22 |
+| starting utilization | 56% | 56.0% at the floorplan, 59.4% routed | 56.0% at the floorplan in the outline of release 1.1, 59.3% routed | check-utilization |
 | outline | aspect ratio 1.0 to 1.25, die at most 116,000 um2; the grade 360.3 x 320.5 um | 360.3 x 320.5 um, 115,486 um2 | the same, LEF byte for byte that of release 1.1 | sign-off goals and `frozen` |
-| clock insertion and skew | at most 380 ps and 60 ps | clk 358.6 / 41.9 ps at SS, 296.0 / 39.8 at TT, 266.6 / 44.9 at FF | clk 376.4 / 51.8 ps at SS, 311.5 / 50.3 at TT, 277.5 / 49.0 at FF; hclk 345.9 / 11.0 ps at SS | check-clock |
-| clock pin slew | at most 60 ps at TT | 56.1 ps | 56.2 ps | sign-off clocks |
-| Vt mix | SLVT at most 32% of cells | 1.6% | 6.8% (7,080 of 104,820) | check-vt |
-| static IR drop | at most 2.5% per rail | 2.07% | 2.46% (VDD, 17.2 mV), over the plan's aim of 2.4% | sign-off |
-| power | | 302.4 mW at TT, 234.4 mW in the macros | 347.2 mW at TT, 267.3 mW in the macros | sign-off |
+| clock insertion and skew | at most 380 ps and 60 ps | clk 358.6 / 41.9 ps at SS, 296.0 / 39.8 at TT, 266.6 / 44.9 at FF | clk 378.9 / 54.1 ps at SS, 308.2 / 50.1 at TT, 272.4 / 50.3 at FF; hclk 351.1 / 8.4 ps at SS | check-clock |
+| clock pin slew | at most 60 ps at TT | 56.1 ps | 54.3 ps | sign-off clocks |
+| Vt mix | SLVT at most 32% of cells | 1.6% | 7.2% (7,577 of 105,070) | check-vt |
+| static IR drop | at most 2.5% per rail | 2.07% | 2.37% (VSS, 16.6 mV), within the plan's aim of 2.4% | sign-off |
+| power | | 302.4 mW at TT, 234.4 mW in the macros | 346.0 mW at TT, 267.1 mW in the macros | sign-off |
 | scan | 16 chains, balanced within 10% | 16 chains of 905 and 906 elements, shift simulated through all 16 | the same, shift simulated through all 16 | check-scan |
 | DRC and LVS | no class of error beyond a stock block's | router clean, deck clean in the 245 windows it ran, LVS passes | the same | sign-off |
 | bench coverage and mutants | 90% of lines and branches | 100% of 280 lines and 94 branches, 30 of 30 and 20 of 20 mutants | the same | sign-off |
-| bank read and grant slack | table for each bank | worst read +237.3 ps, worst grant +115.7 ps (`runs/bank_slack.rst`) | worst read +145.6 ps (element bank 3), worst grant +112.8 ps (element bank 7) (`runs/bank_slack_1200.rst`) | check-bank-slack |
+| bank read and grant slack | table for each bank | worst read +237.3 ps, worst grant +115.7 ps (`runs/bank_slack.rst`) | worst read +118.6 ps (element bank 3), worst grant +78.7 ps (element bank 7) (`runs/bank_slack_1200.rst`) | check-bank-slack |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `frozen` among them | SIGNOFF PASS, 29 checks, `frozen` among them | sign-off |
 
 Every slack, power and drop figure that involves the macros rests on their typical-only view and is an estimate.
 
 ## Release 2.0: the 1.2 GHz grade
 
-`lillebaelt_oc_1200` runs the main clock at 0.833 ns with the function of release 1.1 cycle for cycle, from the same RTL, and is pin compatible with release 1.1: the same outline, signal pins, pin order and M9 supply straps. It is a new layout by the same flow and scripts, with the grade's settings switched on by `make PART=lillebaelt_oc_1200` (`make grade-TARGET` for short), and its own sign-off configuration, `signoff/lillebaelt_oc_1200.toml`, with the locked limits of the grade and a `frozen` check of pins, pin order and outline against the release 1.1 DEF. The constraints take the period from one variable, so the crossing bounds follow it. The levers, the budget at 0.833 ns and the spare cells' reach are in `doc/plan.rst` (Speed grade), the review of the grade in `doc/design_review.rst` (DR-18 to DR-23), what changes for the integration in `doc/integration.rst` (Release 2.0), and the runs in `runs/README.rst` (runs 16 to 19).
+`lillebaelt_oc_1200` runs the main clock at 0.833 ns with the function of release 1.1 cycle for cycle, from the same RTL with one option of its crossing closure (`OC_DRAIN_CROSSINGS`), and is pin compatible with release 1.1: the same outline, signal pins, pin order and M9 supply straps. It is a new layout by the same flow and scripts, with the grade's settings switched on by `make PART=lillebaelt_oc_1200` (`make grade-TARGET` for short), and its own sign-off configuration, `signoff/lillebaelt_oc_1200.toml`, with the locked limits of the grade and a `frozen` check of pins, pin order and outline against the release 1.1 DEF. The constraints take the period from one variable, so the crossing bounds follow it. The levers, the budget at 0.833 ns and the spare cells' reach are in `doc/plan.rst` (Speed grade), the review of the grade in `doc/design_review.rst` (DR-18 to DR-24), what changes for the integration in `doc/integration.rst` (Release 2.0), and the runs in `runs/README.rst` (runs 16 to 22).
 
-The grade's run 19 (`make -j2 grade-signoff THREADS=8 SIGNOFF_ARGS=--record RUN_NAME=19` from a clean checkout of ac8bd15) ended SIGNOFF PASS with 29 checks passed, `frozen` among them, and its layout came out bit for bit as in the working build, as did release 1.0's and 1.1's. `signoff run signoff/lillebaelt_oc_1200.toml --release` on the same build then gave SIGNOFF PASS with 30 checks, `record` and `frozen` among them. The project's checks that the run made pass: clock insertion and skew, bank slack, utilization, Vt mix, scan shift through all 16 chains, the four-state reset runs of the RTL and the routed netlist, the spare cells and equivalence, and on the same layout the view check (18 of 18). One item stands in `tb/pending`: `make grade-bench-late` sees `req_ready` up to 3 `clk` cycles later than the bench's 24 after a minimum main reset with late-resolving synchronizers, since the crossing closure takes a fixed number of `hclk` cycles and the grade keeps release 1.1's RTL. **The grade is therefore not signed off by the project's own checks.** The static IR drop (2.46% on VDD) passes the limit of 2.5% but leaves 0.04 points of the 0.1-point reserve that the plan aims at.
+The grade's run 22 (`make -j2 grade-signoff THREADS=8 SIGNOFF_ARGS=--record RUN_NAME=22` from a clean checkout of ad9fa03) ended SIGNOFF PASS with 29 checks passed, `frozen` among them, and release 1.0's and 1.1's layouts came out bit for bit as before. `signoff run signoff/lillebaelt_oc_1200.toml --release` on the same build then gave SIGNOFF PASS with 30 checks, `record` and `frozen` among them. The project's checks that the run made pass: clock insertion and skew, bank slack, utilization, Vt mix, scan shift through all 16 chains, the four-state reset runs of the RTL and the routed netlist, the spare cells, `make grade-bench-late` and equivalence, and on the same build the view check (18 of 18). `tb/pending` is empty.
+
+Release 2.0 was first made as run 19 (ac8bd15) with release 1.1's RTL unchanged. There, after a main reset of minimum length with late-resolving synchronizers, `req_ready` rose up to 3 `clk` cycles later than the bench's 24, because the fabric held a CTRL copy that the reset had dropped until both edges of its acknowledge had crossed back. The grade's RTL option `OC_DRAIN_CROSSINGS` withdraws such a request at once and keeps the main ends closed until it has left the synchronizer (doc/plan.rst, Reset recovery), and with it the minimum length of `hresetn` is 4 `clk` cycles as well as 2 `hclk` cycles (DR-24). Its new netlist needed the clock sizing to try each cell alone (run 20) and two spare clusters for the AHB registers (run 21). The margins are thin: 1.1 ps of clock insertion at SS, and +17.2 ps of setup.
 
 ## Release 1.1
 
@@ -47,11 +49,11 @@ Release 1.1 is a functional ECO on the routed layout of release 1.0, with the sa
 
 | release | commit | command |
 |---|---|---|
-| 2.0, `lillebaelt_oc_1200` | ac8bd15 or later on main | `make grade-signoff THREADS=8`, or `make grade-handoff` for the views alone |
+| 2.0, `lillebaelt_oc_1200` | ad9fa03 or later on main | `make grade-signoff THREADS=8`, or `make grade-handoff` for the views alone |
 | 1.1, `lillebaelt_oc` | 68f8f58, or main | `make signoff THREADS=8`, or `make eco-handoff` |
 | 1.0 | 0570508, or main | `make handoff` (the base layout of release 1.1) |
 
-The RTL and bench of record are those of release 1.1, in `rtl/` and `tb/`. Release 1.0's layout is built from `rtl/` with `eco/rtl.patch` applied in reverse to a copy in `build/base/src`, through the same flow scripts, whose grade settings are off for it. On main its DEF comes out bit for bit as in run 14r, and the ECO of release 1.1 as in run 15 (DEF checksums 421bda72 and bd0414c3). Release 1.1's whole sign-off was not run again on main; its verdict is that of run 15 on 68f8f58.
+The RTL and bench of record are those of release 1.1, in `rtl/` and `tb/`, and the grade builds the same RTL with `OC_DRAIN_CROSSINGS` defined (`RTL_DEFINES` in the Makefile, `defines` in `design_1200.json`). Release 1.0's layout is built from `rtl/` with `eco/rtl.patch` applied in reverse to a copy in `build/base/src`, through the same flow scripts, whose grade settings are off for it. On main its DEF comes out bit for bit as in run 14r, and the ECO of release 1.1 as in run 15 (DEF checksums 421bda72 and bd0414c3). Release 1.1's whole sign-off was not run again on main; its verdict is that of run 15 on 68f8f58.
 
 ## Documents
 
