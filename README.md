@@ -39,7 +39,7 @@ Every slack, power and drop figure that involves the macros rests on their typic
 
 The grade's run 22 (`make -j2 grade-signoff THREADS=8 SIGNOFF_ARGS=--record RUN_NAME=22` from a clean checkout of ad9fa03) ended SIGNOFF PASS with 29 checks passed, `frozen` among them, and release 1.0's and 1.1's layouts came out bit for bit as before. `signoff run signoff/lillebaelt_oc_1200.toml --release` on the same build then gave SIGNOFF PASS with 30 checks, `record` and `frozen` among them. The project's checks that the run made pass: clock insertion and skew, bank slack, utilization, Vt mix, scan shift through all 16 chains, the four-state reset runs of the RTL and the routed netlist, the spare cells, `make grade-bench-late` and equivalence, and on the same build the view check (18 of 18). `tb/pending` is empty.
 
-Release 2.0 was first made as run 19 (ac8bd15) with release 1.1's RTL unchanged. There, after a main reset of minimum length with late-resolving synchronizers, `req_ready` rose up to 3 `clk` cycles later than the bench's 24, because the fabric held a CTRL copy that the reset had dropped until both edges of its acknowledge had crossed back. The grade's RTL option `OC_DRAIN_CROSSINGS` withdraws such a request at once and keeps the main ends closed until it has left the synchronizer (doc/plan.rst, Reset recovery), and with it the minimum length of `hresetn` is 4 `clk` cycles as well as 2 `hclk` cycles (DR-24). Its new netlist needed the clock sizing to try each cell alone (run 20) and two spare clusters for the AHB registers (run 21). The margins are thin: 1.1 ps of clock insertion at SS, and +17.2 ps of setup.
+Release 2.0 was first made as run 19 (ac8bd15) with release 1.1's RTL unchanged. There, after a main reset of minimum length with late-resolving synchronizers, `req_ready` rose up to 3 `clk` cycles later than the bench's 24, because the fabric held a CTRL copy that the reset had dropped until both edges of its acknowledge had crossed back. The grade's RTL option `OC_DRAIN_CROSSINGS` withdraws such a request at once and keeps the main ends closed until it has left the synchronizer (doc/plan.rst, Reset recovery), and its review raised the interface's minimum length of `hresetn`, for both parts, to 4 `clk` cycles as well as 2 `hclk` cycles, the longer bound at both parts' periods being the 2 `hclk` cycles (DR-24). Its new netlist needed the clock sizing to try each cell alone (run 20) and two spare clusters for the AHB registers (run 21). The margins are thin: 1.1 ps of clock insertion at SS, and +17.2 ps of setup.
 
 ## Release 1.1
 
