@@ -11,6 +11,10 @@ mkdir -p "$work"
 command -v poppy > /dev/null || { echo "reset four-state: poppy is not installed"; exit 1; }
 command -v git > /dev/null || { echo "reset four-state: git is not installed"; exit 1; }
 
+# ID[15:8] that the part and release read
+source tools/id_revision.sh
+revision=$(id_revision) || exit 1
+
 # the SLVT clock gate, taken from its RVT twin in the kit's cell models
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 test -f "$cells" || { echo "reset four-state: $cells is missing"; exit 1; }
@@ -26,7 +30,7 @@ simulate() {
     { ls "$rtl"/*.sv sim/*.sv; echo "$work/icg_sl.v"; echo tests/cases/reset_four_state_tb.sv; } > "$work/$name.f"
     timeout 60 poppy sim -f "$work/$name.f" ${RTL_DEFINES:+$(printf -- ' -D %s' $RTL_DEFINES)} --top reset_four_state_tb \
         --seed "$seed" -nospecify \
-        +order="$order" +seed="$seed" > "$work/$name.log" 2>&1
+        +order="$order" +seed="$seed" +id_revision="$revision" > "$work/$name.log" 2>&1
 }
 
 # the design from every power-up order
@@ -74,4 +78,4 @@ expect_failure() {
 expect_failure both_reset "req_ready did not rise"
 expect_failure feed_unreset "unknown feed_valid"
 
-echo "reset four-state: $runs runs passed, $faults bad inputs failed"
+echo "reset four-state: $runs runs passed with ID revision $(printf '0x%02x' "$revision"), $faults bad inputs failed"

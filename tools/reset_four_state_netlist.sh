@@ -12,6 +12,10 @@ command -v poppy > /dev/null || { say "poppy is not installed"; exit 1; }
 test -s "$netlist" || { say "$netlist is missing"; exit 1; }
 threads=${THREADS:-2}
 
+# ID[15:8] that the part and release read
+source tools/id_revision.sh
+revision=$(id_revision) || exit 1
+
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 models=()
 for file in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
@@ -74,7 +78,7 @@ for order in together main_first fabric_first; do
         name=${order}_$phase
         start=$(date +%s.%N)
         status=0
-        netlist_run "$name" "$work/$design.v" +order="$order" +hclk_phase="$phase" || status=$?
+        netlist_run "$name" "$work/$design.v" +order="$order" +hclk_phase="$phase" +id_revision="$revision" || status=$?
         seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
         if [ "$status" -ne 0 ] || grep -q '^ERROR' "$work/$name.log" \
             || ! grep -q "^reset four-state netlist check passed: order $order," "$work/$name.log"; then
@@ -97,7 +101,7 @@ if cmp -s "$work/$design.v" "$work/bad_cut.v"; then
     exit 1
 fi
 status=0
-netlist_run bad_cut "$work/bad_cut.v" +order=together || status=$?
+netlist_run bad_cut "$work/bad_cut.v" +order=together +id_revision="$revision" || status=$?
 if [ "$status" -eq 0 ] || grep -q '^reset four-state netlist check passed' "$work/bad_cut.log"; then
     say "bad input cut passed, see $work/bad_cut.log"
     exit 1
@@ -107,5 +111,5 @@ grep -q 'miss: feed_valid unknown' "$work/bad_cut.log" \
 say "bad input cut failed as it should (exit $status)"
 misses "$work/bad_cut.log"
 
-say "$runs runs passed, $failed failed, in $(( $(date +%s) - started )) s"
+say "$runs runs passed, $failed failed, with ID revision $(printf '0x%02x' "$revision"), in $(( $(date +%s) - started )) s"
 test "$failed" -eq 0
