@@ -262,6 +262,30 @@ early: $(BUILD_DIR)/3_place.def
 BENCH_LATE := bash tools/bench_late.sh -b .
 BENCH_LATE_DIR := build/bench_late_$(PART)
 
+# the grade's releases also run the locked bench with eco/tb_1200.patch, at the part's clock and at a clk of
+# 3.3 ns for the fabric resets of DR-24: release 2.0 on rtl/ reads ID revision 0x01, release 2.1 (rtl/ with
+# eco/rtl_1200.patch) reads 0x11. A fabric reset of 10 ns, under 4 clk cycles, must lose a CTRL copy, and the
+# other release's ID and a word-0 term outside the read gating (DR-25) must fail
+BENCH_PATCHED_SRC := $(BENCH_LATE_DIR)/bench_patched_src
+RELEASE_21_SRC := $(BENCH_LATE_DIR)/release_2.1_src
+ID_UNGATED_SRC := $(BENCH_LATE_DIR)/id_ungated_src
+BENCH_PATCHED := bash tools/bench_late.sh -b $(BENCH_PATCHED_SRC)
+
+# $(1) the release, $(2) its rtl, $(3) its ID revision
+define bench_late_release
+	$(BENCH_PATCHED) -j 4 -r $(2) -a '+period_ns=$(CLK_PERIOD_NS) +id_revision=$(3)' -l tests/cases/bench_late_1200.list \
+	  -o $(BENCH_LATE_DIR)/release_$(1) > $(BENCH_LATE_DIR)/release_$(1).txt || { cat $(BENCH_LATE_DIR)/release_$(1).txt; exit 1; }
+	@tail -1 $(BENCH_LATE_DIR)/release_$(1).txt
+	$(BENCH_PATCHED) -j 4 -r $(2) -a '+period_ns=3.3 +id_revision=$(3)' -l tests/cases/bench_late_1200_slow.list \
+	  -o $(BENCH_LATE_DIR)/release_$(1)_slow > $(BENCH_LATE_DIR)/release_$(1)_slow.txt || { cat $(BENCH_LATE_DIR)/release_$(1)_slow.txt; exit 1; }
+	@tail -1 $(BENCH_LATE_DIR)/release_$(1)_slow.txt
+	$(BENCH_PATCHED) -j 4 -r $(2) -a '+period_ns=3.3 +id_revision=$(3) +fabric_reset_ns=10' -l tests/cases/bench_late_1200_slow.list \
+	  -o $(BENCH_LATE_DIR)/release_$(1)_short > $(BENCH_LATE_DIR)/release_$(1)_short.txt; test $$? -eq 1
+	grep -q '^FAIL .*seed=5,late_sync=50,.* stale acknowledge' $(BENCH_LATE_DIR)/release_$(1)_short.txt
+	grep -q '^FAIL .*seed=12,late_sync=50,.* stale acknowledge' $(BENCH_LATE_DIR)/release_$(1)_short.txt
+	@tail -1 $(BENCH_LATE_DIR)/release_$(1)_short.txt
+endef
+
 bench-late:
 	rm -rf $(BENCH_LATE_DIR)/release_1.0_src
 	mkdir -p $(BENCH_LATE_DIR)/release_1.0_src
@@ -276,6 +300,29 @@ bench-late:
 	grep -q '^FAIL .*seed=2,late_sync=25 .*counter 0 read' $(BENCH_LATE_DIR)/release_1.0.txt
 	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(BENCH_LATE_DIR)/release_1.0.txt
 	@echo "bench late: release 1.0 shows both races, and the rtl at $(CLK_PERIOD_PS) ps is counted above"
+ifeq ($(PART),lillebaelt_oc_1200)
+	rm -rf $(BENCH_PATCHED_SRC) $(RELEASE_21_SRC) $(ID_UNGATED_SRC)
+	mkdir -p $(BENCH_PATCHED_SRC) $(RELEASE_21_SRC) $(ID_UNGATED_SRC)
+	cp -r tb $(BENCH_PATCHED_SRC)/
+	patch -s -p1 -d $(BENCH_PATCHED_SRC) < eco/tb_1200.patch
+	cp -r rtl $(RELEASE_21_SRC)/
+	patch -s -p1 -d $(RELEASE_21_SRC) < eco/rtl_1200.patch
+	cp -r rtl $(ID_UNGATED_SRC)/
+	patch -s -p1 -d $(ID_UNGATED_SRC) < tests/cases/bench_late_id_ungated.patch
+	$(call bench_late_release,2.0,rtl,0x01)
+	$(call bench_late_release,2.1,$(RELEASE_21_SRC)/rtl,0x11)
+	$(BENCH_PATCHED) -r $(RELEASE_21_SRC)/rtl -o $(BENCH_LATE_DIR)/release_2.1_id_01 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x01' \
+	  > $(BENCH_LATE_DIR)/release_2.1_id_01.txt; test $$? -eq 1
+	grep -q '^FAIL .*read of 0x000 returned 0x4f4311' $(BENCH_LATE_DIR)/release_2.1_id_01.txt
+	$(BENCH_PATCHED) -r rtl -o $(BENCH_LATE_DIR)/release_2.0_id_11 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x11' \
+	  > $(BENCH_LATE_DIR)/release_2.0_id_11.txt; test $$? -eq 1
+	grep -q '^FAIL .*read of 0x000 returned 0x4f4301' $(BENCH_LATE_DIR)/release_2.0_id_11.txt
+	$(BENCH_PATCHED) -r $(ID_UNGATED_SRC)/rtl -o $(BENCH_LATE_DIR)/id_ungated \
+	  '+test=reset_fabric +seed=1 +late_sync=50 +period_ns=$(CLK_PERIOD_NS) +id_revision=0x11' > $(BENCH_LATE_DIR)/id_ungated.txt; test $$? -eq 1
+	grep -q '^MISS .*ahb_hrdata 0x00001000 while hresetn is low' $(BENCH_LATE_DIR)/id_ungated/*.log
+	grep -q '^MISS .*ahb_hrdata 0x00001000 in the data phase of an IDLE transfer to 0x00[0-3]' $(BENCH_LATE_DIR)/id_ungated/*.log
+	@echo "bench late: releases 2.0 and 2.1 pass the patched bench, and the short fabric reset, the other ID and the ungated word 0 fail as they must"
+endif
 
 # the layout that the grade is held to by the frozen check
 release-1.1-layout:

@@ -174,8 +174,8 @@ The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with everything else o
      - The grade's crossing drain (``OC_DRAIN_CROSSINGS``) withdraws a fabric request when the fabric sees the ends closed and reopens them only once the request's synchronizer output is low. With ``clk`` at 3.3 ns and ``hresetn`` low for 5 ``hclk`` cycles (10 ns, then within the 3 ``clk`` cycle minimum), ``crossing_closed`` rose only after the fabric's synchronizer had sampled it with ``hresetn`` high. The fabric saw the ends open for two ``hclk`` cycles and sent CTRL, the main end reopened on the echo of the fabric reset's own closure with that request still in the first synchronizer stage, the withdrawn copy was delivered, and its late acknowledge completed the next CTRL copy, which the main domain never saw. STATUS[2] read low with the new CTRL value not in force.
      - minor (no case at either part's clock periods, where the 2 ``hclk`` cycle minimum is the longer bound)
      - ``hresetn`` must stay low for at least 4 ``clk`` cycles as well as 2 ``hclk`` cycles, so that the main domain has closed its ends before the fabric first samples them with ``hresetn`` high (doc/interface.rst, Fabric domain). The same fault cannot arise on the 1.05 GHz part, which keeps the request raised until it is acknowledged.
-     - a test of CTRL writes around minimum fabric resets at slow ``clk`` with a check for stale acknowledges, written for this review in a copy of the locked bench and not kept in the project; ``make grade-bench-late``
-     - at 3.3 ns, 5 of 36 late-resolution runs lost a CTRL copy with the 10 ns reset and none with 14 ns (7 ``hclk`` cycles, at least 4 ``clk`` cycles); at 0.833 ns none of 36, and about 960 further runs of the bench's reset and AHB tests showed no stale acknowledge and no delivery of a withdrawn request. The test is not in ``make bench-late``, whose bench is locked
+     - ``test=reset_fabric_min`` of the bench patch ``eco/tb_1200.patch``: CTRL written before fabric resets of the interface's minimum and 0 to 9 ``hclk`` cycles after them, 66 resets a run, with a check that the value is in force once STATUS[2] is low (stream gaps and SETS). ``make grade-bench-late`` runs it with late resolution on the RTL of releases 2.0 and 2.1, 12 runs at 0.833 ns and 36 at ``clk`` 3.3 ns, and the same 36 with a 10 ns reset, which must lose a copy
+     - passes on both releases: at 3.3 ns 36 of 36 runs with the 14 ns minimum (7 ``hclk`` cycles) and 12 of 12 at 0.833 ns. With the 10 ns reset 3 of 36 fail as required (seeds 5, 7 and 12 at 50%), each with a stale acknowledge that left the reset value in force. In 300 further runs on release 2.1 (seeds 1 to 100 at 25, 50 and 100%) the 10 ns reset lost a copy in 27 runs, 31 of 19,800 resets, none at 100%, and 12 ns, 14 ns and 0.833 ns lost none. The 1.05 GHz part's RTL lost none of 300 with 10 ns, nor did the grade's without late resolution (36 runs). The review's first test, in a copy of the locked bench, had lost a copy in 5 of 36 runs with 10 ns
 
 Open weaknesses
 ---------------
@@ -189,7 +189,7 @@ These were found by reasoning, by unit benches of the crossings or by the sign-o
 - The scan shift simulation runs without delays, so it shows the chains' order, length and polarity but not their timing. Shift timing is judged by the sign-off's slack check in the shift mode.
 - The late-resolution option holds a transition for one cycle at most and never twice in a row, so a synchronizer that resolves two cycles late is not simulated. The closure of DR-17 waits two ``clk`` edges after its echo, which covers one late cycle on either side by the reasoning in doc/plan.rst (Resets), not by a test of two.
 - The sign-off bench cannot take the late-resolution option, because the option reaches inside the design, so the races of DR-17 are shown only by ``make bench-late``, which CI and ``make signoff`` run.
-- The grade's crossing drain (DR-24) rests on the order of events at its synchronizers, argued edge by edge in doc/plan.rst (Reset recovery) and tried in the bench's late-resolution runs with one late cycle at most. The test that showed its fault at a slow ``clk`` was written in a copy of the locked bench and is not kept, so ``make grade-bench-late`` does not cover a fabric reset shorter than 4 ``clk`` cycles, which the interface no longer allows.
+- The grade's crossing drain (DR-24) rests on the order of events at its synchronizers, argued edge by edge in doc/plan.rst (Reset recovery) and tried in the bench's late-resolution runs with one late cycle at most. Its test, ``test=reset_fabric_min``, is in the bench patch of release 2.1 and not in the locked bench, so the sign-off bench does not run it, and it finds the fault of a 10 ns fabric reset at 3.3 ns in only 3 of its 36 runs (about one reset in 640 in a wider sweep). A fault with a narrower window could pass it. A 12 ns reset, also under 4 ``clk`` cycles, lost no copy, so the runs do not show how much of the minimum is margin.
 - On the grade, the reset path into ``u_ctrl_crossing`` still carries 7 delay cells (155.5 ps) of the shift stage, from its 40 ps hold aim on crossings and the 71 ps spread of that crossing's leaves at FF. It has +13.3 ps at 0.833 ns in run 16.
 - The eco stage's clock pin slew aim (64 ps at SS in the flow's extraction) rests on two leaves of runs 16 and 17, which the sign-off read at 0.85 and 0.92 of the flow's figure at TT. A leaf whose wire weighs still more could read higher at TT than 60 ps. The check's own extraction gave at most 0.87 on run 19's layout, and the sign-off read 56.2 ps there and 54.3 ps on run 22's.
 - Each leaf split of the eco stage makes its two halves faster and its feed net slower, so the grade's clock skew grows with the number of splits (51.8 ps after 44 splits in run 19, 54.1 ps after 37 in run 22). The tree builder's latest arrival moved by 10 to 30 ps between close settings and with the netlist (run 20 routed 388.6 ps before the sizing was changed), so the grade's insertion of 378.9 ps at SS leaves 1.1 ps to the limit on a tree that another placement could build later.

@@ -26,7 +26,16 @@ SNAPSHOT_OFFSET = 0x00C
 ELEMENT_COUNTER_OFFSET = 0x040
 SCALE_COUNTER_OFFSET = 0x060
 SETS_OFFSET = 0x070
-ID_VALUE = 0x4F43 << 16 | 0x01 << 8
+ID_PREFIX = 0x4F43
+
+# ID[15:8] of each part and release: release 2.1 reads part 1, revision 1
+ID_REVISIONS = {
+    ('lillebaelt_oc', '1.0'): 0x01,
+    ('lillebaelt_oc', '1.1'): 0x01,
+    ('lillebaelt_oc_1200', '2.0'): 0x01,
+    ('lillebaelt_oc_1200', '2.1'): 0x11,
+}
+ID_REVISION = 0x01
 
 EMPTY, IN_FLIGHT, FULL = 'empty', 'in flight', 'full'
 OPERANDS = ('A', 'B')
@@ -156,12 +165,15 @@ class _Collector:
 
 
 class LillebaeltOC:
-    def __init__(self, num_collectors=3, ctrl=None, ctrl_delay=CTRL_DELAY):
+    def __init__(self, num_collectors=3, ctrl=None, ctrl_delay=CTRL_DELAY, id_revision=ID_REVISION):
         if not 1 <= num_collectors <= 3:
             raise ValueError('NUM_COLLECTORS must be 1, 2 or 3')
         if ctrl_delay < 1:
             raise ValueError('a CTRL copy needs at least one edge to arrive')
+        if not isinstance(id_revision, int) or not 0 <= id_revision <= 0xFF:
+            raise ValueError('the ID revision is one byte')
         self.num_collectors = num_collectors
+        self.id_revision = id_revision
         self.ctrl_delay = ctrl_delay
         self.edge = 0
         self.registers = [None] * NUM_REGISTERS
@@ -227,7 +239,7 @@ class LillebaeltOC:
     def read(self, offset):
         offset &= 0xFFC
         if offset == ID_OFFSET:
-            return ID_VALUE | self.num_collectors
+            return ID_PREFIX << 16 | self.id_revision << 8 | self.num_collectors
         if offset == CTRL_OFFSET:
             return self.fabric_ctrl
         if offset == STATUS_OFFSET:

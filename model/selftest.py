@@ -4,7 +4,7 @@ import traceback
 from fractions import Fraction
 
 from .figures import bank_latencies, gigabits_per_second, pattern, preload, run_stream, stream_throughput
-from .lillebaelt_oc import (CTRL_CLEAR, CTRL_ENABLE, LANE_BITS, LANES, SETS_COUNTER,
+from .lillebaelt_oc import (CTRL_CLEAR, CTRL_ENABLE, ID_REVISIONS, LANE_BITS, LANES, SETS_COUNTER,
                             LillebaeltOC, UnwrittenRegister, feed_word, request_word)
 
 TESTS = []
@@ -452,6 +452,32 @@ def register_map():
         equal(model.read(0x000), 0x4F430100 | count, 'ID after a write')
         equal(model.read(0x00C), 0, 'SNAPSHOT reads 0')
         equal(model.read(0x100), 0, 'unmapped offset reads 0')
+
+
+@test
+def id_follows_part_and_release():
+    expected = {
+        ('lillebaelt_oc', '1.0'): 0x4F430100,
+        ('lillebaelt_oc', '1.1'): 0x4F430100,
+        ('lillebaelt_oc_1200', '2.0'): 0x4F430100,
+        ('lillebaelt_oc_1200', '2.1'): 0x4F431100,
+    }
+    equal(sorted(ID_REVISIONS), sorted(expected), 'releases with an ID revision')
+    for release, word in expected.items():
+        for count in (1, 2, 3):
+            model = LillebaeltOC(count, id_revision=ID_REVISIONS[release])
+            equal(model.read(0x000), word | count, f'ID of {release[0]} release {release[1]} at N={count}')
+            model.write(0x000, 0)
+            idle(model, 12)
+            equal(model.read(0x003), word | count, f'ID of {release[0]} release {release[1]} after a write')
+    equal(LillebaeltOC(3, id_revision=0x11).read(0x000), 0x4F431103, 'ID with revision 0x11')
+    equal(LillebaeltOC(3).read(0x000), 0x4F430103, 'ID with the default revision')
+    for bad in (-1, 0x100, '0x11', None):
+        try:
+            LillebaeltOC(3, id_revision=bad)
+        except ValueError:
+            continue
+        raise AssertionError(f'ID revision {bad!r} was taken')
 
 
 @test

@@ -61,6 +61,14 @@ module reset_four_state_netlist_tb;
   int sets_requested = 0;
   int sets_taken = 0;
 
+  // ID[15:8] of the part and release, +id_revision=17 for 0x11
+  logic [7:0] id_revision = 8'h01;
+
+  initial begin
+    int revision;
+    if ($value$plusargs("id_revision=%d", revision)) id_revision = 8'(revision);
+  end
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
@@ -335,7 +343,7 @@ module reset_four_state_netlist_tb;
     logic [31:0] value;
     wait_ready();
     ahb_read(ADDRESS_ID, value);
-    if (value[31:8] !== 24'h4F4301)
+    if (value[31:8] !== {16'h4F43, id_revision})
       fail($sformatf("ID read %h (%s)", value, last_reset));
     repeat (10) begin
       ahb_read(ADDRESS_STATUS, value);

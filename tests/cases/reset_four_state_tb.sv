@@ -58,6 +58,14 @@ module reset_four_state_tb;
   int sets_requested = 0;
   int sets_taken = 0;
 
+  // ID[15:8] of the part and release, +id_revision=17 for 0x11
+  logic [7:0] id_revision = 8'h01;
+
+  initial begin
+    int revision;
+    if ($value$plusargs("id_revision=%d", revision)) id_revision = 8'(revision);
+  end
+
   function automatic void fail(string message);
     errors++;
     $error("%s at %0.3f ns", message, $realtime);
@@ -273,7 +281,7 @@ module reset_four_state_tb;
     logic [31:0] mask;
 
     ahb_read(ADDRESS_ID, id);
-    if (id[31:8] !== 24'h4F4301 || !(id[7:0] inside {[1:3]}))
+    if (id[31:8] !== {16'h4F43, id_revision} || !(id[7:0] inside {[1:3]}))
       fail($sformatf("ID read %h %s", id, after));
     mask = ((32'd1 << id[7:0]) - 1) << 8;
     ahb_read(ADDRESS_CTRL, ctrl);
