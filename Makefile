@@ -174,10 +174,10 @@ VIEW_GRADES := ss tt ff
 grade_index = $(if $(filter ss,$(1)),1,$(if $(filter tt,$(1)),2,3))
 view_files = $(foreach grade,$(VIEW_GRADES),$(1)/views/$(DESIGN)_$(grade).lib $(1)/views/$(DESIGN)_$(grade).spef)
 handoff_views = $(1)/views/$(DESIGN).v $(1)/views/$(DESIGN)_physical.v $(1)/views/$(DESIGN).lef $(call view_files,$(1)) \
-	$(foreach grade,$(VIEW_GRADES),$(1)/views/$(DESIGN)_$(grade)_clocks.tsv) $(SDC_FILES) $(1)/scan_chains.txt
+	$(foreach grade,$(VIEW_GRADES),$(1)/views/$(DESIGN)_$(grade)_clocks.tsv) $(or $(2),$(SDC_FILES)) $(1)/scan_chains.txt
 
 # the views of one routed build, for the released layout and for its ECO: $(1) is the build
-# folder, $(2) the prefix of the targets
+# folder, $(2) the prefix of the targets, $(3) the constraints if they are not $(SDC_FILES)
 define release_views
 $(1)/9_final.def: $(1)/9_final.odb
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
@@ -197,14 +197,14 @@ $(2)views: $(1)/9_final.gds $(call view_files,$(1))
 	@ls -l $(1)/9_final.gds $(1)/views
 
 # one folder for the integration, copied whole from the build so that it never mixes two runs
-$(1)/handoff/SHA256SUMS: $(1)/9_final.odb $(1)/9_final.def $(1)/9_final.gds $(call handoff_views,$(1))
+$(1)/handoff/SHA256SUMS: $(1)/9_final.odb $(1)/9_final.def $(1)/9_final.gds $(call handoff_views,$(1),$(3))
 	rm -rf $(1)/handoff
 	mkdir -p $(1)/handoff
 	cp $(1)/9_final.odb $(1)/handoff/$(DESIGN).odb
 	cp $(1)/9_final.def $(1)/handoff/$(DESIGN).def
 	cp $(1)/9_final.gds $(1)/handoff/$(DESIGN).gds
-	cp $(call handoff_views,$(1)) $(1)/handoff/
-	cd $(1)/handoff && sha256sum $(DESIGN)* $(notdir $(SDC_FILES)) scan_chains.txt > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	cp $(call handoff_views,$(1),$(3)) $(1)/handoff/
+	cd $(1)/handoff && sha256sum $(DESIGN)* $(notdir $(or $(3),$(SDC_FILES))) scan_chains.txt > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 $(2)handoff: $(1)/handoff/SHA256SUMS
 	@ls -l $(1)/handoff
@@ -242,6 +242,8 @@ PYTHON := python3
 
 ifeq ($(PART),lillebaelt_oc)
 include eco/eco.mk
+else
+include eco/eco_1200.mk
 endif
 
 tools-check:
@@ -456,10 +458,10 @@ check-spares: $(SPARE_DEF)
 	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF) $(SPARE_REACH)
 
 # both parts side by side, each on its own build folder, then the grade's frozen check against
-# the release 1.1 layout that the first one built
+# the release 1.1 layout that the first one built, and release 2.1's ECO on the grade's layout
 ci: model
 	$(MAKE) -j2 ci-lillebaelt_oc ci-lillebaelt_oc_1200
-	$(MAKE) PART=lillebaelt_oc_1200 check-frozen
+	$(MAKE) PART=lillebaelt_oc_1200 check-frozen eco-ci
 
 ci-%:
 	$(MAKE) PART=$* part-ci

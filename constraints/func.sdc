@@ -49,8 +49,10 @@ set_output_delay {*}$outside -max 475 [get_ports {feed_valid feed_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {feed_valid feed_data*}]
 
 # clk: scan pins
-# they carry no data while scan_en is low but keep the shift mode's 40% of the period,
-# so that the chain ends are constrained in both modes once the chains are stitched
+# while scan_en is low, scan_in reaches only unselected SI pins and scan_out carries no data, so these
+# budgets only keep the chain ends constrained. They take 40% of the clk period, 380 ps at 0.952 ns.
+# Release 2.0 of the grade was built with the same 380 ps, and release 2.1 takes 333 ps in the copy
+# that eco/eco_1200.mk writes
 set_input_delay {*}$outside -max 380 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 380 [get_ports scan_out*]

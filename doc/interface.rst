@@ -163,7 +163,7 @@ The slave is selected by ``ahb_hsel``. A transfer is taken at an ``hclk`` edge w
 ==============  ===============  ======  =================================================
 offset          name             access  content
 ==============  ===============  ======  =================================================
-0x000           ID               RO      [31:16] 0x4F43, [15:8] revision 0x01, [7:0] ``NUM_COLLECTORS``
+0x000           ID               RO      [31:16] 0x4F43, [15:8] part and revision (table below), [7:0] ``NUM_COLLECTORS``
 0x004           CTRL             RW      [0] counter enable, [1] counter clear, [10:8] collector enable mask
 0x008           STATUS           RO      [0] main domain out of reset with its crossing ends open, [1] snapshot busy, [2] CTRL copy in flight or waiting to be sent
 0x00C           SNAPSHOT         WO      any write copies every counter into the snapshot registers
@@ -171,6 +171,17 @@ offset          name             access  content
 0x040 + 4i      BANK_CONFLICT i  RO      snapshot of the conflict counter of scale bank i−8 (i = 8 to 11, 0x060 to 0x06C)
 0x070           SETS             RO      snapshot of the delivered-set counter
 ==============  ===============  ======  =================================================
+
+ID[15:8] tells the part and its revision, with the part in bits 15 to 12 (0 for the 1.05 GHz part, 1 for the 1.2 GHz grade ``lillebaelt_oc_1200``) and the revision in bits 11 to 8. Releases made before the grade had an ID of its own keep 0x01.
+
+=======  ========================  ========
+release  part                      ID[15:8]
+=======  ========================  ========
+1.0      1.05 GHz                  0x01
+1.1      1.05 GHz                  0x01
+2.0      1.2 GHz grade             0x01
+2.1      1.2 GHz grade             0x11
+=======  ========================  ========
 
 CTRL resets to 0 in its enable and clear bits and to all ones in the mask bits of the present collectors. Mask bits of collectors that are not present (bit 8+c with c ≥ ``NUM_COLLECTORS``) read as 0 and are ignored. All other bits read as 0.
 

@@ -42,14 +42,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

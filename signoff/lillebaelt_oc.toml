@@ -12,6 +12,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_PERIOD_PS = "952" }
 
+# scan ports in func mode: 40% of the clk period. They carry no data while scan_en is low
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [files]
 synth = "build/eco/synth/lillebaelt_oc.v"
 def = "build/lillebaelt_oc_eco/9_final.def"

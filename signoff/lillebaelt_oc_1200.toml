@@ -12,6 +12,16 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_PERIOD_PS = "833" }
 
+# scan ports in func mode: release 2.0 was built with the 380 ps of the 1.05 GHz part,
+# which release 2.1 brings to 40% of the grade's period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [files]
 synth = "build/lillebaelt_oc_1200/synth/lillebaelt_oc.v"
 def = "build/lillebaelt_oc_1200/9_final.def"
