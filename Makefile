@@ -57,7 +57,7 @@ export FLOW_HOME PLATFORM_DIR THREADS CLK_PERIOD_PS RTL_DEFINES
 grade-%:
 	$(MAKE) PART=lillebaelt_oc_1200 $*
 
-.PHONY: release-1.1-layout part-ci part-checks check-spares bench-late check-frozen
+.PHONY: release-1.1-layout part-ci part-checks check-spares bench-late check-frozen check-path-classes
 .PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views handoff check-views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state reset-four-state-netlist equivalence equivalence-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
@@ -404,6 +404,15 @@ check-bank-slack: $(CHECK_DEF) $(CHECK_SPEF)
 	@test -n "$(RUN_NAME)" || { echo "give RUN_NAME, the run that the table in $(BANK_SLACK_TABLE) names"; exit 1; }
 	$(PYTHON) checks/bank_slack.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/bank_slack \
 	  --table $(BANK_SLACK_TABLE) --run '$(RUN_NAME)' --runner '$(CHECK_RUN)'
+
+# the worst setup path of each class of the plan's budget table, flat at SS with the given parasitics
+check-path-classes: $(CHECK_DEF) $(CHECK_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	$(call run_logged,CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_SPEF=$(CHECK_SPEF) CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
+	  CLASS_OUTPUT=$(CHECK_DIR)/path_classes.tsv CLASS_REPORT=$(CHECK_DIR)/path_classes_scan.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_RUN) checks/path_classes.tcl,$(CHECK_DIR)/path_classes.log)
+	grep -q '^end$$' $(CHECK_DIR)/path_classes.tsv
+	grep '^class' $(CHECK_DIR)/path_classes.tsv
 
 check-utilization: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)

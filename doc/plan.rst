@@ -531,29 +531,31 @@ Synthesis keeps the release's settings with the new period, so that the area doe
 Budget at 0.833 ns
 ~~~~~~~~~~~~~~~~~~
 
-Each path class of release 1.1's sign-off (run 15) was read before the first trial, at 0.952 ns and again with the clock at 0.833 ns, where every bound of one period shortens by 119 ps. The third column is the grade's own layout (run 16), all at SS in func mode with the sign-off's extraction. Every figure that involves a macro rests on the macros' typical-only view and is an estimate.
+Each path class of release 1.1's sign-off (run 15) was read before the first trial, at 0.952 ns and again with the clock at 0.833 ns, where every bound of one period shortens by 119 ps. The third column is the grade's own layout (run 16), all at SS in func mode with the sign-off's extraction. The last two columns are the released layout of run 22 (``9_final.def``, md5 beb9e32b), timed flat at SS in func mode at 0.833 ns by ``checks/path_classes.tcl`` (``make grade-check-path-classes CHECK_SPEF=FILE``), once with the SS SPEF of its hand-off and once with the sign-off's own SS extraction in its place. Every figure that involves a macro rests on the macros' typical-only view and is an estimate.
 
-=========================================================  ============  ============  ============
-path class, worst path                                     run 15        run 15        run 16
-                                                           0.952 ns      0.833 ns      0.833 ns
-=========================================================  ============  ============  ============
-bank read, element (bank 2)                                +244.9        +125.9        +134.6
-bank read, scale (bank 0)                                  +481.7        +362.7        +250.9
-grant to address and enables, element                      +133.9        +14.9         +95.3
-grant to address and enables, scale                        +237.6        +118.6        +169.1
-request inputs (``req_valid`` to the request queue)        +111.1        -7.9          +59.4
-writeback inputs (``wb_data`` to its registers)            +132.7        +13.7         +62.6
-``feed_ready`` to the collectors' bank eligibility         +95.3         -23.7         +14.4
-``req_ready``, ``wb_ready``, ``feed_valid`` outputs        +182.8        +63.8         +67.1
-collector slot to feed output register                     +252.0        +133.0        +136.9
-crossing ``clk`` to ``hclk``                               +734.7        +615.7        +657.1
-crossing ``hclk`` to ``clk``, registers                    +292.6        +173.6        +504.5
-``rst_n`` to its synchronizer                              +461.1        +342.1        +377.4
-reset synchronizer into ``u_ctrl_crossing``                +20.2         -98.8         +13.3
-``hresetn`` into the ``clk`` domain                        +423.5        +185.5        +183.4
-clock gate enable from ``feed_ready``                      +93.8         -25.2         +28.0
-other internal (run 16: feed head to output register)      +106.5        -12.5         +25.1
-=========================================================  ============  ============  ============
+=========================================================  ============  ============  ============  ============  ============
+path class, worst path                                     run 15        run 15        run 16        run 22        run 22
+                                                           0.952 ns      0.833 ns      0.833 ns      hand-off RC   sign-off RC
+=========================================================  ============  ============  ============  ============  ============
+bank read, element (bank 2)                                +244.9        +125.9        +134.6        +120.3        +124.7
+bank read, scale (bank 0)                                  +481.7        +362.7        +250.9        +270.0        +282.6
+grant to address and enables, element                      +133.9        +14.9         +95.3         +87.1         +95.1
+grant to address and enables, scale                        +237.6        +118.6        +169.1        +165.6        +192.3
+request inputs (``req_valid`` to the request queue)        +111.1        -7.9          +59.4         +17.4         +22.7
+writeback inputs (``wb_data`` to its registers)            +132.7        +13.7         +62.6         +27.4         +28.6
+``feed_ready`` to the collectors' bank eligibility         +95.3         -23.7         +14.4         +31.8         +30.7
+``req_ready``, ``wb_ready``, ``feed_valid`` outputs        +182.8        +63.8         +67.1         +36.5         +42.0
+collector slot to feed output register                     +252.0        +133.0        +136.9        +129.0        +150.2
+crossing ``clk`` to ``hclk``                               +734.7        +615.7        +657.1        +613.7        +619.1
+crossing ``hclk`` to ``clk``, registers                    +292.6        +173.6        +504.5        +530.7        +535.3
+``rst_n`` to its synchronizer                              +461.1        +342.1        +377.4        +528.9        +540.7
+reset synchronizer into ``u_ctrl_crossing``                +20.2         -98.8         +13.3         +183.8        +189.7
+``hresetn`` into the ``clk`` domain                        +423.5        +185.5        +183.4        +235.1        +238.1
+clock gate enable from ``feed_ready``                      +93.8         -25.2         +28.0         +17.3         +16.0
+other internal (run 16: feed head to output register)      +106.5        -12.5         +25.1         +11.3         +18.3
+=========================================================  ============  ============  ============  ============  ============
+
+In run 22 the worst element read is on bank 3 and the worst scale read on bank 1, and the worst grants go to element bank 7 and to scale bank 2 (bank 0 with the sign-off's extraction). Its worst other internal path is a carry of a conflict counter (``u_conflict_counters.g_counter[1].value[4]`` to ``value[6]``), which is also the worst setup path of the layout with the hand-off SPEF, and 9 of its 21 cells are hold buffers (217.7 ps). The reset synchronizer's path into ``u_ctrl_crossing``, the worst of run 16, still passes four hold cells (109.6 ps) and has 183.8 ps to spare. The hand-off SPEF, written by the place-and-route tool's extraction, gives 1 to 27 ps less slack than the sign-off's extraction in all classes but the two from ``feed_ready``, so the run 16 column compares with the last one.
 
 Levers
 ~~~~~~
