@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 design_settings
 set block [ord::get_db_block]
 set reports $build_dir/reports
+
+# the func mode as the sign-off times it, with scan_en held low
+set_case_analysis 0 [get_ports scan_en]
 file mkdir $reports
 
 # the routed design's checks
