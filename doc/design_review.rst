@@ -1,7 +1,7 @@
 Lillebaelt-OC design review
 ===========================
 
-The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, DR-13 to DR-16 from a second reading of the fixed plan, DR-17 from directed tests of release 1.0 with late-resolving synchronizers, and DR-18 to DR-23 from a reading of the 1.2 GHz grade's plan against release 1.1's figures.
+The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, DR-13 to DR-16 from a second reading of the fixed plan, DR-17 from directed tests of release 1.0 with late-resolving synchronizers, DR-18 to DR-23 from a reading of the 1.2 GHz grade's plan against release 1.1's figures, DR-24 from a review of its crossing drain, and DR-25 to DR-28 from a reading of release 2.1's plan.
 
 Figures are hand estimates that rest on simple wire models and the typical-only view of the macros. Bench runs are named ``test=NAME``. The status column gives the outcome of the named test or run on the design as committed, from the run named in runs/README.rst, or "not yet run" where that test or run does not exist yet.
 
@@ -176,6 +176,46 @@ The grade ``lillebaelt_oc_1200`` runs ``clk`` at 0.833 ns with everything else o
      - ``hresetn`` must stay low for at least 4 ``clk`` cycles as well as 2 ``hclk`` cycles, so that the main domain has closed its ends before the fabric first samples them with ``hresetn`` high (doc/interface.rst, Fabric domain). The same fault cannot arise on the 1.05 GHz part, which keeps the request raised until it is acknowledged.
      - ``test=reset_fabric_min`` of the bench patch ``eco/tb_1200.patch``: CTRL written before fabric resets of the interface's minimum and 0 to 9 ``hclk`` cycles after them, 66 resets a run, with a check that the value is in force once STATUS[2] is low (stream gaps and SETS). ``make grade-bench-late`` runs it with late resolution on the RTL of releases 2.0 and 2.1, 12 runs at 0.833 ns and 36 at ``clk`` 3.3 ns, and the same 36 with a 10 ns reset, which must lose a copy
      - passes on both releases: at 3.3 ns 36 of 36 runs with the 14 ns minimum (7 ``hclk`` cycles) and 12 of 12 at 0.833 ns. With the 10 ns reset 3 of 36 fail as required (seeds 5, 7 and 12 at 50%), each with a stale acknowledge that left the reset value in force. In 300 further runs on release 2.1 (seeds 1 to 100 at 25, 50 and 100%) the 10 ns reset lost a copy in 27 runs, 31 of 19,800 resets, none at 100%, and 12 ns, 14 ns and 0.833 ns lost none. The 1.05 GHz part's RTL lost none of 300 with 10 ns, nor did the grade's without late resolution (36 runs). The review's first test, in a copy of the locked bench, had lost a copy in 5 of 36 runs with 10 ns
+
+Review of release 2.1
+---------------------
+
+Release 2.1 gives the grade an ID of its own (0x11 in ID[15:8]) by a metal-only change on release 2.0's routed database (doc/plan.rst, Release 2.1). Its plan was read against release 2.0's netlist, layout and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-25
+     - A decode of word 0 ORed onto the changed ID bit drives it whenever ``phase_word`` holds 0. ``phase_word`` has no reset and loads while ``hresetn`` is low, so with address 0 and IDLE during reset ``ahb_hrdata[12]`` reads 1 in reset, in every IDLE or write data phase after an access to address 0, and X after power-up, where the interface requires 0 and known outputs.
+     - serious
+     - The word-0 term enters the data input of the cell that applies ``hresetn & phase_read`` (the OR2 ahead of the port's inverter and buffer), so the gating covers it. The port drivers stay.
+     - four-state reset runs of the 2.1 netlist from an unknown start; equivalence of the ECO's netlist with the patched RTL; the bench patch's reads of every register in the first ``hclk`` cycle after ``hresetn`` rises and its checks of ``ahb_hrdata`` = 0 in reset, IDLE and write data phases, with an ungated word-0 term that must fail
+     - passes (run 23): the 2.1 netlist's four-state runs pass 9 of 9 with 0x11 and fail 9 of 9 with 0x01, equivalence with the patched RTL, not with release 2.0's, and the bench patch passes on both releases while the ungated term fails in reset and in IDLE data phases
+   * - DR-26
+     - The +152.7 ps quoted for the ID path is the ``hresetn`` to ``ahb_hrdata`` feedthrough. Two gates, the port load on an x1 spare and 100 um of reach would leave about -57 ps.
+     - minor
+     - The spare goes ahead of the sized port driver, and one AO22 serves (a bit from 0 to 1 needs the inverted data ANDed with the inverted decode, which an AO22 with its second pair tied low gives). The AO22 is taken from the AHB cluster nearest the data and decode drivers.
+     - the ID bit's register path and the feedthrough at SS and FF against release 2.0, in the flow and in the sign-off; the model's AHB out group
+     - passes (run 23, flow extraction): register path at SS +444.4 ps (release 2.0 +488.3), feedthrough +157.1 (+157.4), at FF +771.0 and +247.2 (+793.3 and +247.2); the model's AHB out group +152.7 ps at SS as before; the sign-off's setup and hold figures equal release 2.0's
+   * - DR-27
+     - The four-state reset benches and the model's self-test expected ID 0x4F4301, so the 2.1 netlist would fail both four-state runs while release 2.0 must still pass them.
+     - minor
+     - Their expected ID follows the part and release (``ID_REVISION`` of the four-state scripts, ``+id_revision`` of the benches, ``id_revision`` of the model).
+     - both four-state runs and ``make model`` on releases 2.0 and 2.1, each failing with the other release's ID
+     - passes (run 23): the RTL four-state runs (6 of 6) and the netlist runs (9 of 9) with each release's ID, ``make model`` 18 of 18
+   * - DR-28
+     - The router's incremental pass moves existing nets aside, so a fix routed below M6 could still move M6 and M7 wires, clock wires among them, and a layer limit in the shared ``eco/route_changes.tcl`` would rerun release 2.0's spare stage and break its rebuild.
+     - minor
+     - Release 2.1's own stage (``eco/id_fix.tcl``) gives the rerouted nets M2 to M5 and connects the decode net, whose wire reaches M6, outside the incremental session, so that the router keeps its wire and adds a branch. The shared scripts are unchanged. ``layers`` of the sign-off's ``frozen`` holds M6 to M9 and V6 to V8.
+     - ``frozen`` (``base_layers`` and ``layers``), release 2.0's DEF checksum in the same run, the GDS comparison by layer, and the clock check's figures against release 2.0's
+     - passes (run 23): ``frozen`` 11 of 11 with 4 nets rerouted and no cell added, removed, resized or moved; release 2.0's DEF beb9e32b in the same build; the GDS differs on M1 to M5 and V1 to V4 only; the clock check gives release 2.0's figures (378.9 and 54.1 ps at SS)
 
 Open weaknesses
 ---------------

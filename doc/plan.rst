@@ -598,6 +598,25 @@ ahb            +381.7      50                  all
 
 The west units (request queue, dispatch and the writeback registers) take 24 clusters in the grade, placed by a k-means of their registers wherever these stand, since the grade's placement spreads the writeback registers over the western half of the center band. The counters take two clusters of their own, and the AHB registers two instead of one, since the grade's placement spreads them along the north edge beyond one cluster's reach (run 21). The other regions keep release 1.1's clusters. The east strip and the crossings keep 50 um for all but their few paths under 80 ps (the feed head to output register, ``feed_ready`` to the skid clock gate, and the reset synchronizer into the control crossing), on which a metal-only fix cannot keep the period and a fix must be made in the base layers. ``make grade-check-spares`` holds the west units to 30 um and the others to 50 um.
 
+Release 2.1: the grade's ID
+---------------------------
+
+Release 2.1 sets ID[15:8] of the grade to 0x11 (doc/interface.rst) as a metal-only change on release 2.0's routed database, which make rebuilds from the same commit. Every cell of release 2.0 keeps its master and place, fill and decaps included, and the change uses one spare cell of the AHB unit and metal below M6. The RTL change is ``eco/rtl_1200.patch`` and the bench's is ``eco/tb_1200.patch``, both applied by make to a copy in ``build/eco_1200/src``, so that ``rtl/`` and ``tb/`` stay those of release 2.0.
+
+Only bit 12 changes, from 0 to 1. In release 2.0's netlist ``ahb_hrdata[12]`` is the inverse, through an inverter and the port buffer, of an OR2 whose inputs are the inverted read data and the inverted ``hresetn & phase_read``. The new term must enter ahead of that gating, since ``phase_word`` has no reset (DR-25), so the inverted data is ANDed with the decode that is low on word 0. That is one ``AO22`` spare with its second pair left on the tie net, about 20 ps, where a bit from 1 to 0 would have needed the decode ANDed out in two gates. The decode already exists (the OR4 ``_072168_`` of the address register bits, found by its function by ``eco/word_decode.py``), so no gate is spent on it.
+
+============  =====================================================================================
+stage         work
+============  =====================================================================================
+fix           ``eco/id_fix.tcl``: from the port back through buffers and inverters to the gating OR2, which must be an OR2 behind an odd number of inversions, with the input that carries no ``hresetn`` as the data. The free ``AO22`` of the AHB unit nearest the data and decode drivers takes the data and the decode, and drives the OR2's data input
+check         ``eco/id_check.tcl``: placement, wiring, router markers, unrouted nets, supplies, unconstrained endpoints against release 2.0's, limits, slack, and the ID bit's register path and ``hresetn`` feedthrough at SS and FF
+final         ``flow/final.tcl`` as for the other layouts, then the GDS merge, the SPEF and Liberty of each corner and the hand-off folder
+============  =====================================================================================
+
+The router's incremental pass reroutes every net whose pins change and may move neighbours aside. The decode net runs on M6 as well, so it takes its new pin before the incremental session opens and without a layer range: the router then keeps its wire and adds a branch. The data net, the new net into the OR2 and the cluster's tie net are routed anew on M2 to M5. The sign-off's ``frozen`` check holds ``base_layers``, pins, pin order and outline, and M6 to M9 with V6 to V8, to release 2.0's DEF, and ``make grade-eco-masks`` lists the layers whose shapes differ in the GDS.
+
+Scan ports take 40% of the ``clk`` period in func mode, which is 333 ps at 0.833 ns. Releases 1.1 and 2.0 were built and signed off with 380 ps, 40% of 0.952 ns, and their layouts must rebuild bit for bit, so ``constraints/func.sdc`` keeps 380 ps and release 2.1 reads a copy with 333 ps that make writes (``build/lillebaelt_oc_1200_eco/constraints/func.sdc``). The value carries no data path, because scan ports carry no data while ``scan_en`` is low, and it keeps the chain ends constrained. The chains that end in the north-east corner (0 to 4) reach the scan pins at x = 45 to 60 um through 8 or 9 repair buffers and about 550 um of wire around the north band macros, so at 380 ps the worst scan output keeps +13.5 ps flat and reads -5.5 ps on release 2.0's SS model, which cannot hold the clock reconvergence credit (run 22). A metal-only change cannot shorten these paths.
+
 Runs
 ----
 

@@ -89,10 +89,14 @@ Every target builds the 1.05 GHz part by default (`PART=lillebaelt_oc`, in `buil
 | `make check-clock`, `check-bank-slack`, `check-utilization`, `check-vt` | the project's checks of clock insertion and skew, bank slack (with `RUN_NAME`, the run that the table names), utilization and Vt mix on the final DEF |
 | `make eco` | release 1.1: the ECO stages on the release 1.0 database, GDS and views in `build/lillebaelt_oc_eco/` |
 | `make eco-handoff`, `eco-check-views` | the release 1.1 hand-off views, and their read-back |
-| `make bench-late` | the crossing tests with late-resolving synchronizers on the RTL at the part's clock, and the two races on the release 1.0 RTL, which must fail |
+| `make grade-eco`, `grade-eco-handoff`, `grade-eco-check-views` | release 2.1: the ID fix on the release 2.0 database, its GDS and views in `build/lillebaelt_oc_1200_eco/`, the hand-off and its read-back |
+| `make grade-eco-masks` | the layers whose shapes differ between the GDS of releases 2.0 and 2.1, with M6 to M9 held, after a comparison with release 1.1's GDS that must fail |
+| `make grade-check-path-classes CHECK_SPEF=FILE` | the worst path of each class of the plan's budget table at 0.833 ns |
+| `make bench-late` | the crossing tests with late-resolving synchronizers on the RTL at the part's clock, and the two races on the release 1.0 RTL, which must fail; for the grade also the patched bench of release 2.1 on the RTL of releases 2.0 and 2.1, the DR-24 test at `clk` 3.3 ns, and a fabric reset under the minimum, the other release's ID and an ungated word-0 term, which must fail |
 | `make check-spares` | every unit within reach of a spare of each kind (50 um, for the grade's west units 30 um), after three planted faults |
-| `make eco-equivalence` | equivalence of the ECO's netlist and the 1.1 RTL |
+| `make eco-equivalence` | equivalence of the ECO's netlist and the 1.1 RTL, or for the grade of release 2.1's netlist and the patched RTL, which must differ from release 2.0's |
 | `make signoff` | the whole sign-off of a clean build, then the project's own checks, on release 1.1's ECO layout or, as `make grade-signoff`, on the grade's layout |
+| `make grade-eco-signoff` | the whole sign-off of release 2.1 (`signoff/lillebaelt_oc_1200_eco.toml`), then the project's own checks on its layout |
 | `make picture` | redraws `doc/floorplan.png`, `doc/layout.png` and `flow/place.png`, and for the grade `doc/layout_1200.png` |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, then both parts side by side. For the 1.05 GHz part: the sign-off's lock, design, bench, coverage and mutants checks, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that `tb/pending` does not list), the equivalence proof of the final netlist with its planted fault, the ECO stages of release 1.1 with their routed-design check, the proof of the ECO's netlist against the RTL, `make bench-late`, `make check-spares`, the four-state reset simulation of the RTL and the sign-off's `frozen` check. For the grade: the same sign-off checks of the bench at 0.833 ns, its full flow through detailed routing with the same checks, equivalence, the spare cells and `make bench-late` at 0.833 ns, and then its `frozen` check against the release 1.1 layout. The whole sign-off (`make signoff`, `make grade-signoff`) runs outside CI.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, then both parts side by side. For the 1.05 GHz part: the sign-off's lock, design, bench, coverage and mutants checks, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that `tb/pending` does not list), the equivalence proof of the final netlist with its planted fault, the ECO stages of release 1.1 with their routed-design check, the proof of the ECO's netlist against the RTL, `make bench-late`, `make check-spares`, the four-state reset simulation of the RTL and the sign-off's `frozen` check. For the grade: the same sign-off checks of the bench at 0.833 ns, its full flow through detailed routing with the same checks, equivalence, the spare cells and `make bench-late` at 0.833 ns, and then its `frozen` check against the release 1.1 layout. Last come release 2.1's ECO stages on the grade's layout, its routed-design check, the proofs against the patched RTL and against release 2.0's, and its `frozen` check against release 2.0. The whole sign-off (`make signoff`, `make grade-signoff`, `make grade-eco-signoff`) runs outside CI.
