@@ -135,4 +135,4 @@ eco-checks: $(ECO_BUILD)/9_final.def $(ECO_BUILD)/1_floorplan.def $(ECO_BUILD)/s
 	  --work $(ECO_BUILD)/scan_shift --threads $(THREADS)
 	ID_REVISION=0x11 bash tools/reset_four_state.sh $(ECO_DIR) $(ECO_SRC)/rtl
 	ID_REVISION=0x11 bash tools/reset_four_state_netlist.sh $(ECO_BUILD)/views/$(DESIGN).v $(ECO_BUILD)/reset_four_state_netlist
-	$(MAKE) PART=$(PART) check-eco-route check-eco-spares eco-masks bench-late eco-equivalence $(BUILD_DIR)/checks/id_paths.tsv
+	$(MAKE) PART=$(PART) check-eco-route check-eco-spares eco-masks bench-late eco-equivalence eco-check-views $(BUILD_DIR)/checks/id_paths.tsv
