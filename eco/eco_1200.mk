@@ -71,6 +71,9 @@ $(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/9_final.sha256
 	$(call run_logged,$(ECO_ENV) $(PNR_RUN) flow/final.tcl,$(ECO_BUILD)/9_final.log)
 
 # the chains and the floorplan are those of release 2.0
+$(BUILD_DIR)/1_floorplan.def: $(BUILD_DIR)/1_floorplan.odb
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
 $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/1_floorplan.def: $(ECO_BUILD)/%: $(BUILD_DIR)/%
 	@mkdir -p $(ECO_BUILD)
 	cp $< $@
