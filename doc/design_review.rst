@@ -197,25 +197,25 @@ Release 2.1 gives the grade an ID of its own (0x11 in ID[15:8]) by a metal-only 
      - serious
      - The word-0 term enters the data input of the cell that applies ``hresetn & phase_read`` (the OR2 ahead of the port's inverter and buffer), so the gating covers it. The port drivers stay.
      - four-state reset runs of the 2.1 netlist from an unknown start; equivalence of the ECO's netlist with the patched RTL; the bench patch's reads of every register in the first ``hclk`` cycle after ``hresetn`` rises and its checks of ``ahb_hrdata`` = 0 in reset, IDLE and write data phases, with an ungated word-0 term that must fail
-     - passes (run 23): the 2.1 netlist's four-state runs pass 9 of 9 with 0x11 and fail 9 of 9 with 0x01, equivalence with the patched RTL, not with release 2.0's, and the bench patch passes on both releases while the ungated term fails in reset and in IDLE data phases
+     - passes (runs 23 and 24): the 2.1 netlist's four-state runs pass 9 of 9 with 0x11 and fail 9 of 9 with 0x01, equivalence with the patched RTL, not with release 2.0's, and the bench patch passes on both releases while the ungated term fails in reset and in IDLE data phases
    * - DR-26
      - The +152.7 ps quoted for the ID path is the ``hresetn`` to ``ahb_hrdata`` feedthrough. Two gates, the port load on an x1 spare and 100 um of reach would leave about -57 ps.
      - minor
      - The spare goes ahead of the sized port driver, and one AO22 serves (a bit from 0 to 1 needs the inverted data ANDed with the inverted decode, which an AO22 with its second pair tied low gives). The AO22 is taken from the AHB cluster nearest the data and decode drivers.
      - the ID bit's register path and the feedthrough at SS and FF against release 2.0, in the flow and in the sign-off; the model's AHB out group
-     - passes (run 23, flow extraction): register path at SS +444.4 ps (release 2.0 +488.3), feedthrough +157.1 (+157.4), at FF +771.0 and +247.2 (+793.3 and +247.2); the model's AHB out group +152.7 ps at SS as before; the sign-off's setup and hold figures equal release 2.0's
+     - passes (runs 23 and 24, flow extraction): register path at SS +444.4 ps (release 2.0 +488.3), feedthrough +157.1 (+157.4), at FF +771.0 and +247.2 (+793.3 and +247.2); the model's AHB out group +152.7 ps at SS as before; the sign-off's setup and hold figures equal release 2.0's
    * - DR-27
      - The four-state reset benches and the model's self-test expected ID 0x4F4301, so the 2.1 netlist would fail both four-state runs while release 2.0 must still pass them.
      - minor
      - Their expected ID follows the part and release (``ID_REVISION`` of the four-state scripts, ``+id_revision`` of the benches, ``id_revision`` of the model).
      - both four-state runs and ``make model`` on releases 2.0 and 2.1, each failing with the other release's ID
-     - passes (run 23): the RTL four-state runs (6 of 6) and the netlist runs (9 of 9) with each release's ID, ``make model`` 18 of 18
+     - passes (runs 23 and 24): the RTL four-state runs (6 of 6) and the netlist runs (9 of 9) with each release's ID, ``make model`` 18 of 18
    * - DR-28
      - The router's incremental pass moves existing nets aside, so a fix routed below M6 could still move M6 and M7 wires, clock wires among them, and a layer limit in the shared ``eco/route_changes.tcl`` would rerun release 2.0's spare stage and break its rebuild.
      - minor
      - Release 2.1's own stage (``eco/id_fix.tcl``) gives the rerouted nets M2 to M5 and connects the decode net, whose wire reaches M6, outside the incremental session, so that the router keeps its wire and adds a branch. The shared scripts are unchanged. ``layers`` of the sign-off's ``frozen`` holds M6 to M9 and V6 to V8.
      - ``frozen`` (``base_layers`` and ``layers``), release 2.0's DEF checksum in the same run, the GDS comparison by layer, and the clock check's figures against release 2.0's
-     - passes (run 23): ``frozen`` 11 of 11 with 4 nets rerouted and no cell added, removed, resized or moved; release 2.0's DEF beb9e32b in the same build; the GDS differs on M1 to M5 and V1 to V4 only; the clock check gives release 2.0's figures (378.9 and 54.1 ps at SS)
+     - passes (runs 23 and 24): ``frozen`` 11 of 11 with 4 nets rerouted and no cell added, removed, resized or moved; release 2.0's DEF beb9e32b in the same build; the GDS differs on M1 to M5 and V1 to V4 only; the clock check gives release 2.0's figures (378.9 and 54.1 ps at SS)
 
 Open weaknesses
 ---------------

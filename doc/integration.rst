@@ -1,7 +1,55 @@
 Lillebaelt-OC integration notes
 ===============================
 
-Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM, in two parts with the same pins: the 1.05 GHz part (release 1.1) and the 1.2 GHz grade ``lillebaelt_oc_1200`` (release 2.0). Either runs on the SM's main clock and on the 500 MHz fabric clock for its AHB-Lite registers. Its outline is 360.3 by 320.5 um, with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
+Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM, in two parts with the same pins: the 1.05 GHz part (release 1.1) and the 1.2 GHz grade ``lillebaelt_oc_1200`` (release 2.1, a metal-only revision of release 2.0). Either runs on the SM's main clock and on the 500 MHz fabric clock for its AHB-Lite registers. Its outline is 360.3 by 320.5 um, with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
+
+Release 2.1: the grade's ID
+---------------------------
+
+Release 2.1 is a metal-only revision of the grade. ID[15:8] reads 0x11 (part 1, revision 1) where release 2.0 reads 0x01, so that software and the test program can tell the grade from the 1.05 GHz part (doc/interface.rst, AHB-Lite registers). Every cell of release 2.0 keeps its master and place, fill and decaps included, and one spare ``AO22`` of the AHB unit with four rerouted nets makes the change (doc/plan.rst, Release 2.1). The views are built by ``make grade-eco-handoff`` into ``build/lillebaelt_oc_1200_eco/handoff/`` and read back by ``make grade-eco-check-views``.
+
+What the integration sees:
+
+- At the ports and registers only the ID changes. ``ahb_hrdata[12]`` reads 1 in the data phase of an ID read and 0 in reset and in every other data phase, as the other bits do. The function is otherwise that of release 2.0, and ``hresetn`` keeps its minimum of 4 ``clk`` and 2 ``hclk`` cycles.
+- The LEF abstract is byte for byte that of release 2.0 (and so of release 1.1): ``cmp`` of the two LEF files of runs 23 and 24 found no difference. Pins, pin order, outline, the M9 supply straps and the blockages are unchanged.
+- The masks that change are M1 to M5 and V1 to V4, from a comparison of the two GDS files by layer (``make grade-eco-masks``, runs 23 and 24). Base layers, M6 to M9 and V5 to V8 are unchanged, which the sign-off's ``frozen`` check holds as well (``base_layers``, and ``layers`` for M6 to M9 and V6 to V8).
+
+  ======  ===========================  ======  ===========================
+  layer   shapes changed, run 24       layer   shapes changed, run 24
+  ======  ===========================  ======  ===========================
+  M1      23 (via landings)            V1      23
+  M2      136                          V2      45
+  M3      103                          V3      12
+  M4      26                           V4      4
+  M5      6                            others  0
+  ======  ===========================  ======  ===========================
+
+- The constraints of release 2.1 hold the scan ports to 333 ps in func mode, 40% of the 0.833 ns period, where release 2.0's hold them to 380 ps. The scan ports carry no data while ``scan_en`` is low, so the budget only keeps the chain ends constrained, and the top may take either. At 380 ps release 2.0's SS model reads -5.5 ps on ``scan_out`` (+13.5 ps flat with the clock reconvergence credit that a model cannot hold), from chains that end in the north-east corner and reach the scan pins through about 550 um of wire and 8 to 9 repair buffers. At 333 ps release 2.1's model reads +41.5 ps. The handoff's ``func.sdc`` is release 2.1's copy, and ``shift.sdc`` is unchanged.
+- Port group slack of the timing models (runs 23 and 24) against release 2.0's (run 22), in ps. The models are alike in every arc, so only the scan groups move, by the 47 ps of their new budget.
+
+  ===============  =======  ========  =======  ========  =======  ========
+  setup            SS                 TT                 FF
+  ---------------  -----------------  -----------------  -----------------
+  port group       2.0      2.1       2.0      2.1       2.0      2.1
+  ===============  =======  ========  =======  ========  =======  ========
+  request in       16.8     16.8      130.4    130.4     192.9    192.9
+  request out      31.8     31.8      120.8    120.8     172.1    172.1
+  writeback in     27.5     27.5      134.3    134.3     191.0    191.0
+  writeback out    17.4     17.4      96.6     96.6      142.9    142.9
+  feed in          17.3     17.3      88.3     88.3      128.7    128.7
+  feed out         65.7     65.7      134.5    134.5     177.6    177.6
+  AHB in           809.1    809.1     915.8    915.8     973.6    973.6
+  AHB out          152.7    152.7     215.0    215.0     246.9    246.9
+  scan in          24.5     71.5      118.7    165.7     174.2    221.2
+  scan out         -5.5     41.5      92.7     139.7     150.1    197.1
+  reset in         152.7    152.7     215.0    215.0     246.9    246.9
+  ===============  =======  ========  =======  ========  =======  ========
+
+  Hold slack is the same in every group and corner as in release 2.0 (worst 10.3 ps on the feed outputs at FF).
+
+- The ID bit's own paths, timed flat with the flow's extraction (runs 23 and 24, ``id_paths.tsv``): from the address register to ``ahb_hrdata[12]`` +444.4 ps at SS and +771.0 ps at FF for setup (release 2.0: +488.3 and +793.3), and the ``hresetn`` feedthrough +157.1 and +247.2 ps (+157.4 and +247.2). The AHB out group stays set by the feedthrough.
+- Clock insertion and skew are release 2.0's: the clock tables of the two hand-offs are alike, and the project's clock check reads 378.9 ps of ``clk`` insertion and 54.1, 50.1 and 50.3 ps of skew at SS, TT and FF, and 351.1 ps of ``hclk`` insertion at SS. Power at TT is 346.0 mW and the static IR drop 2.37% on VSS, as in release 2.0 (sign-off, runs 23 and 24).
+- The integration must take again the routed database, DEF, GDS, netlists, SPEF, the ``func.sdc`` of the hand-off and the Liberty models. In the models the clock-to-output arc of ``ahb_hrdata[12]`` is up to 44.6 ps longer at SS, that of ``ahb_hrdata[16]``, whose read data shares the word-0 decode, up to 16.6 ps, three more pins move by 0.4 to 3.1 ps and 215 others by at most 0.1 ps (runs 23 and 24 against run 22). The LEF, the clock tables, ``shift.sdc`` and the scan chain listing are unchanged (``cmp``), and the top's floorplan, grid and clock balancing need no change.
 
 Release 2.0: the 1.2 GHz grade
 ------------------------------

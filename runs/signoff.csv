@@ -53,3 +53,30 @@ lillebaelt_oc_1200,setup_slack_ns,0.017247
 lillebaelt_oc_1200,synth_cells,58858
 lillebaelt_oc_1200,timed_endpoints,80838
 lillebaelt_oc_1200,wire_length_um,2.9696e+06
+lillebaelt_oc_1200_eco,bench_feed_gbps,2765.9
+lillebaelt_oc_1200_eco,bench_latency_element_bank_0_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_element_bank_1_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_element_bank_2_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_element_bank_3_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_element_bank_4_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_element_bank_5_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_element_bank_6_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_element_bank_7_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_max_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_scale_bank_0_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_scale_bank_1_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_scale_bank_2_cycles,4
+lillebaelt_oc_1200_eco,bench_latency_scale_bank_3_cycles,4
+lillebaelt_oc_1200_eco,cell_area_um2,14099
+lillebaelt_oc_1200_eco,core_area_um2,112563
+lillebaelt_oc_1200_eco,die_area_um2,115486
+lillebaelt_oc_1200_eco,excepted_endpoints,869
+lillebaelt_oc_1200_eco,exceptions,11
+lillebaelt_oc_1200_eco,hold_slack_ns,0.01272
+lillebaelt_oc_1200_eco,max_delays_ns,2.499
+lillebaelt_oc_1200_eco,period_ns,0.833
+lillebaelt_oc_1200_eco,power_mw,345.979
+lillebaelt_oc_1200_eco,setup_slack_ns,0.017247
+lillebaelt_oc_1200_eco,synth_cells,58894
+lillebaelt_oc_1200_eco,timed_endpoints,80838
+lillebaelt_oc_1200_eco,wire_length_um,2.96962e+06
