@@ -1,4 +1,4 @@
-# ID[15:8] that the part and release read, from ID_REVISION (0x11 or 17; 0x01 if unset), as a decimal byte
+# ID[15:8] that the part and release read, from ID_REVISION (0x02, 0x11 or 17; 0x01 if unset), as a decimal byte
 id_revision() {
     local revision=${ID_REVISION:-0x01}
     if [[ $revision =~ ^0[xX][0-9a-fA-F]{1,2}$ ]]; then
