@@ -43,8 +43,30 @@ STAGE_ENV_grt := CLOCK_LATE_WINDOW_PS=20 CLOCK_LATE_LEVELS=5
 # the sign-off reads 0.85 to 0.92 of this at TT, so 64 keeps them under its 60 ps (runs 16, 17
 # and 19). The scan inputs get buffers at their pins for the timing models (run 19)
 STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=64 SCAN_PORT_BUFFERS=1
+else ifeq ($(PART),lillebaelt_oc_lp)
+CLK_PERIOD_PS := 952
+CLK_PERIOD_NS := 0.952
+RTL_FILES := $(SOURCE_FILES)
+RTL_READY :=
+# release 1.2, the power recovery of the 1.05 GHz part: a clock gate at each macro, the writeback word
+# loaded only when a writeback is taken, and ID revision 0x02 (rtl/oc_sram_64x256.sv, rtl/oc_writeback.sv)
+RTL_DEFINES := OC_LOW_POWER
+# the grade's flow settings at the 1.05 GHz part's period: the outline of release 1.1, the scan enable
+# tree timed free in repair, hclk balanced to clk, spare cells placed by the flow with the reach of
+# release 1.1's plan, and the clock and port settings that kept the grade's insertion under 380 ps
+PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_BALANCE=1 SPARE_CELLS=1
+SPARE_ENV :=
+SPARE_REACH :=
+STAGE_ENV_cts := CTS_SINK_CLUSTER_SIZE=24
+STAGE_ENV_grt := CLOCK_LATE_WINDOW_PS=20 CLOCK_LATE_LEVELS=5
+STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=64 SCAN_PORT_BUFFERS=1
+# the macro clock gates are sized and placed at the end of the floorplan stage
+STAGE_SCRIPT_floorplan := lp/floorplan.tcl
+# ID[15:8] of release 1.2, for the benches and the four-state runs
+ID_REVISION := 0x02
+export ID_REVISION
 else
-$(error PART is lillebaelt_oc or lillebaelt_oc_1200)
+$(error PART is lillebaelt_oc, lillebaelt_oc_1200 or lillebaelt_oc_lp)
 endif
 
 SDC_FILE := constraints/func.sdc
@@ -56,6 +78,9 @@ export FLOW_HOME PLATFORM_DIR THREADS CLK_PERIOD_PS RTL_DEFINES
 
 grade-%:
 	$(MAKE) PART=lillebaelt_oc_1200 $*
+
+lp-%:
+	$(MAKE) PART=lillebaelt_oc_lp $*
 
 .PHONY: release-1.1-layout part-ci part-checks check-spares bench-late check-frozen check-path-classes
 .PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views handoff check-views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state reset-four-state-netlist equivalence equivalence-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
@@ -116,7 +141,8 @@ build/count_%/inputs.sha256: $(RTL_READY) FORCE
 build/count_%/$(DESIGN).v: build/count_%/inputs.sha256
 	$(call synthesis,$*)
 
-# layout stages, each a script of flow/ run from the repository root
+# layout stages, each a script of flow/ run from the repository root, or a part's own script
+# (STAGE_SCRIPT_stage) that runs the one of flow/ and adds its steps
 FLOW_STAGES := floorplan pdn place scan_stitch cts grt route eco_shift eco final
 FLOW_OWN := $(FLOW_STAGES:%=flow/%.tcl) flow/views.tcl flow/picture.tcl
 FLOW_SHARED = $(filter-out $(FLOW_OWN),$(wildcard flow/*.tcl))
@@ -124,11 +150,11 @@ FLOW_ENV := DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
 define flow_stage
 $(BUILD_DIR)/$(2).sha256: $(3) FORCE
-	$$(call stamp,$(3) $(SDC_FILES) flow/$(1).tcl $$(FLOW_SHARED),$$(PNR_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(PART_ENV) $(STAGE_ENV_$(1)))
+	$$(call stamp,$(3) $(SDC_FILES) flow/$(1).tcl $(STAGE_SCRIPT_$(1)) $$(FLOW_SHARED),$$(PNR_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(PART_ENV) $(STAGE_ENV_$(1)))
 
 $(BUILD_DIR)/$(2).odb: $(BUILD_DIR)/$(2).sha256
 	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing"; exit 1; }
-	$$(call run_logged,$(FLOW_ENV) $(STAGE_ENV_$(1)) $$(PNR_RUN) flow/$(1).tcl,$(BUILD_DIR)/$(2).log)
+	$$(call run_logged,$(FLOW_ENV) $(STAGE_ENV_$(1)) $$(PNR_RUN) $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl),$(BUILD_DIR)/$(2).log)
 
 $(1): $(BUILD_DIR)/$(2).odb
 endef
@@ -242,8 +268,10 @@ PYTHON := python3
 
 ifeq ($(PART),lillebaelt_oc)
 include eco/eco.mk
-else
+else ifeq ($(PART),lillebaelt_oc_1200)
 include eco/eco_1200.mk
+else
+include lp/lp.mk
 endif
 
 tools-check:
@@ -264,24 +292,25 @@ early: $(BUILD_DIR)/3_place.def
 BENCH_LATE := bash tools/bench_late.sh -b .
 BENCH_LATE_DIR := build/bench_late_$(PART)
 
-# the grade's releases also run the locked bench with eco/tb_1200.patch, at the part's clock and at a clk of
-# 3.3 ns for the fabric resets of DR-24: release 2.0 on rtl/ reads ID revision 0x01, release 2.1 (rtl/ with
+# release 2.1's bench change is folded into tb/, and every hunk of its patch must be found there
+tb_holds_patch = patch -s -R --dry-run -p1 -d $(1) < eco/tb_1200.patch || { echo "$(1)/tb does not hold eco/tb_1200.patch"; exit 1; }
+
+# the grade's releases also run the locked bench at the part's clock and at a clk of 3.3 ns for the
+# fabric resets of DR-24: release 2.0 on rtl/ reads ID revision 0x01, release 2.1 (rtl/ with
 # eco/rtl_1200.patch) reads 0x11. A fabric reset of 10 ns, under 4 clk cycles, must lose a CTRL copy, and the
 # other release's ID and a word-0 term outside the read gating (DR-25) must fail
-BENCH_PATCHED_SRC := $(BENCH_LATE_DIR)/bench_patched_src
 RELEASE_21_SRC := $(BENCH_LATE_DIR)/release_2.1_src
 ID_UNGATED_SRC := $(BENCH_LATE_DIR)/id_ungated_src
-BENCH_PATCHED := bash tools/bench_late.sh -b $(BENCH_PATCHED_SRC)
 
 # $(1) the release, $(2) its rtl, $(3) its ID revision
 define bench_late_release
-	$(BENCH_PATCHED) -j 4 -r $(2) -a '+period_ns=$(CLK_PERIOD_NS) +id_revision=$(3)' -l tests/cases/bench_late_1200.list \
+	$(BENCH_LATE) -j 4 -r $(2) -a '+period_ns=$(CLK_PERIOD_NS) +id_revision=$(3)' -l tests/cases/bench_late_1200.list \
 	  -o $(BENCH_LATE_DIR)/release_$(1) > $(BENCH_LATE_DIR)/release_$(1).txt || { cat $(BENCH_LATE_DIR)/release_$(1).txt; exit 1; }
 	@tail -1 $(BENCH_LATE_DIR)/release_$(1).txt
-	$(BENCH_PATCHED) -j 4 -r $(2) -a '+period_ns=3.3 +id_revision=$(3)' -l tests/cases/bench_late_1200_slow.list \
+	$(BENCH_LATE) -j 4 -r $(2) -a '+period_ns=3.3 +id_revision=$(3)' -l tests/cases/bench_late_1200_slow.list \
 	  -o $(BENCH_LATE_DIR)/release_$(1)_slow > $(BENCH_LATE_DIR)/release_$(1)_slow.txt || { cat $(BENCH_LATE_DIR)/release_$(1)_slow.txt; exit 1; }
 	@tail -1 $(BENCH_LATE_DIR)/release_$(1)_slow.txt
-	$(BENCH_PATCHED) -j 4 -r $(2) -a '+period_ns=3.3 +id_revision=$(3) +fabric_reset_ns=10' -l tests/cases/bench_late_1200_slow.list \
+	$(BENCH_LATE) -j 4 -r $(2) -a '+period_ns=3.3 +id_revision=$(3) +fabric_reset_ns=10' -l tests/cases/bench_late_1200_slow.list \
 	  -o $(BENCH_LATE_DIR)/release_$(1)_short > $(BENCH_LATE_DIR)/release_$(1)_short.txt; test $$? -eq 1
 	grep -q '^FAIL .*seed=5,late_sync=50,.* stale acknowledge' $(BENCH_LATE_DIR)/release_$(1)_short.txt
 	grep -q '^FAIL .*seed=12,late_sync=50,.* stale acknowledge' $(BENCH_LATE_DIR)/release_$(1)_short.txt
@@ -294,7 +323,8 @@ bench-late:
 	cp -r rtl $(BENCH_LATE_DIR)/release_1.0_src/
 	patch -s -R -p1 -d $(BENCH_LATE_DIR)/release_1.0_src < eco/rtl.patch
 	$(BENCH_LATE) --self-test -r rtl -o $(BENCH_LATE_DIR)/self
-	$(BENCH_LATE) -j 4 -r rtl -a +period_ns=$(CLK_PERIOD_NS) -l tests/cases/bench_late.list -o $(BENCH_LATE_DIR)/rtl \
+	$(BENCH_LATE) -j 4 -r rtl -a '+period_ns=$(CLK_PERIOD_NS)$(if $(ID_REVISION), +id_revision=$(ID_REVISION))' \
+	  -l tests/cases/bench_late.list -o $(BENCH_LATE_DIR)/rtl \
 	  > $(BENCH_LATE_DIR)/rtl.txt || { cat $(BENCH_LATE_DIR)/rtl.txt; exit 1; }
 	@tail -1 $(BENCH_LATE_DIR)/rtl.txt
 	$(BENCH_LATE) -j 2 -r $(BENCH_LATE_DIR)/release_1.0_src/rtl -l tests/cases/bench_late_races.list -o $(BENCH_LATE_DIR)/release_1.0 \
@@ -303,27 +333,32 @@ bench-late:
 	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(BENCH_LATE_DIR)/release_1.0.txt
 	@echo "bench late: release 1.0 shows both races, and the rtl at $(CLK_PERIOD_PS) ps is counted above"
 ifeq ($(PART),lillebaelt_oc_1200)
-	rm -rf $(BENCH_PATCHED_SRC) $(RELEASE_21_SRC) $(ID_UNGATED_SRC)
-	mkdir -p $(BENCH_PATCHED_SRC) $(RELEASE_21_SRC) $(ID_UNGATED_SRC)
-	cp -r tb $(BENCH_PATCHED_SRC)/
-	patch -s -p1 -d $(BENCH_PATCHED_SRC) < eco/tb_1200.patch
+	$(call tb_holds_patch,.)
+	rm -rf $(RELEASE_21_SRC) $(ID_UNGATED_SRC)
+	mkdir -p $(RELEASE_21_SRC) $(ID_UNGATED_SRC)
 	cp -r rtl $(RELEASE_21_SRC)/
 	patch -s -p1 -d $(RELEASE_21_SRC) < eco/rtl_1200.patch
 	cp -r rtl $(ID_UNGATED_SRC)/
 	patch -s -p1 -d $(ID_UNGATED_SRC) < tests/cases/bench_late_id_ungated.patch
 	$(call bench_late_release,2.0,rtl,0x01)
 	$(call bench_late_release,2.1,$(RELEASE_21_SRC)/rtl,0x11)
-	$(BENCH_PATCHED) -r $(RELEASE_21_SRC)/rtl -o $(BENCH_LATE_DIR)/release_2.1_id_01 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x01' \
+	$(BENCH_LATE) -r $(RELEASE_21_SRC)/rtl -o $(BENCH_LATE_DIR)/release_2.1_id_01 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x01' \
 	  > $(BENCH_LATE_DIR)/release_2.1_id_01.txt; test $$? -eq 1
 	grep -q '^FAIL .*read of 0x000 returned 0x4f4311' $(BENCH_LATE_DIR)/release_2.1_id_01.txt
-	$(BENCH_PATCHED) -r rtl -o $(BENCH_LATE_DIR)/release_2.0_id_11 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x11' \
+	$(BENCH_LATE) -r rtl -o $(BENCH_LATE_DIR)/release_2.0_id_11 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x11' \
 	  > $(BENCH_LATE_DIR)/release_2.0_id_11.txt; test $$? -eq 1
 	grep -q '^FAIL .*read of 0x000 returned 0x4f4301' $(BENCH_LATE_DIR)/release_2.0_id_11.txt
-	$(BENCH_PATCHED) -r $(ID_UNGATED_SRC)/rtl -o $(BENCH_LATE_DIR)/id_ungated \
+	$(BENCH_LATE) -r $(ID_UNGATED_SRC)/rtl -o $(BENCH_LATE_DIR)/id_ungated \
 	  '+test=reset_fabric +seed=1 +late_sync=50 +period_ns=$(CLK_PERIOD_NS) +id_revision=0x11' > $(BENCH_LATE_DIR)/id_ungated.txt; test $$? -eq 1
 	grep -q '^MISS .*ahb_hrdata 0x00001000 while hresetn is low' $(BENCH_LATE_DIR)/id_ungated/*.log
 	grep -q '^MISS .*ahb_hrdata 0x00001000 in the data phase of an IDLE transfer to 0x00[0-3]' $(BENCH_LATE_DIR)/id_ungated/*.log
-	@echo "bench late: releases 2.0 and 2.1 pass the patched bench, and the short fabric reset, the other ID and the ungated word 0 fail as they must"
+	@echo "bench late: releases 2.0 and 2.1 pass the bench, and the short fabric reset, the other ID and the ungated word 0 fail as they must"
+endif
+ifeq ($(PART),lillebaelt_oc_lp)
+	$(BENCH_LATE) -r rtl -o $(BENCH_LATE_DIR)/release_1.2_id_01 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x01' \
+	  > $(BENCH_LATE_DIR)/release_1.2_id_01.txt; test $$? -eq 1
+	grep -q '^FAIL .*read of 0x000 returned 0x4f4302' $(BENCH_LATE_DIR)/release_1.2_id_01.txt
+	@echo "bench late: release 1.2 reads ID revision 0x02, and the bench that expects 0x01 fails on it"
 endif
 
 # the layout that the grade is held to by the frozen check
@@ -450,10 +485,10 @@ part-checks: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/
 	  --work $(BUILD_DIR)/scan_shift_final --threads $(THREADS)
 	bash tools/reset_four_state.sh $(BUILD_DIR) rtl
 	bash tools/reset_four_state_netlist.sh $(BUILD_DIR)/views/$(DESIGN).v $(BUILD_DIR)/reset_four_state_netlist
-	$(MAKE) PART=$(PART) check-spares bench-late equivalence
+	$(MAKE) PART=$(PART) check-spares bench-late equivalence $(PART_CHECKS)
 
 part-ci: bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
-	check-route equivalence equivalence-fault check-spares bench-late
+	check-route equivalence equivalence-fault check-spares bench-late $(PART_CI)
 
 check-frozen: release-1.1-layout $(BUILD_DIR)/9_final.def
 	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff_frozen_$(PART)
@@ -466,14 +501,25 @@ check-spares: $(SPARE_DEF)
 	bash tests/cases/spare_cells_faults.sh $(SPARE_DEF) $(dir $(SPARE_DEF))checks/spare_faults
 	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF) $(SPARE_REACH)
 
-# both parts side by side, each on its own build folder, then the grade's frozen check against
-# the release 1.1 layout that the first one built, and release 2.1's ECO on the grade's layout
+# the three layouts side by side, each on its own build folder, release 2.1's ECO after the grade's,
+# then the frozen checks of the grade and of release 1.2 against the release 1.1 layout, and the DEF
+# checksums of the released layouts
 ci: model
-	$(MAKE) -j2 ci-lillebaelt_oc ci-lillebaelt_oc_1200
-	$(MAKE) PART=lillebaelt_oc_1200 check-frozen eco-ci
+	$(MAKE) -j3 ci-lillebaelt_oc ci-lillebaelt_oc_1200 ci-lillebaelt_oc_lp
+	$(MAKE) PART=lillebaelt_oc_1200 check-frozen
+	$(MAKE) PART=lillebaelt_oc_lp check-frozen
+	$(MAKE) check-released-defs
 
 ci-%:
 	$(MAKE) PART=$* part-ci
+
+ci-lillebaelt_oc_1200:
+	$(MAKE) PART=lillebaelt_oc_1200 part-ci
+	$(MAKE) PART=lillebaelt_oc_1200 eco-ci
+
+# the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against the checksums of their runs of record
+check-released-defs:
+	cd build && md5sum -c ../runs/released_defs.md5
 
 
 clean:

@@ -1,5 +1,6 @@
 # release 2.1: the grade's own ID, set by spare cells and metal on the routed database of release 2.0.
-# The rtl and bench of release 2.1 are copies of rtl/ and tb/ with the patches of eco/.
+# The rtl of release 2.1 is a copy of rtl/ with eco/rtl_1200.patch. Its bench change, eco/tb_1200.patch,
+# is folded into tb/, the locked bench of record, and stays as the record of that change.
 ECO_DIR := build/eco_1200
 ECO_BUILD := build/$(PART)_eco
 ECO_SRC := $(ECO_DIR)/src
@@ -23,7 +24,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	cp -r rtl tb $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl_1200.patch
-	patch -s -p1 -d $(ECO_SRC) < eco/tb_1200.patch
+	$(call tb_holds_patch,$(ECO_SRC))
 	touch $@
 
 # the scan ports take 40% of the grade's own clk period in func mode from release 2.1 on, where

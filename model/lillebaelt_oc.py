@@ -28,10 +28,11 @@ SCALE_COUNTER_OFFSET = 0x060
 SETS_OFFSET = 0x070
 ID_PREFIX = 0x4F43
 
-# ID[15:8] of each part and release: release 2.1 reads part 1, revision 1
+# ID[15:8] of each part and release: release 1.2 reads part 0, revision 2, and release 2.1 part 1, revision 1
 ID_REVISIONS = {
     ('lillebaelt_oc', '1.0'): 0x01,
     ('lillebaelt_oc', '1.1'): 0x01,
+    ('lillebaelt_oc_lp', '1.2'): 0x02,
     ('lillebaelt_oc_1200', '2.0'): 0x01,
     ('lillebaelt_oc_1200', '2.1'): 0x11,
 }

@@ -459,6 +459,7 @@ def id_follows_part_and_release():
     expected = {
         ('lillebaelt_oc', '1.0'): 0x4F430100,
         ('lillebaelt_oc', '1.1'): 0x4F430100,
+        ('lillebaelt_oc_lp', '1.2'): 0x4F430200,
         ('lillebaelt_oc_1200', '2.0'): 0x4F430100,
         ('lillebaelt_oc_1200', '2.1'): 0x4F431100,
     }
@@ -471,6 +472,7 @@ def id_follows_part_and_release():
             idle(model, 12)
             equal(model.read(0x003), word | count, f'ID of {release[0]} release {release[1]} after a write')
     equal(LillebaeltOC(3, id_revision=0x11).read(0x000), 0x4F431103, 'ID with revision 0x11')
+    equal(LillebaeltOC(2, id_revision=0x02).read(0x000), 0x4F430202, 'ID with revision 0x02')
     equal(LillebaeltOC(3).read(0x000), 0x4F430103, 'ID with the default revision')
     for bad in (-1, 0x100, '0x11', None):
         try:

@@ -273,6 +273,9 @@ module lillebaelt_oc #(
   oc_writeback u_writeback (
     .clk              (clk),
     .reset            (main_reset),
+`ifdef OC_LOW_POWER
+    .test_enable      (scan_en),
+`endif
     .wb_valid         (wb_valid),
     .wb_reg           (wb_reg),
     .wb_data          (wb_data),
@@ -325,6 +328,9 @@ module lillebaelt_oc #(
   for (genvar b = 0; b < 8; b++) begin : element_bank
     oc_element_bank u_bank (
       .clk        (clk),
+`ifdef OC_LOW_POWER
+      .test_enable (scan_en),
+`endif
       .enable     (element_enable[b]),
       .write      (element_write[b]),
       .row        (element_row[b]),
@@ -336,6 +342,9 @@ module lillebaelt_oc #(
   for (genvar s = 0; s < 4; s++) begin : scale_bank
     oc_scale_bank u_bank (
       .clk        (clk),
+`ifdef OC_LOW_POWER
+      .test_enable (scan_en),
+`endif
       .enable     (scale_enable[s]),
       .write      (scale_write[s]),
       .row        (scale_row[s]),

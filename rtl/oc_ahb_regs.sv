@@ -30,6 +30,14 @@ module oc_ahb_regs #(
   localparam logic [9:0] WORD_COUNTERS = 10'h010;
   localparam int NUM_COUNTERS = 13;
 
+  // ID[15:8], the part in bits 15:12 and its revision in 11:8: release 1.2, the power recovery of the
+  // 1.05 GHz part, reads 0x02; releases 1.0, 1.1 and 2.0 read 0x01 (doc/interface.rst)
+`ifdef OC_LOW_POWER
+  localparam logic [7:0] ID_REVISION = 8'h02;
+`else
+  localparam logic [7:0] ID_REVISION = 8'h01;
+`endif
+
   logic                      phase_read;
   logic                      phase_write;
   logic [9:0]                phase_word;
@@ -143,7 +151,7 @@ module oc_ahb_regs #(
     read_value = '0;
     case (phase_word)
       WORD_ID:
-        read_value = {16'h4F43, 8'h01, 8'(NUM_COLLECTORS)};
+        read_value = {16'h4F43, ID_REVISION, 8'(NUM_COLLECTORS)};
       WORD_CTRL:
         read_value = {21'd0, 3'(collector_mask), 6'd0, counter_clear, counter_enable};
       WORD_STATUS:

@@ -1,5 +1,8 @@
 module oc_element_bank (
   input  logic          clk,
+`ifdef OC_LOW_POWER
+  input  logic          test_enable,
+`endif
   input  logic          enable,
   input  logic          write,
   input  logic [5:0]    row,
@@ -10,6 +13,9 @@ module oc_element_bank (
   for (genvar m = 0; m < 4; m++) begin : slice
     oc_sram_64x256 u_sram (
       .clk        (clk),
+`ifdef OC_LOW_POWER
+      .test_enable (test_enable),
+`endif
       .enable     (enable),
       .write      (write),
       .address    (row),

@@ -1,5 +1,8 @@
 module oc_scale_bank (
   input  logic         clk,
+`ifdef OC_LOW_POWER
+  input  logic         test_enable,
+`endif
   input  logic         enable,
   input  logic         write,
   input  logic [6:0]   row,
@@ -10,6 +13,9 @@ module oc_scale_bank (
   for (genvar h = 0; h < 2; h++) begin : half
     oc_sram_128x64 u_sram (
       .clk        (clk),
+`ifdef OC_LOW_POWER
+      .test_enable (test_enable),
+`endif
       .enable     (enable),
       .write      (write),
       .address    (row),

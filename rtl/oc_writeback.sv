@@ -1,6 +1,9 @@
 module oc_writeback (
   input  logic          clk,
   input  logic          reset,
+`ifdef OC_LOW_POWER
+  input  logic          test_enable,
+`endif
 
   input  logic          wb_valid,
   input  logic [8:0]    wb_reg,
@@ -31,7 +34,23 @@ module oc_writeback (
     end
   end
 
+  // in release 1.2 the word, its row and its scale row load only when a writeback is taken (wb_ready is
+  // low in reset), so that the 1,152 wires to every bank's data pins switch only then. The banks use
+  // them only in the cycle after a taken writeback, with their write enables
+`ifdef OC_LOW_POWER
+  logic data_clk;
+
+  oc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (wb_valid & ~reset),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     write_row <= wb_reg[8:2];
     write_data <= wb_data;
     write_scale_data <= wb_scale;

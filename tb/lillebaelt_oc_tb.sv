@@ -53,6 +53,9 @@ module lillebaelt_oc_tb;
   string summary = "";
   bit finished = 1'b0;
 
+  // ID[15:8] of the part and release under test, as +id_revision=17 or +id_revision=0x11
+  logic [7:0] id_revision = 8'h01;
+
   longint unsigned rng_main = 64'h0;
   longint unsigned rng_ahb = 64'h0;
   longint unsigned rng_test = 64'h0;
@@ -125,6 +128,31 @@ module lillebaelt_oc_tb;
     end
     if (errors >= 60 && !finished) begin
       summary = {summary, " (stopped after 60 misses)"};
+      finish_run();
+    end
+  end
+
+  function automatic bit parse_byte(string text, output logic [7:0] value);
+    int number;
+    bit hex;
+    hex = text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X");
+    if (hex) text = text.substr(2, text.len() - 1);
+    if (text.len() == 0) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c;
+      c = text[i];
+      if (!(c >= "0" && c <= "9") && !(hex && ((c >= "a" && c <= "f") || (c >= "A" && c <= "F")))) return 1'b0;
+    end
+    number = hex ? text.atohex() : text.atoi();
+    if (number > 255) return 1'b0;
+    value = 8'(number);
+    return 1'b1;
+  endfunction
+
+  initial begin
+    string text;
+    if ($value$plusargs("id_revision=%s", text) && !parse_byte(text, id_revision)) begin
+      miss({"+id_revision=", text, " is not a byte"});
       finish_run();
     end
   end

@@ -157,7 +157,7 @@
         ctrl_model = ctrl_reset();
       end
       id_learn = 1'b0;
-      value = {16'h4F43, 8'h01, 8'(ncoll)};
+      value = {16'h4F43, id_revision, 8'(ncoll)};
     end
     else if (addr[11:2] == A_CTRL[11:2]) value = ctrl_model;
     else if (addr[11:2] == A_STATUS[11:2]) status_expect(now, value, mask);
@@ -178,6 +178,12 @@
     now = $realtime;
     if (addr[11:2] == A_CTRL[11:2]) begin
       ctrl_model = data & ctrl_bits();
+      // a write that completes before the main domain's drop of a fabric reset is due still follows that drop
+      if (fab_drop_pending) begin
+        fab_drop_pending = 1'b0;
+        cnt_mode = CM_OFF;
+        ctrl_pending.delete();
+      end
       if (mstate == M_IN || mstate == M_LEAVE) begin
         cnt_mode = mode_of(ctrl_model);
         ctrl_pending.delete();
@@ -222,6 +228,13 @@
     end
   endtask
 
+  function automatic string data_phase_text();
+    if (!dp_on) return "no transfer";
+    if (!dp.sel) return $sformatf("another slave's transfer to 0x%03h", dp.addr);
+    if (!dp.trans[1]) return $sformatf("%s transfer to 0x%03h", dp.trans[0] ? "a BUSY" : "an IDLE", dp.addr);
+    return $sformatf("a %s 0x%03h", dp.write ? "write to" : "read of", dp.addr);
+  endfunction
+
   task automatic ahb_sample();
     bit hr;
     bit hrs;
@@ -240,6 +253,12 @@
         if (ahb_hrdata !== 32'h0) miss($sformatf("ahb_hrdata 0x%08h while hresetn is low", ahb_hrdata));
       end else if (!held_write && ahb_hreadyout !== 1'b1)
         miss($sformatf("ahb_hreadyout low outside a CTRL or SNAPSHOT write (data phase of 0x%03h)", dp.addr));
+
+      // ahb_hrdata carries a register only in the data phase of a read that was taken
+      if (!hrs && hrs_prev && ahb_hrdata !== 32'h0)
+        miss($sformatf("ahb_hrdata 0x%08h while hresetn is low", ahb_hrdata));
+      else if (hrs && hrs_prev && !(dp_on && dp_ours && dp_taken && !dp.write) && ahb_hrdata !== 32'h0)
+        miss($sformatf("ahb_hrdata 0x%08h in the data phase of %s", ahb_hrdata, data_phase_text()));
     end
 
     if (dp_on) begin
