@@ -51,20 +51,23 @@ RTL_READY :=
 # release 1.2, the power recovery of the 1.05 GHz part: a clock gate at each macro, the writeback word
 # loaded only when a writeback is taken, and ID revision 0x02 (rtl/oc_sram_64x256.sv, rtl/oc_writeback.sv)
 RTL_DEFINES := OC_LOW_POWER
-# the grade's flow settings at the 1.05 GHz part's period: the outline of release 1.1, the scan enable
-# tree timed free in repair, hclk balanced to clk, spare cells placed by the flow with the reach of
-# release 1.1's plan, and the clock and port settings that kept the grade's insertion under 380 ps
+# the outline of release 1.1, the scan enable tree timed free in repair, hclk balanced to clk and the
+# spare cells placed by the flow with the reach of release 1.1's plan, as for the grade. The clock tree
+# keeps the 1.05 GHz part's leaves of 32 sinks: leaves of 24, as the grade's, left the latest pin
+# 14 ps later at the clock tree stage. Larger cells above the latest registers, as for the grade,
+# since the tree balanced to the macro gates leaves the slot gates' branches latest (doc/plan.rst,
+# Release 1.2)
 PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_BALANCE=1 SPARE_CELLS=1
 SPARE_ENV :=
 SPARE_REACH :=
-STAGE_ENV_cts := CTS_SINK_CLUSTER_SIZE=24
 STAGE_ENV_grt := CLOCK_LATE_WINDOW_PS=20 CLOCK_LATE_LEVELS=5
-STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=64 SCAN_PORT_BUFFERS=1
 # the macro clock gates are sized and placed at the end of the floorplan stage
 STAGE_SCRIPT_floorplan := lp/floorplan.tcl
 # ID[15:8] of release 1.2, for the benches and the four-state runs
 ID_REVISION := 0x02
 export ID_REVISION
+# the bank table gains the macro gates' enable paths
+BANK_SLACK_GATES := --gates
 else
 $(error PART is lillebaelt_oc, lillebaelt_oc_1200 or lillebaelt_oc_lp)
 endif
@@ -436,9 +439,12 @@ check-bank-slack: $(CHECK_DEF) $(CHECK_SPEF)
 	! $(PYTHON) checks/bank_slack.py --measured tests/cases/bank_slack_negative.tsv --table $(CHECK_DIR)/bank_slack_bad.rst \
 	  --pending /dev/null > $(CHECK_DIR)/bank_slack_bad.log
 	grep -q '^FAIL bank_grant_slack:' $(CHECK_DIR)/bank_slack_bad.log
+	! $(PYTHON) checks/bank_slack.py --measured tests/cases/bank_slack_gate_negative.tsv --gates --table $(CHECK_DIR)/bank_slack_gate_bad.rst \
+	  --pending /dev/null > $(CHECK_DIR)/bank_slack_gate_bad.log
+	grep -q '^FAIL bank_gate_hold_slack:' $(CHECK_DIR)/bank_slack_gate_bad.log
 	@test -n "$(RUN_NAME)" || { echo "give RUN_NAME, the run that the table in $(BANK_SLACK_TABLE) names"; exit 1; }
 	$(PYTHON) checks/bank_slack.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/bank_slack \
-	  --table $(BANK_SLACK_TABLE) --run '$(RUN_NAME)' --runner '$(CHECK_RUN)'
+	  --table $(BANK_SLACK_TABLE) --run '$(RUN_NAME)' --runner '$(CHECK_RUN)' $(BANK_SLACK_GATES)
 
 # the worst setup path of each class of the plan's budget table, flat at SS with the given parasitics
 check-path-classes: $(CHECK_DEF) $(CHECK_SPEF)
@@ -505,21 +511,27 @@ check-spares: $(SPARE_DEF)
 # then the frozen checks of the grade and of release 1.2 against the release 1.1 layout, and the DEF
 # checksums of the released layouts
 ci: model
+	@echo "ci: layouts started at $$(date +%T)"
 	$(MAKE) -j3 ci-lillebaelt_oc ci-lillebaelt_oc_1200 ci-lillebaelt_oc_lp
+	@echo "ci: frozen checks started at $$(date +%T)"
 	$(MAKE) PART=lillebaelt_oc_1200 check-frozen
 	$(MAKE) PART=lillebaelt_oc_lp check-frozen
 	$(MAKE) check-released-defs
+	@echo "ci: finished at $$(date +%T)"
 
 ci-%:
 	$(MAKE) PART=$* part-ci
+	@echo "ci: $* finished at $$(date +%T)"
 
 ci-lillebaelt_oc_1200:
 	$(MAKE) PART=lillebaelt_oc_1200 part-ci
+	@echo "ci: lillebaelt_oc_1200 finished at $$(date +%T)"
 	$(MAKE) PART=lillebaelt_oc_1200 eco-ci
+	@echo "ci: release 2.1 finished at $$(date +%T)"
 
 # the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against the checksums of their runs of record
 check-released-defs:
-	cd build && md5sum -c ../runs/released_defs.md5
+	sed 's|  |  build/|' runs/released_defs.md5 | md5sum -c
 
 
 clean:

@@ -1,16 +1,20 @@
 # release 1.2's floorplan: that of the 1.05 GHz part by flow/floorplan.tcl, then the macro clock gates.
 # Each of the 40 macros has a clock gate of its own in its SRAM wrapper (rtl/oc_sram_64x256.sv), which
-# takes the place of the macro's last clock buffer. The gates are found by what they drive, get the
-# drive of that buffer (SLVT ICGx4; the wrapper's ICGx1 would take 120 to 185 ps at SS with a slew
-# above the macros' 227 ps limit, doc/design_review.rst DR-29) and stand in the first free row
-# place at their macro's clock pin. Every clock pin lies in its pin channel, which has no rows, so
+# takes the place of the macro's last clock buffer. The gates are found by what they drive and get the
+# largest SLVT gate, ICGx8DC. The wrapper's ICGx1 would take 120 to 185 ps at SS with a slew above the
+# macros' 227 ps limit (doc/design_review.rst DR-29), and an ICGx4 took 62 ps on average from its
+# clock pin to the macro's, 80 ps up an outer-row channel, against 41 and 54 ps for the ICGx8DC. The
+# tree builder balances every register to the macros behind their gates, so this delay sets the
+# insertion of the whole tree (run 25). Each gate stands in the first free row place at its macro's
+# clock pin. Every clock pin lies in its pin channel, which has no rows, so
 # the gate stands at the channel's mouth, at the clock pin's side: beside the pin for a macro of the
 # inner row or of the scale banks, and up to 50 um below it for an element macro of the outer row.
-# The gates are placed before the cells and stay where they are (FIRM), and no tool may resize them,
-# since every ICG cell is barred from repair (flow/setup.tcl)
+# The gates are placed before the cells and stay where they are (FIRM). Gate and clock pin net are
+# held as they are, since the tree builder otherwise put a BUFx24 behind each outer-row gate (a stage
+# more than the other macros) and sizes gates by their load
 source flow/floorplan.tcl
 
-set gate_master_name ICGx4_ASAP7_75t_SL
+set gate_master_name ICGx8DC_ASAP7_75t_SL
 set gate_master [$db findMaster $gate_master_name]
 if {$gate_master eq "NULL"} {
     error "macro gates: no master $gate_master_name"
@@ -166,6 +170,8 @@ foreach macro [lsort -dictionary $macros] {
     $gate setOrient $orientation
     $gate setLocation $x $y
     $gate setPlacementStatus FIRM
+    $gate setDoNotTouch 1
+    $net setDoNotTouch 1
     take $y $x [expr {$x + $width}]
     set distance [expr {(abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     puts $report [join [list $macro [$gate getName] $gate_master_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
