@@ -54,15 +54,14 @@ RTL_DEFINES := OC_LOW_POWER
 # the outline of release 1.1, the scan enable tree timed free in repair, hclk balanced to clk and the
 # spare cells placed by the flow with the reach of release 1.1's plan, as for the grade. The clock tree
 # keeps the 1.05 GHz part's leaves of 32 sinks: leaves of 24, as the grade's, left the latest pin
-# 14 ps later at the clock tree stage. Larger cells above the latest registers, as for the grade,
-# since the tree balanced to the macro gates leaves the slot gates' branches latest (doc/plan.rst,
-# Release 1.2)
+# 14 ps later at the clock tree stage (doc/plan.rst, Release 1.2)
 PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_BALANCE=1 SPARE_CELLS=1
 SPARE_ENV :=
 SPARE_REACH :=
-STAGE_ENV_grt := CLOCK_LATE_WINDOW_PS=20 CLOCK_LATE_LEVELS=5
-# the macro clock gates are sized and placed at the end of the floorplan stage
+# the macro clock gates are sized and placed at the end of the floorplan stage, and the clock cells
+# above the latest registers sized after the clock tree
 STAGE_SCRIPT_floorplan := lp/floorplan.tcl
+STAGE_SCRIPT_cts := lp/cts.tcl
 # ID[15:8] of release 1.2, for the benches and the four-state runs
 ID_REVISION := 0x02
 export ID_REVISION
@@ -85,7 +84,7 @@ grade-%:
 lp-%:
 	$(MAKE) PART=lillebaelt_oc_lp $*
 
-.PHONY: release-1.1-layout part-ci part-checks check-spares bench-late check-frozen check-path-classes
+.PHONY: release-1.1-layout released-layouts check-released-defs part-ci part-checks check-spares bench-late check-frozen check-path-classes
 .PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views handoff check-views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state reset-four-state-netlist equivalence equivalence-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
@@ -481,7 +480,7 @@ signoff: eco-views $(ECO_NETLIST)
 part-ci: bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
 	check-route equivalence equivalence-fault eco-ci
 else
-signoff: views $(BUILD_DIR)/handoff/SHA256SUMS release-1.1-layout
+signoff: views $(BUILD_DIR)/handoff/SHA256SUMS $(or $(SIGNOFF_LAYOUTS),release-1.1-layout)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_$(PART)
 	$(MAKE) PART=$(PART) part-checks
 
@@ -530,6 +529,13 @@ ci-lillebaelt_oc_1200:
 	@echo "ci: release 2.1 finished at $$(date +%T)"
 
 # the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against the checksums of their runs of record
+released-layouts:
+	$(MAKE) -j2 released-layout-lillebaelt_oc released-layout-lillebaelt_oc_1200
+	$(MAKE) check-released-defs
+
+released-layout-%:
+	$(MAKE) PART=$* build/$*_eco/9_final.def
+
 check-released-defs:
 	sed 's|  |  build/|' runs/released_defs.md5 | md5sum -c
 
