@@ -6,7 +6,7 @@ root=$PWD
 
 usage() {
     echo "usage: tools/bench_late.sh [-r RTL_DIR] [-b BENCH_ROOT] [-o OUT_DIR] [-j JOBS] [-l LIST] [-a '+ARG ...'] ['+test=NAME +seed=N +late_sync=PCT' ...]"
-    echo "       tools/bench_late.sh --self-test [-r RTL_DIR] [-b BENCH_ROOT] [-o OUT_DIR]"
+    echo "       tools/bench_late.sh --self-test [-r RTL_DIR] [-b BENCH_ROOT] [-o OUT_DIR] [-a '+ARG ...']"
     echo "each argument, and each line of LIST, is one run of BENCH_ROOT/tb/lillebaelt_oc_tb.sv with BENCH_ROOT/tb/oc_late_sync.sv"
     echo "-a adds its plusargs to every run, for example +period_ns=0.833"
     exit 2
@@ -118,13 +118,13 @@ if [ "$self_test" -eq 1 ]; then
     cp "$rtl"/*.sv "$bad/"
     sed -i 's/\boc_sync\b/oc_sync_renamed/g' "$bad"/*.sv
     file_list "$bad" > "$out/self_test.f"
-    line=$(run_one "$out/self_test.f" "+test=latency +seed=1 +late_sync=50 +self_test=unbound")
+    line=$(run_one "$out/self_test.f" "+test=latency +seed=1 +late_sync=50 +self_test=unbound $extra")
     echo "$line"
     case $line in
         FAIL*"matched no oc_sync"*) echo "bench late: self-test passed, an unmatched bind fails the run" ;;
         *) echo "bench late: self-test failed, the unmatched bind was not reported"; exit 1 ;;
     esac
-    line=$(run_one "$out/files.f" "+test=reset_fabric +seed=1 +late_sync=50 +self_test=acts")
+    line=$(run_one "$out/files.f" "+test=reset_fabric +seed=1 +late_sync=50 +self_test=acts $extra")
     echo "$line"
     late=$(echo "$line" | awk '{print $4}')
     case $line in
