@@ -290,7 +290,8 @@ early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early_$(PART)
 
 # the crossing tests with late-resolving synchronizers on the rtl at the part's clock, after the
-# injector's self-test. The same bench on the rtl of release 1.0 must show both races.
+# injector's self-test. The same bench on the rtl of release 1.0, built without the part's defines
+# as release 1.0 was, must show both races.
 BENCH_LATE := bash tools/bench_late.sh -b .
 BENCH_LATE_DIR := build/bench_late_$(PART)
 
@@ -324,12 +325,12 @@ bench-late:
 	mkdir -p $(BENCH_LATE_DIR)/release_1.0_src
 	cp -r rtl $(BENCH_LATE_DIR)/release_1.0_src/
 	patch -s -R -p1 -d $(BENCH_LATE_DIR)/release_1.0_src < eco/rtl.patch
-	$(BENCH_LATE) --self-test -r rtl -o $(BENCH_LATE_DIR)/self
+	$(BENCH_LATE) --self-test -r rtl -o $(BENCH_LATE_DIR)/self $(if $(ID_REVISION),-a +id_revision=$(ID_REVISION))
 	$(BENCH_LATE) -j 4 -r rtl -a '+period_ns=$(CLK_PERIOD_NS)$(if $(ID_REVISION), +id_revision=$(ID_REVISION))' \
 	  -l tests/cases/bench_late.list -o $(BENCH_LATE_DIR)/rtl \
 	  > $(BENCH_LATE_DIR)/rtl.txt || { cat $(BENCH_LATE_DIR)/rtl.txt; exit 1; }
 	@tail -1 $(BENCH_LATE_DIR)/rtl.txt
-	$(BENCH_LATE) -j 2 -r $(BENCH_LATE_DIR)/release_1.0_src/rtl -l tests/cases/bench_late_races.list -o $(BENCH_LATE_DIR)/release_1.0 \
+	RTL_DEFINES= $(BENCH_LATE) -j 2 -r $(BENCH_LATE_DIR)/release_1.0_src/rtl -l tests/cases/bench_late_races.list -o $(BENCH_LATE_DIR)/release_1.0 \
 	  > $(BENCH_LATE_DIR)/release_1.0.txt; test $$? -eq 1
 	grep -q '^FAIL .*seed=2,late_sync=25 .*counter 0 read' $(BENCH_LATE_DIR)/release_1.0.txt
 	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(BENCH_LATE_DIR)/release_1.0.txt
