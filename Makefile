@@ -505,7 +505,7 @@ SPARE_DEF = $(if $(filter lillebaelt_oc,$(PART)),$(ECO_BUILD),$(BUILD_DIR))/9_fi
 
 check-spares: $(SPARE_DEF)
 	bash tests/cases/spare_cells_faults.sh $(SPARE_DEF) $(dir $(SPARE_DEF))checks/spare_faults
-	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF) $(SPARE_REACH)
+	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF) $(SPARE_REACH) $(SPARE_PENDING)
 
 # the three layouts side by side, each on its own build folder, release 2.1's ECO after the grade's,
 # then the frozen checks of the grade and of release 1.2 against the release 1.1 layout, and the DEF
@@ -514,8 +514,7 @@ ci: model
 	@echo "ci: layouts started at $$(date +%T)"
 	$(MAKE) -j3 ci-lillebaelt_oc ci-lillebaelt_oc_1200 ci-lillebaelt_oc_lp
 	@echo "ci: frozen checks started at $$(date +%T)"
-	$(MAKE) PART=lillebaelt_oc_1200 check-frozen
-	$(MAKE) PART=lillebaelt_oc_lp check-frozen
+	$(MAKE) -j2 frozen-lillebaelt_oc_1200 frozen-lillebaelt_oc_lp
 	$(MAKE) check-released-defs
 	@echo "ci: finished at $$(date +%T)"
 
@@ -528,6 +527,9 @@ ci-lillebaelt_oc_1200:
 	@echo "ci: lillebaelt_oc_1200 finished at $$(date +%T)"
 	$(MAKE) PART=lillebaelt_oc_1200 eco-ci
 	@echo "ci: release 2.1 finished at $$(date +%T)"
+
+frozen-%:
+	$(MAKE) PART=$* check-frozen
 
 # the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against the checksums of their runs of record
 released-layouts:

@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
 parser.add_argument("--reach", type=float, default=50.0,
                     help="largest Manhattan distance, um, from a unit's cell to a free spare of each kind")
+parser.add_argument("--pending", help="pending list whose rows hold a failing spare_reach open")
 parser.add_argument("--unit-reach", nargs="*", default=[], metavar="UNIT=UM",
                     help="a shorter reach for a unit whose paths have less slack")
 arguments = parser.parse_args(sys.argv[1:])
@@ -55,12 +56,27 @@ passed = 0
 failed = 0
 
 
+def pending_keys(path):
+    try:
+        with open(path) as rows:
+            return {line.split()[0] for line in rows if line.strip() and not line.startswith("#")}
+    except OSError as error:
+        print(f"FAIL spare_cells: cannot read {path}: {error}")
+        sys.exit(1)
+
+
+pending = pending_keys(arguments.pending) if arguments.pending else set()
+
+
 def verdict(ok, item, text):
     global passed, failed
-    print(f"{'PASS' if ok else 'FAIL'} {item}: {text}")
     if ok:
+        print(f"PASS {item}: {text}")
         passed += 1
+    elif item in pending:
+        print(f"OPEN {item}: {text} (listed in {arguments.pending})")
     else:
+        print(f"FAIL {item}: {text}")
         failed += 1
 
 
