@@ -62,6 +62,9 @@ SPARE_REACH :=
 # above the latest registers sized after the clock tree
 STAGE_SCRIPT_floorplan := lp/floorplan.tcl
 STAGE_SCRIPT_cts := lp/cts.tcl
+# register clock pins over 64 ps at SS in the flow's extraction have their leaf split, as the grade's:
+# run 32 read 60.7 ps at TT in the sign-off on four scale slot registers, over its 60 ps
+STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=64
 # ID[15:8] of release 1.2, for the benches and the four-state runs
 ID_REVISION := 0x02
 export ID_REVISION
