@@ -1,7 +1,7 @@
 Lillebaelt-OC design review
 ===========================
 
-The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, DR-13 to DR-16 from a second reading of the fixed plan, DR-17 from directed tests of release 1.0 with late-resolving synchronizers, DR-18 to DR-23 from a reading of the 1.2 GHz grade's plan against release 1.1's figures, DR-24 from a review of its crossing drain, and DR-25 to DR-28 from a reading of release 2.1's plan.
+The plan was read against the specification by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case on the earlier plan, and its fix is now part of doc/plan.rst and doc/interface.rst. DR-1 to DR-12 come from the first reading, DR-13 to DR-16 from a second reading of the fixed plan, DR-17 from directed tests of release 1.0 with late-resolving synchronizers, DR-18 to DR-23 from a reading of the 1.2 GHz grade's plan against release 1.1's figures, DR-24 from a review of its crossing drain, DR-25 to DR-28 from a reading of release 2.1's plan, and DR-29 to DR-31 from a reading of release 1.2's plan.
 
 Figures are hand estimates that rest on simple wire models and the typical-only view of the macros. Bench runs are named ``test=NAME``. The status column gives the outcome of the named test or run on the design as committed, from the run named in runs/README.rst, or "not yet run" where that test or run does not exist yet.
 
@@ -217,6 +217,40 @@ Release 2.1 gives the grade an ID of its own (0x11 in ID[15:8]) by a metal-only 
      - ``frozen`` (``base_layers`` and ``layers``), release 2.0's DEF checksum in the same run, the GDS comparison by layer, and the clock check's figures against release 2.0's
      - passes (runs 23 and 24): ``frozen`` 11 of 11 with 4 nets rerouted and no cell added, removed, resized or moved; release 2.0's DEF beb9e32b in the same build; the GDS differs on M1 to M5 and V1 to V4 only; the clock check gives release 2.0's figures (378.9 and 54.1 ps at SS)
 
+Review of release 1.2
+---------------------
+
+Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with a clock gate at each of the 40 macros and a gated writeback word, for at most 241.9 mW at TT over the workload (doc/plan.rst). The findings concern the size of the macro clock gates and the rebuild of the earlier releases from the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-29
+     - A macro clock gate of the wrapper's default size (``ICGx1``) at the channel mouth drives the macro's 25 fF clock pin and the channel wire, 30 to 40 fF in all. At SS it takes 120 to 185 ps with a slew of 251 to 400 ps, above the macros' 227 ps maximum, so insertion reaches 425 to 490 ps against 380 ps, and the enable's setup at the gate's early clock pin falls to -6 to -47 ps. An ``ICGx2`` still adds up to 53 ps.
+     - serious
+     - Macro gates are SLVT ``ICGx4`` or larger, sized by the tree builder or held at that size. The part's floorplan stage gives them the ``ICGx8DC`` and places them at the channel mouths (``lp/floorplan.tcl``), and gate and clock net are held, since the builder put a buffer behind each outer-row ``ICGx4`` and sizes gates by their load. The plan gives the insertion and enable sums at the outer-row load.
+     - the clock check (insertion and skew over every macro clock pin behind its gate, at SS, TT and FF), sign-off ``clocks`` (slew), and the enable paths in the bank table at SS. The macro gate check (``make lp-check-macro-gates``) holds every macro to a placed gate of its own of ``ICGx4`` drive or more
+     - open (run 32): every macro behind a held ``ICGx8DC`` of its own, whose branch costs 52.7 ps behind the last leaf buffer at SS, and the worst gate enable setup +103.7 ps at SS and hold +129.7 ps at FF; but ``clk`` insertion reads 383.8 ps at SS (``tb/pending``), with skew 44.3 ps, because the tree builder balanced the registers to its pessimistic estimate of the outer-row branches, and the sign-off's clock pin slew reads 60.7 ps at TT on four scale slot registers
+   * - DR-30
+     - Making release 2.1's bench the locked bench leaves every hunk of ``eco/tb_1200.patch`` already present, so release 2.1's clean build stops at its patch step. An ID change on the word-0 line of ``oc_ahb_regs`` breaks ``eco/rtl_1200.patch`` the same way. A flow step of release 1.2 written into a script that release 2.0's stages stamp moves release 2.0's DEF off beb9e32b, from which release 2.1 starts.
+     - serious
+     - Release 2.1's build takes the folded ``tb/`` and checks that it contains the patch. Release 2.1's RTL patch is made again where its context changes, with the same netlist. Release 1.2's flow steps go into files or settings that only its ``PART`` selects. CI compares the released DEF checksums.
+     - a clean ``make signoff``, ``grade-signoff``, ``grade-eco-signoff`` and ``lp-signoff`` in one run, with every DEF checksum of record (421bda72, bd0414c3, beb9e32b, eea65cf4); CI's checksum comparison (``make check-released-defs`` against ``runs/released_defs.md5``), seen to fail once on a changed stamped script
+     - passes (run 32): ``make lp-signoff`` from a clean checkout rebuilt releases 1.0, 1.1, 2.0 and 2.1 bit for bit, with release 2.1's build checking the folded bench and its remade RTL patch; ``make check-released-defs`` failed on release 1.0's DEF rebuilt with a changed ``flow/final.tcl`` (c2badbcb) and passed the other three
+   * - DR-31
+     - The plan's fallback of one gate for each element bank drives four macro clock pins, 100 fF, beyond the 92 fF maximum load of an ``ICGx2`` or ``ICGx4``, and the buffer stage that it would need costs 40 to 70 ps at SS against 21 ps of insertion margin.
+     - minor
+     - The fallback is dropped. There is one gate for each macro.
+     - the clock check, as for DR-29
+     - passes (run 32): one gate for each of the 40 macros, each driving its macro's pin alone (``make lp-check-macro-gates``), and the clock check counts the 40 macro pins behind them
+
 Open weaknesses
 ---------------
 
@@ -229,7 +263,7 @@ These were found by reasoning, by unit benches of the crossings or by the sign-o
 - The scan shift simulation runs without delays, so it shows the chains' order, length and polarity but not their timing. Shift timing is judged by the sign-off's slack check in the shift mode.
 - The late-resolution option holds a transition for one cycle at most and never twice in a row, so a synchronizer that resolves two cycles late is not simulated. The closure of DR-17 waits two ``clk`` edges after its echo, which covers one late cycle on either side by the reasoning in doc/plan.rst (Resets), not by a test of two.
 - The sign-off bench cannot take the late-resolution option, because the option reaches inside the design, so the races of DR-17 are shown only by ``make bench-late``, which CI and ``make signoff`` run.
-- The grade's crossing drain (DR-24) rests on the order of events at its synchronizers, argued edge by edge in doc/plan.rst (Reset recovery) and tried in the bench's late-resolution runs with one late cycle at most. Its test, ``test=reset_fabric_min``, is in the bench patch of release 2.1 and not in the locked bench, so the sign-off bench does not run it, and it finds the fault of a 10 ns fabric reset at 3.3 ns in only 3 of its 36 runs (about one reset in 640 in a wider sweep). A fault with a narrower window could pass it. A 12 ns reset, also under 4 ``clk`` cycles, lost no copy, so the runs do not show how much of the minimum is margin.
+- The grade's crossing drain (DR-24) rests on the order of events at its synchronizers, argued edge by edge in doc/plan.rst (Reset recovery) and tried in the bench's late-resolution runs with one late cycle at most. Its test, ``test=reset_fabric_min``, came into the locked bench with release 2.1's bench patch but is not among the sign-off bench's runs, so only ``make grade-bench-late`` runs it, and it finds the fault of a 10 ns fabric reset at 3.3 ns in only 3 of its 36 runs (about one reset in 640 in a wider sweep). A fault with a narrower window could pass it. A 12 ns reset, also under 4 ``clk`` cycles, lost no copy, so the runs do not show how much of the minimum is margin.
 - On the grade, the reset path into ``u_ctrl_crossing`` still carries 7 delay cells (155.5 ps) of the shift stage, from its 40 ps hold aim on crossings and the 71 ps spread of that crossing's leaves at FF. It has +13.3 ps at 0.833 ns in run 16.
 - The eco stage's clock pin slew aim (64 ps at SS in the flow's extraction) rests on two leaves of runs 16 and 17, which the sign-off read at 0.85 and 0.92 of the flow's figure at TT. A leaf whose wire weighs still more could read higher at TT than 60 ps. The check's own extraction gave at most 0.87 on run 19's layout, and the sign-off read 56.2 ps there and 54.3 ps on run 22's.
 - Each leaf split of the eco stage makes its two halves faster and its feed net slower, so the grade's clock skew grows with the number of splits (51.8 ps after 44 splits in run 19, 54.1 ps after 37 in run 22). The tree builder's latest arrival moved by 10 to 30 ps between close settings and with the netlist (run 20 routed 388.6 ps before the sizing was changed), so the grade's insertion of 378.9 ps at SS leaves 1.1 ps to the limit on a tree that another placement could build later.

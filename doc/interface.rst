@@ -179,6 +179,7 @@ release  part                      ID[15:8]
 =======  ========================  ========
 1.0      1.05 GHz                  0x01
 1.1      1.05 GHz                  0x01
+1.2      1.05 GHz                  0x02
 2.0      1.2 GHz grade             0x01
 2.1      1.2 GHz grade             0x11
 =======  ========================  ========

@@ -325,7 +325,7 @@ Power
 
 M9 straps run north to south over the whole die in pairs of one VSS and one VDD strap, at a pitch of about 5.4 um, and via stacks join them to the M1 rails of the standard cells. No strap comes near a macro edge that faces rows, and a pair stands over the rows' halo on each such edge, so that no rail runs far past its last stack. Over each macro, M8 straps lie along the macro's M4 supply stripes, which run east to west in all four orientations used, and via stacks join each M8 strap to the stripes below and to M9 above. The M9 straps are also the block's supply pins.
 
-Static IR drop must stay within 2.5% of the supply on each rail, which is 17.5 mV at the nominal 0.7 V. The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro, all reading every cycle, so 32 × 3 + 8 × 1.5 = 108 mW, or 154 mA at 0.7 V. Each band draws 48 mW of it. The sign-off takes the standard cells' power from the activity of the workload run, which gave 194 mW at TT beside the macros' 108 mW in run 12. The 2.5% is the block's share, measured at its supply pins, and the levels above add their drops to it.
+Static IR drop must stay within 2.5% of the supply on each rail, which is 17.5 mV at the nominal 0.7 V. The grid is sized for 3 mW per 64x256 macro and 1.5 mW per 128x64 macro, all reading every cycle, so 32 × 3 + 8 × 1.5 = 108 mW, or 154 mA at 0.7 V. Each band draws 48 mW of it. The sign-off takes the power of every instance from the activity of the workload run and adds the macros' 108 mW to it. In run 15 the instances drew 194.4 mW at TT, 126.4 mW of it the macros' own Liberty energy, so the macros drew 234.4 mW and the standard cells 73.2 mW with their leakage (Release 1.2: power recovery). The 2.5% is the block's share, measured at its supply pins, and the levels above add their drops to it.
 
 Test
 ----
@@ -509,22 +509,20 @@ Speed grade: 1.2 GHz
 
 ``lillebaelt_oc_1200`` is a second part of the block with ``clk`` at 0.833 ns. It has the function of release 1.1 cycle for cycle, from the same RTL (``rtl/``) with one option of the crossing closure (``OC_DRAIN_CROSSINGS``, Reset recovery below), with ``NUM_COLLECTORS`` = 3, the 40 macros, ``hclk`` at 2.0 ns and shift at 5.0 ns. The port budgets stay in ps (380, 430, 475 and 800 ps), since the neighbours do not change. The part is pin compatible with release 1.1: the outline (360.342 x 320.490 um), the signal pins with their shapes and order, and the M9 supply straps, which are the block's supply pins, are those of release 1.1. It is a new layout made by the same flow, with the settings below switched on by ``make PART=lillebaelt_oc_1200`` (or ``make grade-TARGET``), in ``build/lillebaelt_oc_1200``.
 
-=========================  =======================================================================================
-setting                    effect
-=========================  =======================================================================================
-``CLK_PERIOD_PS=833``      the constraints' period, and with it the crossing bounds of one and two periods (833 and 1,666 ps), the ``rst_n`` bound and the bench's clock (``+period_ns=0.833``)
-``DIE_WIDTH_UM``,          the floorplan takes the die of release 1.1 (6,593 sites by 1,171 rows) instead of deriving it from the cell area, so pins and macros come out at the same places
-``DIE_HEIGHT_UM``
-``SCAN_ENABLE_FREE``       the repair stages leave ``scan_en`` free after reading the constraints, so the scan enable tree has a driver slew and is repaired like any net, and the shift stage's blanket sizing of wide drivers is left out
-``HCLK_BALANCE``           delay cells at the root of ``hclk`` until its mean register arrival lies within 15 ps of that of ``clk``
-``SPARE_CELLS``            the spare cells of release 1.1's plan are placed by ``eco/spares.tcl`` as a stage after the shift stage, with clusters of their own for the west units and the counters
-``CTS_SINK_CLUSTER_SIZE``  clock leaves of at most 24 registers instead of 32
-``CLOCK_LATE_WINDOW_PS``,  before global routing, each clock cell within five levels above the registers within 20 ps of the latest ``clk`` arrival is tried a size larger, and kept so only where that brings the latest arrival forward
-``CLOCK_LATE_LEVELS``
-``ROUTED_CLOCK_SLEW_PS``   each routed clock leaf with a register clock pin over 64 ps at SS in the flow's extraction is cut in two across the longer side of its registers' box, the half away from the driver on a second buffer
-``SCAN_PORT_BUFFERS``      each scan input whose first cell lies more than 20 um of wire inside gets a buffer at its pin
-``RTL_DEFINES``            ``OC_DRAIN_CROSSINGS`` for synthesis, the equivalence reference and the simulations of the RTL, and in ``design_1200.json`` for the sign-off
-=========================  =======================================================================================
+================================================  =======================================================================================
+setting                                           effect
+================================================  =======================================================================================
+``CLK_PERIOD_PS=833``                             the constraints' period, and with it the crossing bounds of one and two periods (833 and 1,666 ps), the ``rst_n`` bound and the bench's clock (``+period_ns=0.833``)
+``DIE_WIDTH_UM``, ``DIE_HEIGHT_UM``               the floorplan takes the die of release 1.1 (6,593 sites by 1,171 rows) instead of deriving it from the cell area, so pins and macros come out at the same places
+``SCAN_ENABLE_FREE``                              the repair stages leave ``scan_en`` free after reading the constraints, so the scan enable tree has a driver slew and is repaired like any net, and the shift stage's blanket sizing of wide drivers is left out
+``HCLK_BALANCE``                                  delay cells at the root of ``hclk`` until its mean register arrival lies within 15 ps of that of ``clk``
+``SPARE_CELLS``                                   the spare cells of release 1.1's plan are placed by ``eco/spares.tcl`` as a stage after the shift stage, with clusters of their own for the west units and the counters
+``CTS_SINK_CLUSTER_SIZE``                         clock leaves of at most 24 registers instead of 32
+``CLOCK_LATE_WINDOW_PS``, ``CLOCK_LATE_LEVELS``   before global routing, each clock cell within five levels above the registers within 20 ps of the latest ``clk`` arrival is tried a size larger, and kept so only where that brings the latest arrival forward
+``ROUTED_CLOCK_SLEW_PS``                          each routed clock leaf with a register clock pin over 64 ps at SS in the flow's extraction is cut in two across the longer side of its registers' box, the half away from the driver on a second buffer
+``SCAN_PORT_BUFFERS``                             each scan input whose first cell lies more than 20 um of wire inside gets a buffer at its pin
+``RTL_DEFINES``                                   ``OC_DRAIN_CROSSINGS`` for synthesis, the equivalence reference and the simulations of the RTL, and in ``design_1200.json`` for the sign-off
+================================================  =======================================================================================
 
 Synthesis keeps the release's settings with the new period, so that the area does not grow from synthesis alone (DR-23 in doc/design_review.rst). It gave 58,516 cells and 9,234.3 um2 for release 1.1's RTL at 0.833 ns, and 58,858 cells and 9,248.9 um2 with the grade's option (run 22), against 58,894 cells and 9,235.1 um2 for release 1.1 at 0.952 ns. The floorplan's starting utilization is 56.0% for both parts.
 
@@ -601,7 +599,7 @@ The west units (request queue, dispatch and the writeback registers) take 24 clu
 Release 2.1: the grade's ID
 ---------------------------
 
-Release 2.1 sets ID[15:8] of the grade to 0x11 (doc/interface.rst) as a metal-only change on release 2.0's routed database, which make rebuilds from the same commit. Every cell of release 2.0 keeps its master and place, fill and decaps included, and the change uses one spare cell of the AHB unit and metal below M6. The RTL change is ``eco/rtl_1200.patch`` and the bench's is ``eco/tb_1200.patch``, both applied by make to a copy in ``build/eco_1200/src``, so that ``rtl/`` and ``tb/`` stay those of release 2.0.
+Release 2.1 sets ID[15:8] of the grade to 0x11 (doc/interface.rst) as a metal-only change on release 2.0's routed database, which make rebuilds from the same commit. Every cell of release 2.0 keeps its master and place, fill and decaps included, and the change uses one spare cell of the AHB unit and metal below M6. The RTL change is ``eco/rtl_1200.patch``, which make applies to a copy in ``build/eco_1200/src``, so that ``rtl/`` stays that of release 2.0. Where the patch's context in ``rtl/`` changes, as when the word-0 line of ``oc_ahb_regs`` came to read ``ID_REVISION``, the patch is made again and must give the same netlist (DR-30). The bench's change, ``eco/tb_1200.patch``, was first applied the same way and is now folded into ``tb/``, which became the locked bench of record. The patch is kept as the record of that change, and release 2.1's build checks that ``tb/`` contains every hunk of it. The sign-off configuration, ``signoff/lillebaelt_oc_1200_eco.toml``, takes the grade's locked limits and the patched RTL.
 
 Only bit 12 changes, from 0 to 1. In release 2.0's netlist ``ahb_hrdata[12]`` is the inverse, through an inverter and the port buffer, of an OR2 whose inputs are the inverted read data and the inverted ``hresetn & phase_read``. The new term must enter ahead of that gating, since ``phase_word`` has no reset (DR-25), so the inverted data is ANDed with the decode that is low on word 0. That is one ``AO22`` spare with its second pair left on the tie net, about 20 ps, where a bit from 1 to 0 would have needed the decode ANDed out in two gates. The decode already exists (the OR4 ``_072168_`` of the address register bits, found by its function by ``eco/word_decode.py``), so no gate is spent on it.
 
@@ -617,6 +615,78 @@ The router's incremental pass reroutes every net whose pins change and may move 
 
 Scan ports take 40% of the ``clk`` period in func mode, which is 333 ps at 0.833 ns. Releases 1.1 and 2.0 were built and signed off with 380 ps, 40% of 0.952 ns, and their layouts must rebuild bit for bit, so ``constraints/func.sdc`` keeps 380 ps and release 2.1 reads a copy with 333 ps that make writes (``build/lillebaelt_oc_1200_eco/constraints/func.sdc``). The value carries no data path, because scan ports carry no data while ``scan_en`` is low, and it keeps the chain ends constrained. The chains that end in the north-east corner (0 to 4) reach the scan pins at x = 45 to 60 um through 8 or 9 repair buffers and about 550 um of wire around the north band macros, so at 380 ps the worst scan output keeps +13.5 ps flat and reads -5.5 ps on release 2.0's SS model, which cannot hold the clock reconvergence credit (run 22). A metal-only change cannot shorten these paths.
 
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with the function of release 1.1 cycle for cycle and the same pins, outline and M9 straps, built to draw at most 241.9 mW at TT over the workload run, 20% below release 1.1's 302.4 mW. Its RTL is ``rtl/`` built with ``OC_LOW_POWER``, which adds the clock gates and sets ID[15:8] to 0x02, and its flow steps are selected by ``make PART=lillebaelt_oc_lp``: the grade's flow settings at the part's period, and ``lp/floorplan.tcl``, which runs the floorplan of ``flow/`` and then sizes and places the macro clock gates. No script that an earlier release stamps was changed, so releases 1.0 to 2.1 rebuild bit for bit (``make check-released-defs``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off reports the power of every instance with the workload's activity, and the limits add a fixed 3 mW for each 64x256 macro and 1.5 mW for each 128x64 macro (108 mW). ``checks/power_shares.py`` splits the total by the sign-off's own figures. A macro's clock pin is charged 1.345 pJ on each edge by its Liberty, whether ``ce_in`` is high or not, which at two edges a cycle and 1.05 GHz is 2.83 mW a macro and 113.0 mW for the 40. The table gives release 1.1's layout (``signoff run signoff/lillebaelt_oc.toml --only power`` on main's rebuild of run 15's layout, DEF bd0414c3, which read 302.4 mW as run 15 did).
+
+=====================================  ========  ========
+share at TT                            mW        of total
+=====================================  ========  ========
+macro adder of the limits              108.0     35.7%
+macro clock pins                       113.0     37.4%
+macro data, address and control pins   8.2       2.7%
+clock tree (buffers and gates)         5.9       1.9%
+registers                              15.3      5.1%
+logic                                  46.7      15.4%
+leakage                                5.3       1.8%
+total                                  302.4
+=====================================  ========  ========
+
+The macros draw 234.4 mW, the adder with 126.4 mW of their Liberty energy. The 194 mW that earlier figures gave for the standard cells beside the macros' 108 mW was the sum of every instance's power and so held the macros' own 126.4 mW. The standard cells draw 73.2 mW with leakage. The sign-off charges no energy to the macros' bus inputs (``addr_in``, ``wd_in``), which their Liberty would put at about 47 mW, so every macro figure here is an estimate (Power).
+
+Levers
+~~~~~~
+
+The supply grid, the macro adder and leakage do not move with the design. The levers, by yield:
+
+1. Macro clock gates. The workload reads one operand set a cycle (2,420 Gb/s of 2,304-bit sets is 1.0 set a cycle at 1.05 GHz), which is two element banks of four macros and two scale banks of two, 12 macros, and a writeback clocks an element bank and a scale bank, 6 more. With a writeback on about a third of the cycles some 14 of the 40 macros are clocked in a cycle, so 26 × 2.83 = 74 mW is saved. Each macro gets a gate of its own in its SRAM wrapper, enabled by its bank's enable, which the arbiter already drives in the same cycle, with the test enable on ``scan_en``, so that the gates are open in shift. The read data of a macro are used only in the cycle after its access, so a stopped clock changes no value in use.
+2. Register clock gating. The collector slots and the feed registers already have gates. Of the other wide registers that load on a condition, the instance power of release 1.1 shows 0.18 mW in the bank address and control registers of the collectors (114 flip-flops), 0.32 mW in the crossbar selects (216, which load every cycle) and 0.82 mW in the snapshot crossing (832). A gate would save at most their clock pins' share, under 1 mW in all, and puts a gated clock on a crossing, so none is added beyond the writeback word.
+3. The writeback word. Its 1,152 flip-flops (2.8 mW) loaded every cycle, and their outputs fan out to the data pins of every bank. They load only when a writeback is taken (``wb_valid`` with ``wb_ready`` high), through one gate. The estimate was up to 2 mW with the wires, since the workload's ``wb_data`` changes only with a writeback.
+4. Drive strength and buffering on nets that are not timing critical. The logic draws 46.7 mW. Smaller cells off the critical paths could take a few percent of it, about 1 to 2 mW, at the price of a repair setting of its own. Not taken, because levers 1 and 3 meet the goal.
+
+No gate is put in front of a whole element bank, because four macro clock pins are 100 fF, beyond the 92 fF that an ``ICGx2`` or ``ICGx4`` may drive, and the buffer stage behind it costs 40 to 70 ps at SS (DR-31).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The gate takes the place of the macro's last clock buffer. Every macro clock pin lies at the edge of its pin channel, which has no rows, so ``lp/floorplan.tcl`` places each gate in the first free row place at the channel's mouth beside the pin: 1.5 to 1.9 um from it for the inner-row element macros and the scale macros, and 49.6 to 49.9 um below it for the outer-row element macros, whose gate drives the channel wire and the 25 fF pin, 30 to 40 fF in all. Gate and clock net are held (``dont_touch``), because the tree builder otherwise put a BUFx24 behind every outer-row gate, a stage more than the other macros, and sizes gates by their load. ``checks/macro_gates.py`` holds every macro of the final DEF to a placed gate of its own of ``ICGx4`` drive or more.
+
+The gates are SLVT ``ICGx8DC``. The wrapper's ``ICGx1`` would take 120 to 185 ps at SS with a slew above the macros' 227 ps limit (DR-29). In run 25 the ``ICGx4`` took 62 ps on average from its clock pin to the macro's at SS, and 80 to 86 ps up an outer-row channel with a slew of 111 ps, against 41 and 54 ps for the ``ICGx8DC`` on the same layout. The tree builder balances every register to the macros behind their gates, so the gate's delay sets the insertion of the whole tree: run 25 ended at 402.4 ps at SS with a skew of only 40.8 ps.
+
+The insertion of the latest outer-row macro of run 32, element bank 6 in slice 2, at SS (early arrival, with the 5% derates; the clock check's midpoint of early and late is 380.8 ps):
+
+=================================================  ===========  ===========
+part                                               load         delay, ps
+=================================================  ===========  ===========
+pin and root BUFx24 at the corner                               39.5
+upper levels to the die center, three buffers                   140.2
+branch and leaf levels, four buffers                            120.8
+macro gate ``ICGx8DC``                             38.8 fF      32.1
+channel wire to the macro clock pin                about 50 um  20.6
+total                                                           353.2
+=================================================  ===========  ===========
+
+The gated branch behind the last leaf buffer costs 52.7 ps here, where the ``ICGx4`` of run 25 took 85.5 ps and its wire 21.1 ps on the same branch (106.6 ps). Release 1.1 had 21 ps of insertion in hand at SS (358.6 ps, run 15), which a gate as slow as a leaf buffer would have kept. The tree builder, however, balances the registers to its own estimate of the gated branches, which is pessimistic for the outer rows, so the whole tree came later, and run 32 reads 383.8 ps at SS on a collector slot register of slice 2, with the macros at 340.0 to 380.8 ps (``tb/pending``, ``clock_insertion``).
+
+The gate's enable is the bank enable, and it must meet the gate's setup at the gate's clock pin, which lies ahead of the macro's by the gate's delay. The bank table (runs/bank_slack_lp.rst) gives the gate enable paths of each bank at SS and their hold at FF.
+
+In run 32 the worst gate enable setup slack is +103.7 ps at SS (element bank 5) and the worst hold +129.7 ps at FF, against +109.1 ps for the worst grant path to the macros' pins, so the gate's earlier clock pin costs the enable about 5 ps (runs/bank_slack_lp.rst).
+
+Settings
+~~~~~~~~
+
+Release 1.2 takes the grade's flow settings where they serve the part: the outline of release 1.1 by width and height, the scan enable tree timed free in repair, ``hclk`` balanced to ``clk`` at its root, and spare cells placed by the flow with the reach of release 1.1's plan. Its clock tree keeps the 1.05 GHz part's leaves of 32 sinks, because leaves of 24, as the grade's, left the latest pin 14 ps later at the clock tree stage on the same placement (426.6 against 412.8 ps in the flow's estimate).
+
+The tree builder balances every pin to the macros behind their gates on its own estimate, which puts the outer-row macros 59 ps after their routed arrival and the registers 42 ps after theirs (run 27). The routed tree is then later than the macros need, and its latest pins are registers on the collector slot gates' branches. ``lp/cts.tcl`` therefore runs the clock tree stage of ``flow/`` and then tries each clock cell up to five levels above the latest registers a size larger, judged on the registers alone, and keeps it if it brings the latest register forward or takes registers out of the last 5 ps. The grade's sizing before global routing judges every pin, macros among them, and stopped on the outer-row macros that were not late once routed (runs 27 and 30), and a sizing on the extracted wires after routing found four cells in 94 that helped (run 29), so neither is used.
+
+Run 32, a clean build of ef6f5c8, met the power goal: 229.4 mW at TT against 302.4 mW for release 1.1, 24.1% less, with the macros' clock pins at 40.9 mW (14.5 macros clocked a cycle on average) and every other share within 0.5 mW of release 1.1's. The placement check read 215.4 mW before routing. Its sign-off failed only the clock pin slew at TT, 60.7 ps on four scale slot registers against 60 ps, and two project checks stand in ``tb/pending``: ``clock_insertion`` (383.8 ps at SS) and ``spare_reach`` (the AHB unit up to 52.3 um from a spare). runs/README.rst (runs 25 to 34) gives the runs and figures.
+
 Runs
 ----
 
@@ -626,3 +696,86 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 446ac54, the RTL that run 10 and the whole sign-off run were made from. Later RTL changes need a reason from a report, a review finding or a failing test, and the change names it. Coverage (at least 90% of lines and branches) and mutants run in CI from this commit on.
+
+Make targets
+------------
+
+Every target builds the 1.05 GHz part by default. ``make grade-TARGET`` builds the same target for the grade and ``make lp-TARGET`` for release 1.2, as ``make PART=NAME TARGET`` does.
+
+=======  ======================  =================================  =======================================  ====================
+release  ``PART``                build folder                       sign-off configuration                   ``frozen`` against
+=======  ======================  =================================  =======================================  ====================
+1.1      ``lillebaelt_oc``       ``build/lillebaelt_oc_eco/``       ``signoff/lillebaelt_oc.toml``           release 1.0
+1.2      ``lillebaelt_oc_lp``    ``build/lillebaelt_oc_lp/``        ``signoff/lillebaelt_oc_lp.toml``        release 1.1
+2.0      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200/``      ``signoff/lillebaelt_oc_1200.toml``      release 1.1
+2.1      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200_eco/``  ``signoff/lillebaelt_oc_1200_eco.toml``  release 2.0
+=======  ======================  =================================  =======================================  ====================
+
+Release 1.0's layout, on which release 1.1 is made, is built in ``build/lillebaelt_oc/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - what it does
+   * - ``make synth``
+     - synthesis at the default ``NUM_COLLECTORS`` (3)
+   * - ``make place``
+     - floorplan, power grid and placement, each stage redone only when its inputs change
+   * - ``make final``
+     - then scan stitching, clock tree, global and detailed routing, the shift stage, for the grade and release 1.2 the spare cells, the eco stage and the final netlists, DEF, SDC and LEF
+   * - ``make views``
+     - the GDS by the KLayout merge, and SPEF and a Liberty model for SS, TT and FF
+   * - ``make handoff``
+     - the views for the integration, in ``build/PART/handoff/`` (doc/integration.rst)
+   * - ``make check-views``
+     - reads every hand-off view back and times the block as a cell and flat, after its bad inputs
+   * - ``make count``
+     - synthesis at 1, 2 and 3 collectors
+   * - ``make model``
+     - the reference model's self-test
+   * - ``make bench``
+     - ``signoff run signoff/PART.toml --only lock,design,bench,coverage,mutants``, the grade's at ``+period_ns=0.833``
+   * - ``make early``
+     - ``signoff run --early`` on the placed DEF
+   * - ``make check-floorplan``, ``check-scan``, ``check-route``
+     - the project's own floorplan and chain rules, scan shift simulation and routed design check
+   * - ``make reset-four-state``
+     - the four-state reset simulation of the RTL
+   * - ``make reset-four-state-netlist``
+     - the four-state reset simulation of the final netlist from an unknown start
+   * - ``make equivalence``
+     - equivalence of the final netlist and the RTL (``make equivalence-fault`` plants a fault that it must find)
+   * - ``make check-clock``, ``check-bank-slack``, ``check-utilization``, ``check-vt``
+     - the project's checks of clock insertion and skew, bank slack (with ``RUN_NAME``, the run that the table names), utilization and Vt mix on the final DEF
+   * - ``make eco``
+     - release 1.1: the ECO stages on the release 1.0 database, GDS and views in ``build/lillebaelt_oc_eco/``
+   * - ``make eco-handoff``, ``eco-check-views``
+     - the release 1.1 hand-off views, and their read-back
+   * - ``make grade-eco``, ``grade-eco-handoff``, ``grade-eco-check-views``
+     - release 2.1: the ID fix on the release 2.0 database, its GDS and views in ``build/lillebaelt_oc_1200_eco/``, the hand-off and its read-back
+   * - ``make grade-eco-masks``
+     - the layers whose shapes differ between the GDS of releases 2.0 and 2.1, with M6 to M9 held, after a comparison with release 1.1's GDS that must fail
+   * - ``make grade-check-path-classes CHECK_SPEF=FILE``
+     - the worst path of each class of the budget table at 0.833 ns
+   * - ``make bench-late``
+     - the crossing tests with late-resolving synchronizers on the RTL at the part's clock, and the two races on the release 1.0 RTL, which must fail. For the grade also the bench on the RTL of releases 2.0 and 2.1, the DR-24 test at ``clk`` 3.3 ns, and a fabric reset under the minimum, the other release's ID and an ungated word-0 term, which must fail
+   * - ``make check-spares``
+     - every unit within reach of a spare of each kind (50 um, for the grade's west units 30 um), after three planted faults
+   * - ``make eco-equivalence``
+     - equivalence of the ECO's netlist and the 1.1 RTL, or for the grade of release 2.1's netlist and the patched RTL, which must differ from release 2.0's
+   * - ``make signoff``
+     - the whole sign-off of a clean build, then the project's own checks: on release 1.1's ECO layout, or as ``make grade-signoff`` and ``make lp-signoff`` on the layout of the grade or of release 1.2, with release 1.1's layout built beside it for ``frozen``
+   * - ``make grade-eco-signoff``
+     - the whole sign-off of release 2.1, then the project's own checks on its layout
+   * - ``make check-macro-gates``
+     - release 1.2: every macro behind a placed gate of its own of SLVT ``ICGx4`` drive or more, after a small layout with an ``ICGx1`` gate and an ungated macro, which must fail
+   * - ``make check-released-defs``
+     - the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against the checksums of their runs (``runs/released_defs.md5``)
+   * - ``make picture``
+     - redraws ``doc/floorplan.png``, ``doc/layout.png`` and ``flow/place.png``, and for the grade ``doc/layout_1200.png``
+   * - ``make ci``
+     - the test command, below
+
+``make ci`` is the test command, which ``.ci/run`` calls after installing what it needs. It runs the model's self-test, then the three parts side by side, each in its own build folder. For the 1.05 GHz part it runs the sign-off's lock, design, bench, coverage and mutants checks, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that ``tb/pending`` does not list), the equivalence proof of the final netlist with its planted fault, the ECO stages of release 1.1 with their routed-design check, the proof of the ECO's netlist against the RTL, ``make bench-late``, ``make check-spares``, the four-state reset simulation of the RTL and the sign-off's ``frozen`` check of release 1.1. For the grade and for release 1.2 it runs the same sign-off checks of the bench at the part's period, the full flow through detailed routing with the same checks, equivalence, the spare cells and ``make bench-late``, and for release 1.2 also the macro gate check. After the grade come release 2.1's ECO stages on its layout, their routed-design check, the proofs against the patched RTL and against release 2.0's, and its ``frozen`` check against release 2.0. Last come the sign-off's ``frozen`` checks of the grade and of release 1.2 against the release 1.1 layout, and ``make check-released-defs``, which compares the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 with the checksums of their runs in ``runs/released_defs.md5``. The whole sign-offs (``make signoff``, ``grade-signoff``, ``grade-eco-signoff`` and ``lp-signoff``) run outside CI.
