@@ -517,6 +517,7 @@ ci: model
 	@echo "ci: layouts started at $$(date +%T)"
 	$(MAKE) -j3 ci-lillebaelt_oc ci-lillebaelt_oc_1200 ci-lillebaelt_oc_lp
 	@echo "ci: frozen checks started at $$(date +%T)"
+	$(MAKE) release-1.1-layout
 	$(MAKE) -j2 frozen-lillebaelt_oc_1200 frozen-lillebaelt_oc_lp
 	$(MAKE) check-released-defs
 	@echo "ci: finished at $$(date +%T)"
@@ -531,8 +532,10 @@ ci-lillebaelt_oc_1200:
 	$(MAKE) PART=lillebaelt_oc_1200 eco-ci
 	@echo "ci: release 2.1 finished at $$(date +%T)"
 
+# the frozen check of a part whose layout and release 1.1's are built, without make's stamps of
+# release 1.1, which two of these side by side would write at once
 frozen-%:
-	$(MAKE) PART=$* check-frozen
+	signoff run signoff/$*.toml --only frozen --out build/signoff_frozen_$*
 
 # the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against the checksums of their runs of record
 released-layouts:
