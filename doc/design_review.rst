@@ -237,19 +237,19 @@ Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with a c
      - serious
      - Macro gates are SLVT ``ICGx4`` or larger, sized by the tree builder or held at that size. The part's floorplan stage gives them the ``ICGx8DC`` and places them at the channel mouths (``lp/floorplan.tcl``), and gate and clock net are held, since the builder put a buffer behind each outer-row ``ICGx4`` and sizes gates by their load. The plan gives the insertion and enable sums at the outer-row load.
      - the clock check (insertion and skew over every macro clock pin behind its gate, at SS, TT and FF), sign-off ``clocks`` (slew), and the enable paths in the bank table at SS. The macro gate check (``make lp-check-macro-gates``) holds every macro to a placed gate of its own of ``ICGx4`` drive or more
-     - open (run 32): every macro behind a held ``ICGx8DC`` of its own, whose branch costs 52.7 ps behind the last leaf buffer at SS, and the worst gate enable setup +103.7 ps at SS and hold +129.7 ps at FF; but ``clk`` insertion reads 383.8 ps at SS (``tb/pending``), with skew 44.3 ps, because the tree builder balanced the registers to its pessimistic estimate of the outer-row branches, and the sign-off's clock pin slew reads 60.7 ps at TT on four scale slot registers
+     - open (runs 32 and 34): every macro behind a held ``ICGx8DC`` of its own, whose branch costs 52.7 ps behind the last leaf buffer at SS (run 32), and the worst gate enable setup +103.8 ps at SS and hold +129.7 ps at FF (run 34); the sign-off's clock pin slew reads 49.7 ps at TT in run 34, after the eco stage's leaf split, where run 32 read 60.7 ps; but ``clk`` insertion reads 391.2 ps at SS with skew 53.8 ps (run 34; 383.8 ps before the split), because the tree builder balanced the registers to its pessimistic estimate of the outer-row branches (``tb/pending``)
    * - DR-30
      - Making release 2.1's bench the locked bench leaves every hunk of ``eco/tb_1200.patch`` already present, so release 2.1's clean build stops at its patch step. An ID change on the word-0 line of ``oc_ahb_regs`` breaks ``eco/rtl_1200.patch`` the same way. A flow step of release 1.2 written into a script that release 2.0's stages stamp moves release 2.0's DEF off beb9e32b, from which release 2.1 starts.
      - serious
      - Release 2.1's build takes the folded ``tb/`` and checks that it contains the patch. Release 2.1's RTL patch is made again where its context changes, with the same netlist. Release 1.2's flow steps go into files or settings that only its ``PART`` selects. CI compares the released DEF checksums.
      - a clean ``make signoff``, ``grade-signoff``, ``grade-eco-signoff`` and ``lp-signoff`` in one run, with every DEF checksum of record (421bda72, bd0414c3, beb9e32b, eea65cf4); CI's checksum comparison (``make check-released-defs`` against ``runs/released_defs.md5``), seen to fail once on a changed stamped script
-     - passes (run 32): ``make lp-signoff`` from a clean checkout rebuilt releases 1.0, 1.1, 2.0 and 2.1 bit for bit, with release 2.1's build checking the folded bench and its remade RTL patch; ``make check-released-defs`` failed on release 1.0's DEF rebuilt with a changed ``flow/final.tcl`` (c2badbcb) and passed the other three
+     - passes (runs 32 and 34): ``make lp-signoff`` from a clean checkout rebuilt releases 1.0, 1.1, 2.0 and 2.1 bit for bit, with release 2.1's build checking the folded bench and its remade RTL patch; ``make check-released-defs`` failed on release 1.0's DEF rebuilt with a changed ``flow/final.tcl`` (c2badbcb) and passed the other three
    * - DR-31
      - The plan's fallback of one gate for each element bank drives four macro clock pins, 100 fF, beyond the 92 fF maximum load of an ``ICGx2`` or ``ICGx4``, and the buffer stage that it would need costs 40 to 70 ps at SS against 21 ps of insertion margin.
      - minor
      - The fallback is dropped. There is one gate for each macro.
      - the clock check, as for DR-29
-     - passes (run 32): one gate for each of the 40 macros, each driving its macro's pin alone (``make lp-check-macro-gates``), and the clock check counts the 40 macro pins behind them
+     - passes (runs 32 and 34): one gate for each of the 40 macros, each driving its macro's pin alone (``make lp-check-macro-gates``), and the clock check counts the 40 macro pins behind them
 
 Open weaknesses
 ---------------

@@ -170,29 +170,29 @@ resets in        53.2     53.2      38.3     38.0      25.5     25.2
 Release 1.2: the 1.05 GHz part with gated macro clocks
 ------------------------------------------------------
 
-Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with the function of release 1.1 cycle for cycle and the same pins. Each of the 40 macros is clocked only in a cycle that reads or writes it, and the 1,152-bit writeback word is loaded only when a writeback is taken, to bring the power at TT over the workload from release 1.1's 302.4 mW (run 15) to at most 241.9 mW. The base layers are new, made by the same flow with the part's own settings from ``rtl/`` built with ``OC_LOW_POWER`` (doc/plan.rst). The views are built by ``make lp-handoff`` into ``build/lillebaelt_oc_lp/handoff/`` and read back by ``make lp-check-views``.
+Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with the function of release 1.1 cycle for cycle and the same pins. Each of the 40 macros is clocked only in a cycle that reads or writes it, and the 1,152-bit writeback word is loaded only when a writeback is taken, to bring the power at TT over the workload from release 1.1's 302.4 mW (run 15) to at most 241.9 mW. The base layers are new, made by the same flow with the part's own settings from ``rtl/`` built with ``OC_LOW_POWER`` (doc/plan.rst). The views are built by ``make lp-handoff`` into ``build/lillebaelt_oc_lp/handoff/`` and read back by ``make lp-check-views``. Run 34 (commit d96e0a3) passes the sign-off with every check, but the release is not handed off yet: its clock insertion at SS and the spare cells' reach of the AHB unit stand open in ``tb/pending``, and its release bars were not run.
 
 What the integration sees:
 
 - At the ports and registers only the ID changes. ID[15:8] reads 0x02 (part 0, revision 2) where releases 1.0 and 1.1 read 0x01 (doc/interface.rst, AHB-Lite registers). Nothing else changes at the ports or in the register map, and ``hresetn`` keeps its minimum of 4 ``clk`` and 2 ``hclk`` cycles.
-- The LEF abstract must be byte for byte that of release 1.1, with the same outline, pins, pin order, M9 supply straps and blockages. The sign-off's ``frozen`` check holds pins, pin order and outline to release 1.1's DEF. ``cmp`` of the LEF files of run 32 and of release 1.1, rebuilt in the same run, found them identical.
-- Port group slack of the timing models (run 32, ``make lp-check-views``, 18 of 18 passed) against release 1.1's (run 15), in ps. The budgets and the period are those of release 1.1.
+- The LEF abstract must be byte for byte that of release 1.1, with the same outline, pins, pin order, M9 supply straps and blockages. The sign-off's ``frozen`` check holds pins, pin order and outline to release 1.1's DEF. ``cmp`` of the LEF files of runs 32 and 34 and of release 1.1, rebuilt in the same runs, found them identical.
+- Port group slack of the timing models (run 34, ``make lp-check-views``, 18 of 18 passed) against release 1.1's (run 15), in ps. The budgets and the period are those of release 1.1.
 
   ===============  =======  ========  =======  ========  =======  ========
   setup            SS                 TT                 FF
   ---------------  -----------------  -----------------  -----------------
   port group       1.1      1.2       1.1      1.2       1.1      1.2
   ===============  =======  ========  =======  ========  =======  ========
-  request in       99.0     113.5     229.1    234.8     298.1    299.7
-  request out      143.3    117.0     231.4    225.6     279.4    286.3
-  writeback in     111.1    125.2     228.1    220.6     288.0    268.0
-  writeback out    132.1    113.6     208.0    209.6     248.5    262.6
-  feed in          95.4     83.2      187.4    171.0     237.9    216.6
-  feed out         160.8    158.1     239.5    242.4     284.8    284.5
+  request in       99.0     117.6     229.1    237.5     298.1    303.0
+  request out      143.3    116.3     231.4    225.2     279.4    287.3
+  writeback in     111.1    124.4     228.1    219.8     288.0    268.1
+  writeback out    132.1    112.8     208.0    209.2     248.5    263.6
+  feed in          95.4     82.6      187.4    170.2     237.9    216.7
+  feed out         160.8    157.2     239.5    241.9     284.8    285.7
   AHB in           858.6    743.3     955.1    874.4     1007.9   945.5
   AHB out          234.3    147.4     270.1    206.1     289.5    237.9
-  scan in          158.6    134.0     245.9    225.5     295.9    277.4
-  scan out         135.6    109.3     219.7    209.4     263.0    264.0
+  scan in          158.6    133.4     245.9    224.7     295.9    277.5
+  scan out         135.6    107.8     219.7    209.1     263.0    265.0
   reset in         234.3    147.4     270.1    206.1     289.5    237.9
   ===============  =======  ========  =======  ========  =======  ========
 
@@ -201,33 +201,33 @@ What the integration sees:
   ---------------  -----------------  -----------------  -----------------
   port group       1.1      1.2       1.1      1.2       1.1      1.2
   ===============  =======  ========  =======  ========  =======  ========
-  request in       63.1     79.6      36.0     45.5      20.3     25.6
-  request out      76.4     105.6     47.2     66.1      29.0     40.3
-  writeback in     57.8     47.8      35.6     31.4      20.4     20.4
-  writeback out    206.7    205.1     162.6    148.9     136.4    113.6
-  feed in          117.8    103.5     70.5     64.7      44.3     39.1
-  feed out         38.1     36.0      21.0     18.5      8.4      4.1
+  request in       63.1     73.9      36.0     41.4      20.3     23.3
+  request out      76.4     109.5     47.2     68.7      29.0     43.6
+  writeback in     57.8     47.0      35.6     29.1      20.4     17.1
+  writeback out    206.7    205.0     162.6    148.4     136.4    114.0
+  feed in          117.8    102.9     70.5     64.2      44.3     40.1
+  feed out         38.1     26.7      21.0     11.3      8.4      -0.4
   AHB in           63.1     58.3      34.2     34.3      20.0     21.3
   AHB out          53.2     45.1      38.0     31.4      29.2     21.7
-  scan in          44.9     55.6      38.3     40.1      24.4     27.0
-  scan out         139.4    188.6     97.5     124.2     71.6     80.7
+  scan in          44.9     54.2      38.3     39.2      24.4     27.6
+  scan out         139.4    171.0     97.5     111.7     71.6     72.6
   reset in         53.2     45.1      38.0     31.4      25.2     21.7
   ===============  =======  ========  =======  ========  =======  ========
 
-  The AHB and reset groups lose 87 to 115 ps of setup at SS against release 1.1, because ``hclk`` now arrives with ``clk`` at the registers (358 ps at SS where release 1.1's came at 100 ps), and the feed outputs keep +4.1 ps of hold at FF on the model, where release 1.1 kept +8.4 ps. Every group keeps positive slack at every corner, and the models agree with flat timing within the view check's bounds.
+  The AHB and reset groups lose 87 to 115 ps of setup at SS against release 1.1, because ``hclk`` now arrives with ``clk`` at the registers (358 ps at SS where release 1.1's came at 100 ps), and the feed outputs read -0.4 ps of hold at FF on the model, where release 1.1's model kept +8.4 ps and run 32's, before the leaf split, +4.1 ps. Flat timing with the clock reconvergence credit keeps +10.9 ps there, and the sign-off's hold passes, but the model cannot carry that credit, so a top that times the block by its Liberty model sees the feed outputs 0.4 ps short of hold at FF. Every other group keeps positive slack at every corner, and the models agree with flat timing within the view check's bounds.
 
-- Clock gating. Each macro has a clock gate of its own, an SLVT ``ICGx8DC`` that takes the place of the macro's last clock buffer at the mouth of its pin channel and is held at that size (DR-29). Its enable is the bank's read or write in that cycle. One more gate loads the writeback word when a writeback is taken. The test enable of every gate is ``scan_en``, so these gates are open in shift mode, as those of the collectors and the feed registers are. The gates add no port. The macro clock pins stay on the balanced tree behind their gates, and the clock tables count them. The project's clock check reads 383.8 ps of ``clk`` insertion at SS, over its 380 ps limit and listed in ``tb/pending``, and 44.3, 41.0 and 41.5 ps of skew at SS, TT and FF (run 32), against its limit of 60 ps. The sign-off read 60.7 ps of clock pin slew at TT on four scale slot registers, over its 60 ps, so run 32 is not signed off.
+- Clock gating. Each macro has a clock gate of its own, an SLVT ``ICGx8DC`` that takes the place of the macro's last clock buffer at the mouth of its pin channel and is held at that size (DR-29). Its enable is the bank's read or write in that cycle. One more gate loads the writeback word when a writeback is taken. The test enable of every gate is ``scan_en``, so these gates are open in shift mode, as those of the collectors and the feed registers are. The gates add no port. The macro clock pins stay on the balanced tree behind their gates, and the clock tables count them. The project's clock check reads 391.2 ps of ``clk`` insertion at SS, over its 380 ps limit and listed in ``tb/pending``, and 53.8, 47.0 and 47.7 ps of skew at SS, TT and FF (run 34), against its limit of 60 ps. The sign-off reads 49.7 ps of clock pin slew at TT (run 34), after the eco stage split 78 wide leaves; run 32, without the split, read 60.7 ps on four scale slot registers and 383.8 ps of insertion.
 - As in the grade, the root of ``hclk`` is delayed to match ``clk``, so ``hclk`` arrives later than in release 1.1. Clock insertion from the clock tables of the two hand-offs (midpoint of early and late arrival at a sharp edge, ps):
 
   ======  =================================  =================================  =====================
   corner  release 1.1 clk mean / range       release 1.2 clk mean / range       hclk mean, 1.1 / 1.2
   ======  =================================  =================================  =====================
-  SS      316.0 / 297.1 to 337.9             338.4 / 314.2 to 358.6             99.7 / 357.9
-  TT      256.7 / 242.6 to 282.2             276.8 / 257.1 to 297.6             79.8 / 271.2
-  FF      226.4 / 211.5 to 256.6             245.2 / 227.7 to 268.6             69.7 / 225.3
+  SS      316.0 / 297.1 to 337.9             338.4 / 312.6 to 366.2             99.7 / 357.9
+  TT      256.7 / 242.6 to 282.2             277.0 / 256.2 to 302.6             79.8 / 271.2
+  FF      226.4 / 211.5 to 256.6             245.5 / 226.2 to 273.1             69.7 / 225.3
   ======  =================================  =================================  =====================
 
-- Power at TT over the workload is 229.4 mW (sign-off, run 32), 162.6 mW of it in the macros, against release 1.1's 302.4 and 234.4 mW (run 15), 24.1% less. The macros' clock pins draw 40.9 mW where they drew 113.0 mW, since a macro is clocked only in a cycle that accesses it, 14.5 of the 40 on average over the workload. The static IR drop is 1.73% on the worse rail (12.1 mV), against release 1.1's 2.07% and the block's 2.5%. The figures rest on the macros' typical-only view and on their Liberty, which charges the whole clock-pin energy on every edge, enabled or not. A production memory would not spend that energy in full while disabled, so these figures, and the saving against release 1.1, are estimates.
+- Power at TT over the workload is 229.6 mW (sign-off, run 34; 229.4 mW in run 32), 162.6 mW of it in the macros, against release 1.1's 302.4 and 234.4 mW (run 15), 24.1% less. The macros' clock pins draw 40.9 mW where they drew 113.0 mW, since a macro is clocked only in a cycle that accesses it, 14.5 of the 40 on average over the workload. The static IR drop is 1.73% on the worse rail (12.1 mV), against release 1.1's 2.07% and the block's 2.5%. The figures rest on the macros' typical-only view and on their Liberty, which charges the whole clock-pin energy on every edge, enabled or not. A production memory would not spend that energy in full while disabled, so these figures, and the saving against release 1.1, are estimates.
 - Every view must be taken again. The LEF must match release 1.1's, but the routed database, DEF, GDS, netlists, SPEF, Liberty models, SDC, clock tables and the scan chain listing are new. The top's timing must be redone with the new models, and its clock tree balanced to the new clock tables. The pins, outline and supply straps need no change in the SM floorplan.
 
 Hand-off views

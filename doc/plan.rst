@@ -685,7 +685,7 @@ Release 1.2 takes the grade's flow settings where they serve the part: the outli
 
 The tree builder balances every pin to the macros behind their gates on its own estimate, which puts the outer-row macros 59 ps after their routed arrival and the registers 42 ps after theirs (run 27). The routed tree is then later than the macros need, and its latest pins are registers on the collector slot gates' branches. ``lp/cts.tcl`` therefore runs the clock tree stage of ``flow/`` and then tries each clock cell up to five levels above the latest registers a size larger, judged on the registers alone, and keeps it if it brings the latest register forward or takes registers out of the last 5 ps. The grade's sizing before global routing judges every pin, macros among them, and stopped on the outer-row macros that were not late once routed (runs 27 and 30), and a sizing on the extracted wires after routing found four cells in 94 that helped (run 29), so neither is used.
 
-Run 32, a clean build of ef6f5c8, met the power goal: 229.4 mW at TT against 302.4 mW for release 1.1, 24.1% less, with the macros' clock pins at 40.9 mW (14.5 macros clocked a cycle on average) and every other share within 0.5 mW of release 1.1's. The placement check read 215.4 mW before routing. Its sign-off failed only the clock pin slew at TT, 60.7 ps on four scale slot registers against 60 ps, and two project checks stand in ``tb/pending``: ``clock_insertion`` (383.8 ps at SS) and ``spare_reach`` (the AHB unit up to 52.3 um from a spare). runs/README.rst (runs 25 to 34) gives the runs and figures.
+Run 32, a clean build of ef6f5c8, met the power goal: 229.4 mW at TT against 302.4 mW for release 1.1, 24.1% less, with the macros' clock pins at 40.9 mW (14.5 macros clocked a cycle on average) and every other share within 0.6 mW of release 1.1's. The placement check read 215.4 mW before routing. Its sign-off failed only the clock pin slew at TT, 60.7 ps on four scale slot registers against 60 ps, so release 1.2 takes the grade's leaf split in the eco stage (``ROUTED_CLOCK_SLEW_PS``, 64 ps at SS in the flow's extraction). Run 34, a clean build of d96e0a3 with 78 leaves split, ended SIGNOFF PASS with 29 checks at 229.6 mW and 49.7 ps of clock pin slew, and the split took the insertion at SS from 383.8 to 391.2 ps. Two project checks stand in ``tb/pending``: ``clock_insertion`` and ``spare_reach`` (the AHB unit up to 52.3 um from a spare, where the grade took a second AHB cluster). runs/README.rst (runs 25 to 34) gives the runs and figures.
 
 Runs
 ----

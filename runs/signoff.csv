@@ -80,3 +80,30 @@ lillebaelt_oc_1200_eco,setup_slack_ns,0.017247
 lillebaelt_oc_1200_eco,synth_cells,58894
 lillebaelt_oc_1200_eco,timed_endpoints,80838
 lillebaelt_oc_1200_eco,wire_length_um,2.96962e+06
+lillebaelt_oc_lp,bench_feed_gbps,2420.2
+lillebaelt_oc_lp,bench_latency_element_bank_0_cycles,4
+lillebaelt_oc_lp,bench_latency_element_bank_1_cycles,4
+lillebaelt_oc_lp,bench_latency_element_bank_2_cycles,4
+lillebaelt_oc_lp,bench_latency_element_bank_3_cycles,4
+lillebaelt_oc_lp,bench_latency_element_bank_4_cycles,4
+lillebaelt_oc_lp,bench_latency_element_bank_5_cycles,4
+lillebaelt_oc_lp,bench_latency_element_bank_6_cycles,4
+lillebaelt_oc_lp,bench_latency_element_bank_7_cycles,4
+lillebaelt_oc_lp,bench_latency_max_cycles,4
+lillebaelt_oc_lp,bench_latency_scale_bank_0_cycles,4
+lillebaelt_oc_lp,bench_latency_scale_bank_1_cycles,4
+lillebaelt_oc_lp,bench_latency_scale_bank_2_cycles,4
+lillebaelt_oc_lp,bench_latency_scale_bank_3_cycles,4
+lillebaelt_oc_lp,cell_area_um2,14130.5
+lillebaelt_oc_lp,core_area_um2,112563
+lillebaelt_oc_lp,die_area_um2,115486
+lillebaelt_oc_lp,excepted_endpoints,869
+lillebaelt_oc_lp,exceptions,11
+lillebaelt_oc_lp,hold_slack_ns,0.012293
+lillebaelt_oc_lp,max_delays_ns,2.856
+lillebaelt_oc_lp,period_ns,0.952
+lillebaelt_oc_lp,power_mw,229.584
+lillebaelt_oc_lp,setup_slack_ns,0.080571
+lillebaelt_oc_lp,synth_cells,58936
+lillebaelt_oc_lp,timed_endpoints,80920
+lillebaelt_oc_lp,wire_length_um,3.02163e+06

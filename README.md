@@ -6,30 +6,30 @@ Lillebaelt-OC is the block-scaled operand collector of one tensor sub-partition 
 
 The floorplan of run 14 (commit f8d94dd): element banks in the north and south bands, four slices with their pin channels, scale banks in the center band, the west and east strips, the M8 and M9 straps and the clk tree. `doc/layout.png` and `doc/layout_1200.png` show the routed layouts of runs 14 and 22.
 
-**Release 1.1 is signed off** (run 15, commit 68f8f58, SIGNOFF PASS, and its project checks pass, the view check since its comparison was corrected in release 2.0's work). **Release 2.0, the 1.2 GHz grade, is signed off** (run 22, commit ad9fa03, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty). **Release 2.1 of the grade is signed off** (run 24, commit 23b3532, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty). **Release 1.2, the power recovery of the 1.05 GHz part, is not signed off**: run 32 (commit ef6f5c8) draws 229.4 mW at TT against the goal of 241.9 mW and release 1.1's 302.4 mW, but its sign-off failed the clock pin slew at TT (60.7 ps on 4 pins against 60 ps), and its clock insertion at SS (383.8 ps against 380 ps) and the spare cells' reach of the AHB unit stand in `tb/pending`.
+**Release 1.1 is signed off** (run 15, commit 68f8f58, SIGNOFF PASS, and its project checks pass, the view check since its comparison was corrected in release 2.0's work). **Release 2.0, the 1.2 GHz grade, is signed off** (run 22, commit ad9fa03, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty). **Release 2.1 of the grade is signed off** (run 24, commit 23b3532, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty). **Release 1.2, the power recovery of the 1.05 GHz part, passes the sign-off but is not released**: run 34 (commit d96e0a3) ended SIGNOFF PASS with 29 checks and draws 229.6 mW at TT against the goal of 241.9 mW and release 1.1's 302.4 mW, but its clock insertion at SS (391.2 ps against 380 ps) and the spare cells' reach of the AHB unit stand in `tb/pending`, and its release bars were not run.
 
 ## Targets and results
 
 Each column is a release run from a clean checkout (`runs/README.rst`). Where the grade's target differs, the row gives both.
 
-| target | specification | release 1.1, run 15 | release 2.0, run 22 | release 2.1, run 24 | release 1.2, run 32 | source |
+| target | specification | release 1.1, run 15 | release 2.0, run 22 | release 2.1, run 24 | release 1.2, run 34 | source |
 |---|---|---|---|---|---|---|
-| clock | 1.05 GHz (0.952 ns), and 1.2 GHz (0.833 ns) for the grade, at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +20.2 ps, hold +13.1 ps | setup +17.2 ps, hold +12.7 ps | setup +17.2 ps, hold +12.7 ps | setup +80.3 ps, hold +14.2 ps | sign-off, worst over func and shift at SS, TT and FF |
+| clock | 1.05 GHz (0.952 ns), and 1.2 GHz (0.833 ns) for the grade, at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +20.2 ps, hold +13.1 ps | setup +17.2 ps, hold +12.7 ps | setup +17.2 ps, hold +12.7 ps | setup +80.6 ps, hold +12.3 ps | sign-off, worst over func and shift at SS, TT and FF |
 | latency, request to feed | at most 6 cycles, equal for every bank | 4 cycles on each of 8 element and 4 scale banks | 4 cycles on each bank | 4 cycles on each bank | 4 cycles on each bank | sign-off bench |
 | feed throughput | 2.4 Tb/s, and at least 2,764 Gb/s for the grade | 2,420.2 Gb/s | 2,765.9 Gb/s | 2,765.9 Gb/s | 2,420.2 Gb/s | sign-off bench, workload run |
-| size | about 80,000 placed cells, `NUM_COLLECTORS` 1 to 3 | N = 3: 72,553 cells after placement, 100,849 routed with the ECO's and the spare cells | N = 3: 73,776 after placement, 105,070 routed | the same cells as release 2.0, one spare in use | N = 3: 73,441 cells after placement, 102,642 routed | runs 1 to 22 |
-| starting utilization | 56% | 56.0% at the floorplan, 59.4% routed | 56.0% at the floorplan in the outline of release 1.1, 59.3% routed | as release 2.0, 59.3% routed | 56.1% at the floorplan in the outline of release 1.1, 59.3% routed | check-utilization |
+| size | about 80,000 placed cells, `NUM_COLLECTORS` 1 to 3 | N = 3: 72,553 cells after placement, 100,849 routed with the ECO's and the spare cells | N = 3: 73,776 after placement, 105,070 routed | the same cells as release 2.0, one spare in use | N = 3: 73,441 cells after placement, 102,937 routed | runs 1 to 22 |
+| starting utilization | 56% | 56.0% at the floorplan, 59.4% routed | 56.0% at the floorplan in the outline of release 1.1, 59.3% routed | as release 2.0, 59.3% routed | 56.1% at the floorplan in the outline of release 1.1, 59.4% routed | check-utilization |
 | outline | aspect ratio 1.0 to 1.25, die at most 116,000 um2; the grade 360.3 x 320.5 um | 360.3 x 320.5 um, 115,486 um2 | the same, LEF byte for byte that of release 1.1 | the same, LEF byte for byte that of release 2.0 | the same, LEF byte for byte that of release 1.1 | sign-off goals and `frozen` |
-| clock insertion and skew | at most 380 ps and 60 ps | clk 358.6 / 41.9 ps at SS, 296.0 / 39.8 at TT, 266.6 / 44.9 at FF | clk 378.9 / 54.1 ps at SS, 308.2 / 50.1 at TT, 272.4 / 50.3 at FF; hclk 351.1 / 8.4 ps at SS | release 2.0's figures at every corner | clk 383.8 / 44.3 ps at SS (over, in `tb/pending`), 314.6 / 41.0 at TT, 281.0 / 41.5 at FF; hclk 371.4 / 7.4 ps at SS | check-clock |
-| clock pin slew | at most 60 ps at TT | 56.1 ps | 54.3 ps | 54.3 ps | 60.7 ps on 4 pins (over) | sign-off clocks |
-| Vt mix | SLVT at most 32% of cells | 1.6% | 7.2% (7,577 of 105,070) | 7.2% (7,577 of 105,070) | 1.3% (1,365 of 102,642) | check-vt |
+| clock insertion and skew | at most 380 ps and 60 ps | clk 358.6 / 41.9 ps at SS, 296.0 / 39.8 at TT, 266.6 / 44.9 at FF | clk 378.9 / 54.1 ps at SS, 308.2 / 50.1 at TT, 272.4 / 50.3 at FF; hclk 351.1 / 8.4 ps at SS | release 2.0's figures at every corner | clk 391.2 / 53.8 ps at SS (over, in `tb/pending`), 319.3 / 47.0 at TT, 285.4 / 47.7 at FF; hclk 371.3 / 7.4 ps at SS | check-clock |
+| clock pin slew | at most 60 ps at TT | 56.1 ps | 54.3 ps | 54.3 ps | 49.7 ps | sign-off clocks |
+| Vt mix | SLVT at most 32% of cells | 1.6% | 7.2% (7,577 of 105,070) | 7.2% (7,577 of 105,070) | 1.4% (1,443 of 102,937) | check-vt |
 | static IR drop | at most 2.5% per rail | 2.07% | 2.37% (VSS, 16.6 mV), within the plan's aim of 2.4% | 2.37% (VSS, 16.6 mV) | 1.73% (12.1 mV) | sign-off |
-| power | at most 241.9 mW at TT for release 1.2 | 302.4 mW at TT, 234.4 mW in the macros | 346.0 mW at TT, 267.1 mW in the macros | 346.0 mW at TT, 267.1 mW in the macros | 229.4 mW at TT, 162.6 mW in the macros, 24.1% below release 1.1 | sign-off |
+| power | at most 241.9 mW at TT for release 1.2 | 302.4 mW at TT, 234.4 mW in the macros | 346.0 mW at TT, 267.1 mW in the macros | 346.0 mW at TT, 267.1 mW in the macros | 229.6 mW at TT, 162.6 mW in the macros, 24.1% below release 1.1 | sign-off |
 | scan | 16 chains, balanced within 10% | 16 chains of 905 and 906 elements, shift simulated through all 16 | the same, shift simulated through all 16 | the same chains, shift simulated through all 16 | 16 chains, shift simulated through all 16 | check-scan |
 | DRC and LVS | no class of error beyond a stock block's | router clean, deck clean in the 245 windows it ran, LVS passes | the same | the same | router clean, deck clean in the 245 windows it ran, LVS passes | sign-off |
 | bench coverage and mutants | 90% of lines and branches | 100% of 280 lines and 94 branches, 30 of 30 and 20 of 20 mutants | the same | the same on the patched bench | 100% of 280 lines and 94 branches, 30 of 30 and 20 of 20 mutants | sign-off |
-| bank read and grant slack | table for each bank | worst read +237.3 ps, worst grant +115.7 ps (`runs/bank_slack.rst`) | worst read +118.6 ps (element bank 3), worst grant +78.7 ps (element bank 7) (`runs/bank_slack_1200.rst`) | worst read +118.6 ps, worst grant +78.7 ps, as release 2.0 | worst read +179.5 ps, grant +109.1 ps, macro gate enable setup +103.7 ps at SS and hold +129.7 ps at FF (`runs/bank_slack_lp.rst`) | check-bank-slack |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `frozen` among them | SIGNOFF PASS, 29 checks, `frozen` among them | SIGNOFF PASS, 29 checks, `frozen` (base layers, M6 to M9) among them | SIGNOFF FAIL, 28 passed, `clocks` failed on the slew at TT, `frozen` and the power goal passed | sign-off |
+| bank read and grant slack | table for each bank | worst read +237.3 ps, worst grant +115.7 ps (`runs/bank_slack.rst`) | worst read +118.6 ps (element bank 3), worst grant +78.7 ps (element bank 7) (`runs/bank_slack_1200.rst`) | worst read +118.6 ps, worst grant +78.7 ps, as release 2.0 | worst read +183.7 ps, grant +110.8 ps, macro gate enable setup +103.8 ps at SS and hold +129.7 ps at FF (`runs/bank_slack_lp.rst`) | check-bank-slack |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `frozen` among them | SIGNOFF PASS, 29 checks, `frozen` among them | SIGNOFF PASS, 29 checks, `frozen` (base layers, M6 to M9) among them | SIGNOFF PASS, 29 checks, `frozen` and the power goal among them | sign-off |
 
 Every slack, power and drop figure that involves the macros rests on their typical-only view and is an estimate.
 
@@ -39,7 +39,7 @@ Every slack, power and drop figure that involves the macros rests on their typic
 |---|---|---|---|---|---|
 | 1.0 | `lillebaelt_oc` | 0570508 | 14r | SIGNOFF PASS | `make handoff` |
 | 1.1 | `lillebaelt_oc` | 68f8f58 | 15 | SIGNOFF PASS | `make signoff THREADS=8`, or `make eco-handoff` for the views |
-| 1.2 | `lillebaelt_oc_lp` | ef6f5c8 | 32 | SIGNOFF FAIL (clock pin slew), not released | `make lp-signoff THREADS=8`, or `make lp-handoff` |
+| 1.2 | `lillebaelt_oc_lp` | d96e0a3 | 34 | SIGNOFF PASS, not released: two project checks open | `make lp-signoff THREADS=8`, or `make lp-handoff` |
 | 2.0 | `lillebaelt_oc_1200` | ad9fa03 | 22 | SIGNOFF PASS | `make grade-signoff THREADS=8`, or `make grade-handoff` |
 | 2.1 | `lillebaelt_oc_1200` | 23b3532 | 24 | SIGNOFF PASS | `make grade-eco-signoff THREADS=8`, or `make grade-eco-handoff` |
 
@@ -47,7 +47,7 @@ The RTL of record is in `rtl/`. The grade builds it with `OC_DRAIN_CROSSINGS` de
 
 ## Open
 
-- Release 1.2: the clock pin slew at TT of run 32 (60.7 ps on four scale slot registers), for which the grade's leaf split is now switched on (d96e0a3), the clock insertion at SS (383.8 ps), which the tree builder's estimate of the gated macro branches sets, and the spare reach of the AHB unit (52.3 um); `tb/pending` and `runs/README.rst` (runs 25 to 34) give the causes.
+- Release 1.2: the clock insertion at SS (391.2 ps in run 34, 383.8 ps before the leaf split that brought the clock pin slew at TT under 60 ps), which the tree builder's estimate of the gated macro branches sets, and the spare reach of the AHB unit (52.3 um); `tb/pending` and `runs/README.rst` (runs 25 to 34) give the causes. Its release bars (`signoff run --release`) were not run, and its FF timing model reads the feed outputs 0.4 ps short of hold (flat +10.9 ps with the clock reconvergence credit).
 - The grade's margins are thin, with 1.1 ps of clock insertion at SS and +17.2 ps of setup, on a tree that another placement could build later.
 - The grade's static IR drop meets its aim of 2.4% through placement alone, since no grid lever was applied.
 - Release 2.0's SS timing model reads -5.5 ps on `scan_out` against the 380 ps func budget (+13.5 ps flat). Release 2.1 holds the scan ports to 333 ps.
@@ -72,6 +72,8 @@ Targets build the 1.05 GHz part by default (`PART=lillebaelt_oc`). `make grade-T
 | `make picture` | redraws the pictures in `doc/` |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, the flows of the three parts through detailed routing with the project's checks and their planted faults, the ECO stages of releases 1.1 and 2.1, the `frozen` checks, and a comparison of the released DEFs with their checksums of record. The whole sign-off runs outside CI. Every target and each step of CI are listed in `doc/plan.rst` (Make targets).
+
+CI runs the three layouts side by side (`make -j3`, eight threads each, the threads that the released DEFs were made with), release 2.1's ECO right after the grade's layout, and the two `frozen` checks side by side, and prints the time at which each part ends. `.ci/run` of 6f55111 on a clean clone with an empty HOME took 38.3 minutes, beside a clean release run on the same machine: 34 minutes for the layouts and their checks (the grade's part ended after 30, the 1.05 GHz part after 32, release 1.2 after 34, whose clock sizing after the tree adds several minutes), 3 minutes for the frozen checks and the DEF comparison. Most of the time is the three flows, each of which keeps eight threads busy only in placement and routing.
 
 ## Documents
 
