@@ -170,7 +170,7 @@ resets in        53.2     53.2      38.3     38.0      25.5     25.2
 Release 1.2: the 1.05 GHz part with gated macro clocks
 ------------------------------------------------------
 
-Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with the function of release 1.1 cycle for cycle and the same pins. Each of the 40 macros is clocked only in a cycle that reads or writes it, and the 1,152-bit writeback word is loaded only when a writeback is taken, to bring the power at TT over the workload from release 1.1's 302.4 mW (run 15) to at most 241.9 mW. The base layers are new, made by the same flow with the part's own settings from ``rtl/`` built with ``OC_LOW_POWER`` (doc/plan.rst). The views are built by ``make lp-handoff`` into ``build/lillebaelt_oc_lp/handoff/`` and read back by ``make lp-check-views``. Run 34 (commit d96e0a3) passes the sign-off with every check, but the release is not handed off yet: its clock insertion at SS and the spare cells' reach of the AHB unit stand open in ``tb/pending``, and its release bars were not run.
+Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with the function of release 1.1 cycle for cycle and the same pins. Each of the 40 macros is clocked only in a cycle that reads or writes it, and the 1,152-bit writeback word is loaded only when a writeback is taken, to bring the power at TT over the workload from release 1.1's 302.4 mW (run 15) to at most 241.9 mW. The base layers are new, made by the same flow with the part's own settings from ``rtl/`` built with ``OC_LOW_POWER`` (doc/plan.rst). The views are built by ``make lp-handoff`` into ``build/lillebaelt_oc_lp/handoff/`` and read back by ``make lp-check-views``. Run 34 (commit d96e0a3) passes the sign-off with every check and the release bars, but the release is not handed off yet: its clock insertion at SS and the spare cells' reach of the AHB unit stand open in ``tb/pending``.
 
 What the integration sees:
 

@@ -6,7 +6,7 @@ Lillebaelt-OC is the block-scaled operand collector of one tensor sub-partition 
 
 The floorplan of run 14 (commit f8d94dd): element banks in the north and south bands, four slices with their pin channels, scale banks in the center band, the west and east strips, the M8 and M9 straps and the clk tree. `doc/layout.png` and `doc/layout_1200.png` show the routed layouts of runs 14 and 22.
 
-**Release 1.1 is signed off** (run 15, commit 68f8f58, SIGNOFF PASS, and its project checks pass, the view check since its comparison was corrected in release 2.0's work). **Release 2.0, the 1.2 GHz grade, is signed off** (run 22, commit ad9fa03, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty). **Release 2.1 of the grade is signed off** (run 24, commit 23b3532, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty). **Release 1.2, the power recovery of the 1.05 GHz part, passes the sign-off but is not released**: run 34 (commit d96e0a3) ended SIGNOFF PASS with 29 checks and draws 229.6 mW at TT against the goal of 241.9 mW and release 1.1's 302.4 mW, but its clock insertion at SS (391.2 ps against 380 ps) and the spare cells' reach of the AHB unit stand in `tb/pending`, and its release bars were not run.
+**Release 1.1 is signed off** (run 15, commit 68f8f58, SIGNOFF PASS, and its project checks pass, the view check since its comparison was corrected in release 2.0's work). **Release 2.0, the 1.2 GHz grade, is signed off** (run 22, commit ad9fa03, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty). **Release 2.1 of the grade is signed off** (run 24, commit 23b3532, SIGNOFF PASS with 29 checks and with the release bars, every project check passing, `tb/pending` empty). **Release 1.2, the power recovery of the 1.05 GHz part, passes the sign-off but is not released**: run 34 (commit d96e0a3) ended SIGNOFF PASS with 29 checks, and with the release bars with 30, and draws 229.6 mW at TT against the goal of 241.9 mW and release 1.1's 302.4 mW, but its clock insertion at SS (391.2 ps against 380 ps) and the spare cells' reach of the AHB unit stand in `tb/pending`.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ The RTL of record is in `rtl/`. The grade builds it with `OC_DRAIN_CROSSINGS` de
 
 ## Open
 
-- Release 1.2: the clock insertion at SS (391.2 ps in run 34, 383.8 ps before the leaf split that brought the clock pin slew at TT under 60 ps), which the tree builder's estimate of the gated macro branches sets, and the spare reach of the AHB unit (52.3 um); `tb/pending` and `runs/README.rst` (runs 25 to 34) give the causes. Its release bars (`signoff run --release`) were not run, and its FF timing model reads the feed outputs 0.4 ps short of hold (flat +10.9 ps with the clock reconvergence credit).
+- Release 1.2: the clock insertion at SS (391.2 ps in run 34, 383.8 ps before the leaf split that brought the clock pin slew at TT under 60 ps), which the tree builder's estimate of the gated macro branches sets, and the spare reach of the AHB unit (52.3 um); `tb/pending` and `runs/README.rst` (runs 25 to 34) give the causes. Its FF timing model reads the feed outputs 0.4 ps short of hold (flat +10.9 ps with the clock reconvergence credit).
 - The grade's margins are thin, with 1.1 ps of clock insertion at SS and +17.2 ps of setup, on a tree that another placement could build later.
 - The grade's static IR drop meets its aim of 2.4% through placement alone, since no grid lever was applied.
 - Release 2.0's SS timing model reads -5.5 ps on `scan_out` against the 380 ps func budget (+13.5 ps flat). Release 2.1 holds the scan ports to 333 ps.
