@@ -120,7 +120,7 @@ With ``NUM_COLLECTORS`` of 2 or 3, a stream of requests accepted on every edge, 
 Arbitration
 -----------
 
-Requests are assigned in order to collectors. Each collector holds at most one request waiting for its reads and one set in its slots. An operand (A or B) of a waiting request is eligible for a grant in a cycle when its slot in the collector is empty with no read in flight, or when the collector hands its complete set to the feed stage in that cycle.
+Requests are assigned in order to collectors. Each collector holds at most one request waiting for its reads and one set in its slots. An operand (A or B) of a waiting request is eligible for a grant in a cycle when its slot in the collector is empty with no read in flight, or when the collector hands its complete set to the feed stage in that cycle. The feed stage holds the set at the port and at most one more. A collector hands its set on in a cycle that starts with its set complete and the oldest and with no set behind the port.
 
 In every cycle the banks are granted in this order of priority:
 
@@ -151,14 +151,14 @@ A scheduler that needs the older value must hold a writeback to a register named
 Dispatch and the collector mask
 -------------------------------
 
-Requests leave the request queue in order. Each is assigned to the next enabled collector after the one that took the previous request, counting upward with wraparound, and starting at collector 0 after a reset. If that collector is still holding a waiting request, dispatch waits for it, even if another collector is free. The collector enable mask in CTRL is read at dispatch only. A request already assigned to a collector is completed if that collector is disabled afterwards.
+Requests leave the request queue in order. Each is assigned to the next enabled collector after the one that took the previous request, counting upward with wraparound, and starting at collector 0 after a main reset (a fabric reset keeps the count). If that collector is still holding a waiting request, dispatch waits for it, even if another collector is free. A collector whose waiting request receives its last grant in a cycle takes the next request at the earliest one edge after the end of that cycle. The collector enable mask in CTRL is read at dispatch only. A request already assigned to a collector is completed if that collector is disabled afterwards.
 
 If the mask enables no present collector, dispatch stops. Requests stay in the queue, ``req_ready`` falls when the queue is full, and dispatch resumes in order once a mask with an enabled collector arrives.
 
 AHB-Lite registers
 ------------------
 
-The slave is selected by ``ahb_hsel``. A transfer is taken at an ``hclk`` edge when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are ignored, and every access reads or writes the whole word. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hresp`` is always 0. Reads of unmapped addresses and of SNAPSHOT return 0. Writes to unmapped addresses and to read-only registers are ignored. Every access completes with no wait state, except the CTRL and SNAPSHOT writes described below.
+The slave is selected by ``ahb_hsel``. A transfer is taken at an ``hclk`` edge when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are ignored, and every access reads or writes the whole word. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hresp`` is always 0. Reads of unmapped addresses and of SNAPSHOT return 0. ``ahb_hrdata`` is 0 outside the data phase of a read. Writes to unmapped addresses and to read-only registers are ignored. Every access completes with no wait state, except the CTRL and SNAPSHOT writes described below.
 
 ==============  ===============  ======  =================================================
 offset          name             access  content
@@ -186,7 +186,7 @@ release  part                      ID[15:8]
 
 CTRL resets to 0 in its enable and clear bits and to all ones in the mask bits of the present collectors. Mask bits of collectors that are not present (bit 8+c with c ≥ ``NUM_COLLECTORS``) read as 0 and are ignored. All other bits read as 0.
 
-CTRL is held in the fabric domain and copied to the main domain, where it takes effect some ten ``clk`` cycles after the write. A CTRL write while an earlier copy is still in flight holds ``ahb_hreadyout`` low until that copy has been acknowledged, and then completes and sends the new value. So every CTRL value written reaches the main domain, in order. While STATUS[0] is low (the main domain in reset or its crossing ends still closed after one), a CTRL write completes at once and its value is sent when STATUS[0] is high again.
+CTRL is held in the fabric domain and copied to the main domain, where it takes effect within 2 ``hclk`` cycles plus 4 ``clk`` cycles after the write completes. A CTRL write while an earlier copy is still in flight holds ``ahb_hreadyout`` low until that copy has been acknowledged, and then completes and sends the new value. So every CTRL value written reaches the main domain, in order. While STATUS[0] is low (the main domain in reset or its crossing ends still closed after one), a CTRL write completes at once and its value is sent when STATUS[0] is high again.
 
 A SNAPSHOT write copies the 13 counters at one ``clk`` edge, and the snapshot registers take the copy when it returns. STATUS[1] is high from the write until the snapshot registers are updated. A SNAPSHOT write while a snapshot is busy holds ``ahb_hreadyout`` low until the earlier one completes. While STATUS[0] is low, a SNAPSHOT write completes at once and has no effect. The snapshot registers read 0 after a fabric reset.
 
@@ -214,21 +214,21 @@ Main domain
 - In the 1.2 GHz grade the fabric withdraws a CTRL copy or snapshot request as soon as it sees the main ends closed, without waiting for its acknowledge, and the main ends stay closed until the output of the request's synchronizer in the main domain is low. With both resets at least their minimum length a withdrawn request is never delivered, and the fabric's next send does not wait for both edges of its acknowledge. The 1.05 GHz part keeps such a request raised until it is acknowledged.
 - The fabric domain sees the closure of the main ends through a synchronizer (STATUS[0] low). It abandons any CTRL copy or snapshot in flight, completes CTRL and SNAPSHOT writes at once while STATUS[0] is low, keeps its CTRL value, and sends it once STATUS[0] is high again. A snapshot abandoned in this way leaves the snapshot registers unchanged, and no return of it reaches them later.
 
-``rst_n`` must stay low for at least 8 ``clk`` cycles and at least 3 ``hclk`` cycles, so that the main reset clears every pipeline and is seen by the fabric domain.
+``rst_n`` must stay low for at least 8 ``clk`` cycles and at least 3 ``hclk`` cycles, so that the main reset clears every pipeline and is seen by the fabric domain. Once released, ``rst_n`` must stay high at least until edge R1.
 
 Fabric domain
 ~~~~~~~~~~~~~
 
 ``hresetn`` is synchronous to ``hclk``. Every fabric register is cleared at each ``hclk`` edge at which ``hresetn`` is low: CTRL to its reset value, the snapshot registers to 0, and the fabric end of each crossing to idle. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, and no transfer is taken. A transfer whose address phase is at the first ``hclk`` edge with ``hresetn`` high is served.
 
-The main domain sees the fabric reset through a synchronizer. It then drops its copy of CTRL: ``req_ready`` falls, counting stops, and the main ends of the crossings close as after a main reset. The fabric sees them closed from the fall of ``hresetn``, so STATUS[0] reads 0 until it sees them open again, within 4 ``clk`` and 3 ``hclk`` cycles after ``hresetn`` rises. Requests already accepted are completed with the collector mask that was in force, and ``wb_ready`` stays high. Counter values are kept. When the fabric domain is out of reset and sees the main domain out of reset, it sends CTRL (now its reset value), and ``req_ready`` rises when the copy arrives.
+The main domain sees the fabric reset through a synchronizer. It then drops its copy of CTRL: ``req_ready`` falls, counting stops, and the main ends of the crossings close as after a main reset. The fabric sees them closed from the fall of ``hresetn``, so STATUS[0] reads 0 until it sees them open again, within 4 ``clk`` cycles plus 3 ``hclk`` cycles after ``hresetn`` rises. Requests already accepted are completed with the collector mask that was in force, and ``wb_ready`` stays high. Counter values are kept. When the fabric domain is out of reset and sees the main domain out of reset, it sends CTRL (now its reset value), and ``req_ready`` rises when the copy arrives.
 
 ``hresetn`` must stay low for at least 2 ``hclk`` cycles and at least 4 ``clk`` cycles. The main domain then closes its crossing ends before the fabric's synchronizer first samples them with ``hresetn`` high, so the fabric's view stays closed without a gap. At the nominal clock periods of both parts the 2 ``hclk`` cycles are the longer bound.
 
 Both
 ~~~~
 
-With both resets asserted, each domain behaves as above. The block is ready for requests once both are out of reset and the CTRL copy sent after the later release has arrived. At the nominal clock periods of either part (``clk`` at 0.952 or 0.833 ns, ``hclk`` at 2 ns) ``req_ready`` rises at most 24 ``clk`` cycles after the later of edge R1 and the rise of ``hresetn``. After either reset, CTRL as read over AHB equals the copy in force in the main domain once STATUS[2] is low.
+With both resets asserted, each domain behaves as above. The block is ready for requests once both are out of reset and the CTRL copy sent after the later release has arrived. At each part's own nominal periods (``clk`` at 0.952 ns for the 1.05 GHz part and release 1.2, 0.833 ns for the grade, ``hclk`` at 2 ns) ``req_ready`` rises at most 24 ``clk`` cycles after the later of edge R1 and the rise of ``hresetn``. After either reset, CTRL as read over AHB equals the copy in force in the main domain once STATUS[2] is low.
 
 No register needs a known value before the reset of its own domain, so at power-up the two resets can be applied in either order, with or without overlap, each at its minimum length. ``wb_ready`` and ``feed_valid`` are known from edge R0, and the AHB outputs from the fall of ``hresetn``, whatever the other domain does. ``req_ready`` is known once both domains have been in reset, and the block must not be used before then.
 
