@@ -373,11 +373,11 @@ release-1.1-layout:
 
 check-floorplan: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
 	openroad -python -exit checks/floorplan_check.py --floorplan $(BUILD_DIR)/1_floorplan.def --placed $(BUILD_DIR)/3_place.def \
-	  --scan $(BUILD_DIR)/4_scan.def --chains $(BUILD_DIR)/scan_chains.txt
+	  --scan $(BUILD_DIR)/4_scan.def --chains $(BUILD_DIR)/scan_chains.txt --part $(PART)
 
 # the floorplan check must fail on a layout that breaks its rules
 check-floorplan-faults: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
-	bash tests/cases/floorplan_faults.sh $(BUILD_DIR)
+	bash tests/cases/floorplan_faults.sh $(BUILD_DIR) $(PART)
 
 # shift through every chain of the stitched netlist, and its planted faults must fail
 SCAN_SHIFT := $(BUILD_DIR)/scan_shift
@@ -388,14 +388,18 @@ check-scan: $(BUILD_DIR)/4_scan.def $(BUILD_DIR)/scan_chains.txt
 
 # negative placed slack passes only while tb/pending lists it, and a made-up negative log must fail
 check-place-timing: $(BUILD_DIR)/3_place.def
-	! $(PYTHON) checks/place_timing.py tests/cases/place_negative.log /dev/null > /dev/null
-	$(PYTHON) checks/place_timing.py $(BUILD_DIR)/3_place.log tb/pending
+	@mkdir -p $(CHECK_DIR)
+	! $(PYTHON) checks/place_timing.py tests/cases/place_negative.log /dev/null --part $(PART) > $(CHECK_DIR)/place_timing_bad.log
+	grep -q '^FAIL place_setup_slack:' $(CHECK_DIR)/place_timing_bad.log
+	$(PYTHON) checks/place_timing.py $(BUILD_DIR)/3_place.log tb/pending --part $(PART)
 
 # the routed design: unrouted nets, router violations, wiring faults, unconstrained endpoints,
 # constraints that match nothing, supplies and slack, each failing unless tb/pending lists it
 check-route: $(BUILD_DIR)/8_eco.odb
-	! $(PYTHON) checks/route_check.py tests/cases/route_faults.log /dev/null > /dev/null
-	$(PYTHON) checks/route_check.py $(BUILD_DIR)/8_eco.log tb/pending
+	@mkdir -p $(CHECK_DIR)
+	! $(PYTHON) checks/route_check.py tests/cases/route_faults.log /dev/null --part $(PART) > $(CHECK_DIR)/route_bad.log
+	test "$$(grep -c '^FAIL ' $(CHECK_DIR)/route_bad.log)" -eq 6
+	$(PYTHON) checks/route_check.py $(BUILD_DIR)/8_eco.log tb/pending --part $(PART)
 
 # four-state reset simulation from each power-up order, and its bad inputs must fail
 reset-four-state:
@@ -433,21 +437,28 @@ $(CHECK_DIR)/%.spef: $(CHECK_DEF) checks/extract.tcl
 
 check-clock: $(CHECK_DEF) $(CHECK_SPEF)
 	@mkdir -p $(CHECK_DIR)
-	! $(PYTHON) checks/clock_tree.py --arrivals tests/cases/clock_tree_skewed.tsv --macros 1 --pending /dev/null > $(CHECK_DIR)/clock_bad.log
+	! $(PYTHON) checks/clock_tree.py --arrivals tests/cases/clock_tree_skewed.tsv --macros 1 --part $(PART) --pending /dev/null > $(CHECK_DIR)/clock_bad.log
 	grep -q '^FAIL clock_skew:' $(CHECK_DIR)/clock_bad.log
-	$(PYTHON) checks/clock_tree.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/clock --runner '$(CHECK_RUN)'
+	! $(PYTHON) checks/clock_tree.py --arrivals tests/cases/clock_tree_insertion_miss.tsv --macros 1 --part lillebaelt_oc \
+	  --pending tests/cases/clock_insertion_lp.pending > $(CHECK_DIR)/clock_insertion_other_part.log
+	grep -q '^FAIL clock_insertion: clk at SS:' $(CHECK_DIR)/clock_insertion_other_part.log
+	$(PYTHON) checks/clock_tree.py --arrivals tests/cases/clock_tree_insertion_miss.tsv --macros 1 --part lillebaelt_oc_lp \
+	  --pending tests/cases/clock_insertion_lp.pending > $(CHECK_DIR)/clock_insertion_own_part.log
+	grep -q '^OPEN clock_insertion: clk at SS:' $(CHECK_DIR)/clock_insertion_own_part.log
+	grep -qx '11 passed, 1 open, 0 failed' $(CHECK_DIR)/clock_insertion_own_part.log
+	$(PYTHON) checks/clock_tree.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/clock --runner '$(CHECK_RUN)' --part $(PART)
 
 check-bank-slack: $(CHECK_DEF) $(CHECK_SPEF)
 	@mkdir -p $(CHECK_DIR)
 	! $(PYTHON) checks/bank_slack.py --measured tests/cases/bank_slack_negative.tsv --table $(CHECK_DIR)/bank_slack_bad.rst \
-	  --pending /dev/null > $(CHECK_DIR)/bank_slack_bad.log
+	  --part $(PART) --pending /dev/null > $(CHECK_DIR)/bank_slack_bad.log
 	grep -q '^FAIL bank_grant_slack:' $(CHECK_DIR)/bank_slack_bad.log
 	! $(PYTHON) checks/bank_slack.py --measured tests/cases/bank_slack_gate_negative.tsv --gates --table $(CHECK_DIR)/bank_slack_gate_bad.rst \
-	  --pending /dev/null > $(CHECK_DIR)/bank_slack_gate_bad.log
+	  --part $(PART) --pending /dev/null > $(CHECK_DIR)/bank_slack_gate_bad.log
 	grep -q '^FAIL bank_gate_hold_slack:' $(CHECK_DIR)/bank_slack_gate_bad.log
 	@test -n "$(RUN_NAME)" || { echo "give RUN_NAME, the run that the table in $(BANK_SLACK_TABLE) names"; exit 1; }
 	$(PYTHON) checks/bank_slack.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/bank_slack \
-	  --table $(BANK_SLACK_TABLE) --run '$(RUN_NAME)' --runner '$(CHECK_RUN)' $(BANK_SLACK_GATES)
+	  --table $(BANK_SLACK_TABLE) --run '$(RUN_NAME)' --runner '$(CHECK_RUN)' --part $(PART) $(BANK_SLACK_GATES)
 
 # the worst setup path of each class of the plan's budget table, flat at SS with the given parasitics
 check-path-classes: $(CHECK_DEF) $(CHECK_SPEF)
@@ -466,9 +477,9 @@ check-utilization: $(CHECK_DEF)
 
 check-vt: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
-	! openroad -python -exit -no_splash checks/vt_mix.py --def tests/cases/vt_mix_slvt_heavy.def --pending /dev/null > $(CHECK_DIR)/vt_bad.log 2>&1
+	! openroad -python -exit -no_splash checks/vt_mix.py --def tests/cases/vt_mix_slvt_heavy.def --part $(PART) --pending /dev/null > $(CHECK_DIR)/vt_bad.log 2>&1
 	grep -q '^FAIL vt_mix:' $(CHECK_DIR)/vt_bad.log
-	openroad -python -exit -no_splash checks/vt_mix.py --def $(CHECK_DEF)
+	openroad -python -exit -no_splash checks/vt_mix.py --def $(CHECK_DEF) --part $(PART)
 
 # the whole sign-off of a clean build, then the project's own checks; its misses are the next work
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check holds later runs to
@@ -507,8 +518,8 @@ endif
 SPARE_DEF = $(if $(filter lillebaelt_oc,$(PART)),$(ECO_BUILD),$(BUILD_DIR))/9_final.def
 
 check-spares: $(SPARE_DEF)
-	bash tests/cases/spare_cells_faults.sh $(SPARE_DEF) $(dir $(SPARE_DEF))checks/spare_faults
-	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF) $(SPARE_REACH) $(SPARE_PENDING)
+	bash tests/cases/spare_cells_faults.sh $(SPARE_DEF) $(dir $(SPARE_DEF))checks/spare_faults $(PART)
+	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF) --part $(PART) $(SPARE_REACH)
 
 # the three layouts side by side, each on its own build folder, release 2.1's ECO after the grade's,
 # then the frozen checks of the grade and of release 1.2 against the release 1.1 layout, and the DEF

@@ -1,7 +1,6 @@
 import argparse
 import os
 import subprocess
-import sys
 
 import sessions
 
@@ -14,6 +13,7 @@ parser.add_argument("--table", required=True, help="reStructuredText file to wri
 parser.add_argument("--run", default=os.environ.get("RUN_NAME"), help="name of the run for the table's heading (default: RUN_NAME)")
 parser.add_argument("--sdc", help="func mode constraints (default constraints/func.sdc)")
 parser.add_argument("--runner", default=sessions.RUNNER, help="command that runs a Tcl script of OpenROAD commands")
+sessions.add_part(parser)
 parser.add_argument("--pending", default="tb/pending")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
 parser.add_argument("--gates", action="store_true",
@@ -25,9 +25,7 @@ HOLD_CORNER = "FF"
 
 
 def fail(text):
-    print(f"FAIL bank_slack: {text}")
-    print("0 passed, 1 failed")
-    sys.exit(1)
+    sessions.fail("bank_slack", text)
 
 
 def meta_of(path):
@@ -223,10 +221,6 @@ else:
     for row in body:
         print(f"{row[0]:10} {row[1]:>9} {row[3]:>9}")
 print(f"table: {arguments.table}")
-try:
-    pending = sessions.pending_keys(arguments.pending)
-except OSError as error:
-    fail(f"cannot read {arguments.pending}: {error}")
 results = []
 for path in ("read", "grant"):
     worst = min((rows[(kind, index, path)][1], kind, index) for kind, index, _ in BANKS)
@@ -236,16 +230,9 @@ if arguments.gates:
         worst = min((gate_rows[(kind, index, check)][2], kind, index) for kind, index, _ in BANKS)
         results.append((f"bank_gate_{check}_slack", worst[0],
                         f"worst gate enable {check} slack {worst[0]:.1f} ps at {worst[1]} bank {worst[2]}, {corner}"))
-failed = 0
+verdict = sessions.Verdict(arguments.pending, arguments.part)
 for key, slack, text in results:
-    if slack >= 0:
-        print(f"PASS {key}: {text}")
-    elif key in pending:
-        print(f"OPEN {key}: {text} (listed in {arguments.pending})")
-    else:
-        print(f"FAIL {key}: {text}")
-        failed += 1
+    verdict.judge(key, slack >= 0, text)
 if seconds is not None:
     print(f"time: {seconds:.0f} s")
-print(f"{len(results) - failed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+verdict.close()

@@ -1,7 +1,6 @@
 import argparse
 import os
 import statistics
-import sys
 
 import sessions
 
@@ -17,15 +16,14 @@ parser.add_argument("--insertion", type=float, default=380.0, help="ps")
 parser.add_argument("--skew", type=float, default=60.0, help="ps")
 parser.add_argument("--port-offset", type=float, default=30.0, help="ps from the mean register arrival")
 parser.add_argument("--macros", type=int, default=40, help="macro clock pins on clk")
+sessions.add_part(parser)
 parser.add_argument("--pending", default="tb/pending")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
 arguments = parser.parse_args()
 
 
 def fail(text):
-    print(f"FAIL clock_tree: {text}")
-    print("0 passed, 1 failed")
-    sys.exit(1)
+    sessions.fail("clock_tree", text)
 
 
 # sessions, one a corner, all at once
@@ -119,9 +117,11 @@ for clock in ("clk", "hclk"):
         latest = max(found, key=lambda sink: sink[2])[1]
         earliest = min(found, key=lambda sink: sink[2])[1]
         results.append(("clock_insertion", high <= arguments.insertion,
-                        f"{clock} at {corner}: {high:.1f} ps at {latest} (at most {arguments.insertion:.0f})"))
+                        f"{clock} at {corner}: {high:.1f} ps at {latest} (at most {arguments.insertion:.0f})",
+                        (clock, corner)))
         results.append(("clock_skew", high - low <= arguments.skew,
-                        f"{clock} at {corner}: {high - low:.1f} ps, {earliest} to {latest} (at most {arguments.skew:.0f})"))
+                        f"{clock} at {corner}: {high - low:.1f} ps, {earliest} to {latest} (at most {arguments.skew:.0f})",
+                        (clock, corner)))
 
 # registers and macros apart
 print(f"\n{'clock':6} {'corner':6} {'registers ps':>16} {'macros ps':>16}")
@@ -168,20 +168,9 @@ if arguments.work:
 print("the port offsets are shown, not judged, because sign-off judges the port registers' arrival\n")
 
 # verdict
-try:
-    pending = sessions.pending_keys(arguments.pending)
-except OSError as error:
-    fail(f"cannot read {arguments.pending}: {error}")
-failed = 0
-for key, passed, text in results:
-    if passed:
-        print(f"PASS {key}: {text}")
-    elif key in pending:
-        print(f"OPEN {key}: {text} (listed in {arguments.pending})")
-    else:
-        print(f"FAIL {key}: {text}")
-        failed += 1
+verdict = sessions.Verdict(arguments.pending, arguments.part)
+for key, passed, text, items in results:
+    verdict.judge(key, passed, text, items)
 if timings:
     print("time: " + ", ".join(timings))
-print(f"{len(results) - failed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+verdict.close()

@@ -5,6 +5,7 @@ import re
 import sys
 
 import odb
+import sessions
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
@@ -12,6 +13,7 @@ parser.add_argument("--placed", required=True, help="DEF written by the placemen
 parser.add_argument("--scripts", default="flow", help="folder of the stage scripts")
 parser.add_argument("--scan", help="DEF written by the scan stage")
 parser.add_argument("--chains", help="chain listing written by the scan stage")
+sessions.add_part(parser)
 parser.add_argument("--pending", default="tb/pending")
 arguments = parser.parse_args(sys.argv[1:])
 
@@ -344,23 +346,8 @@ else:
            f"{arguments.chains}: " + (f"lines {unparsed[:3]} unparsed" if unparsed else
                                       f"chains {differing[:4]} differ from the DEF" if differing else "agrees with the DEF"))
 
-# verdict, with the project's open rows
-pending = set()
-if os.path.isfile(arguments.pending):
-    with open(arguments.pending) as rows:
-        for line in rows:
-            words = line.split()
-            if words and not words[0].startswith("#") and ":" not in words[0]:
-                pending.add(words[0])
-failed = 0
+# verdict
+verdict = sessions.Verdict(arguments.pending, arguments.part)
 for key, passed, text in results:
-    item = f"floorplan_{key}"
-    if passed:
-        print(f"PASS {item}: {text}")
-    elif item in pending:
-        print(f"OPEN {item}: {text} (listed in {arguments.pending})")
-    else:
-        print(f"FAIL {item}: {text}")
-        failed += 1
-print(f"{len(results) - failed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+    verdict.judge(f"floorplan_{key}", passed, text)
+verdict.close()

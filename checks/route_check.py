@@ -1,5 +1,6 @@
 import re
-import sys
+
+import sessions
 
 # each line of the routed stage's log, the figure it gives, and the pending key that may hold a miss
 RULES = [
@@ -13,40 +14,24 @@ RULES = [
 ]
 SUPPLIES = ['VDD', 'VSS']
 
-if len(sys.argv) != 3:
-    sys.exit('usage: route_check.py STAGE.log PENDING')
-log_path, pending_path = sys.argv[1:]
+arguments, text = sessions.stage_log('route_check', 'routed')
+lines = text.splitlines()
 
-with open(log_path) as log:
-    lines = log.read().splitlines()
-with open(pending_path) as pending:
-    listed = {line.split()[0] for line in pending if line.strip() and not line.startswith('#')}
-
-failures = []
+verdict = sessions.Verdict(arguments.pending, arguments.part)
 for pattern, key, missed in RULES:
     found = [re.search(pattern, line) for line in lines]
     found = [match for match in found if match]
     if not found:
-        failures.append(f'no line matches {pattern!r} in {log_path}')
+        verdict.fault('route_check', f'no line matches {pattern!r} in {arguments.log}')
         continue
     match = found[-1]
-    status = 'met'
-    if missed(*match.groups()):
-        status = 'listed in pending' if key in listed else 'MISSED'
-        if key not in listed:
-            failures.append(f'{key}: {match.group(0)}')
-    print(f'{key:22} {status:18} {match.group(0)}')
+    verdict.judge(key, not missed(*match.groups()), match.group(0))
 
 # constraints that match nothing, and supplies that do not reach every shape
 unmatched = [line for line in lines if re.search(r'WARNING STA-\d+.*not found', line)]
 if unmatched:
-    failures.append(f'{len(unmatched)} constraints match nothing, first: {unmatched[0]}')
+    verdict.fault('route_check', f'{len(unmatched)} constraints match nothing, first: {unmatched[0]}')
 for net in SUPPLIES:
     if not any(f'All shapes on net {net} are connected' in line for line in lines):
-        failures.append(f'no proof that every shape of {net} is connected')
-
-if failures:
-    for failure in failures:
-        print(f'FAIL {failure}')
-    sys.exit(1)
-print(f'route check passed on {log_path}')
+        verdict.fault('route_check', f'no proof that every shape of {net} is connected')
+verdict.close()

@@ -3,12 +3,14 @@ import re
 import sys
 
 import layout_db
+import sessions
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
 parser.add_argument("--reach", type=float, default=50.0,
                     help="largest Manhattan distance, um, from a unit's cell to a free spare of each kind")
-parser.add_argument("--pending", help="pending list whose rows hold a failing spare_reach open")
+sessions.add_part(parser)
+parser.add_argument("--pending", default="tb/pending")
 parser.add_argument("--unit-reach", nargs="*", default=[], metavar="UNIT=UM",
                     help="a shorter reach for a unit whose paths have less slack")
 arguments = parser.parse_args(sys.argv[1:])
@@ -43,47 +45,16 @@ reach = {unit: arguments.reach for unit in UNITS}
 for item in arguments.unit_reach:
     unit, _, value = item.partition("=")
     if unit not in UNITS:
-        print(f"FAIL spare_reach: --unit-reach names {unit}, which is not a unit")
-        sys.exit(1)
+        sessions.fail("spare_reach", f"--unit-reach names {unit}, which is not a unit")
     try:
         reach[unit] = float(value)
     except ValueError:
-        print(f"FAIL spare_reach: --unit-reach {item} gives no distance")
-        sys.exit(1)
+        sessions.fail("spare_reach", f"--unit-reach {item} gives no distance")
 SPARE = re.compile(r"spare_([a-z0-9]+)_([a-z0-9]+)_(\d+)$")
-
-passed = 0
-failed = 0
-
-
-def pending_keys(path):
-    try:
-        with open(path) as rows:
-            return {line.split()[0] for line in rows if line.strip() and not line.startswith("#")}
-    except OSError as error:
-        print(f"FAIL spare_cells: cannot read {path}: {error}")
-        sys.exit(1)
-
-
-pending = pending_keys(arguments.pending) if arguments.pending else set()
-
-
-def verdict(ok, item, text):
-    global passed, failed
-    if ok:
-        print(f"PASS {item}: {text}")
-        passed += 1
-    elif item in pending:
-        print(f"OPEN {item}: {text} (listed in {arguments.pending})")
-    else:
-        print(f"FAIL {item}: {text}")
-        failed += 1
 
 
 def stop(text):
-    print(f"FAIL spare_cells: {text}")
-    print(f"{passed} passed, {failed + 1} failed")
-    sys.exit(1)
+    sessions.fail("spare_cells", text)
 
 
 try:
@@ -191,8 +162,9 @@ print(f"{'all':12}" + "".join(f"{value:>7}" for value in totals) + f"{sum(totals
 print(f"{len(ties)} tie cells, {len(used)} spares in use" + (f" ({', '.join(used[:5])})" if used else ""))
 print()
 
-verdict(not faults, "spare_ties", f"{len(faults)} faults" + (f", first: {faults[0]}" if faults else
-        f" in {len(spares)} spares and {len(ties)} ties"))
+verdict = sessions.Verdict(arguments.pending, arguments.part)
+verdict.judge("spare_ties", not faults, f"{len(faults)} faults" + (f", first: {faults[0]}" if faults else
+              f" in {len(spares)} spares and {len(ties)} ties"))
 
 # worst distance from a cell of each unit to the nearest free spare of each kind
 print(f"worst distance, um, from a unit's cell to the nearest free spare (reach {arguments.reach:.0f} um"
@@ -220,13 +192,11 @@ for unit, worst, size in results:
     distance, (x, y, name) = worst[farthest]
     absent = [kind for kind in missed if not free[kind]]
     if absent:
-        verdict(False, "spare_reach", f"{unit}: the layout holds no free {', '.join(absent)}")
+        text = f"{unit}: the layout holds no free {', '.join(absent)}"
     elif missed:
-        verdict(False, "spare_reach", f"{unit}: no free {', '.join(missed)} within {reach[unit]:.0f} um of every"
-                f" cell of the unit (worst {distance:.1f} um, {farthest}, from {name} at {x:.1f} {y:.1f})")
+        text = (f"{unit}: no free {', '.join(missed)} within {reach[unit]:.0f} um of every cell of the unit"
+                f" (worst {distance:.1f} um, {farthest}, from {name} at {x:.1f} {y:.1f})")
     else:
-        verdict(True, "spare_reach", f"{unit}: every kind within {reach[unit]:.0f} um of its {size} cells"
-                f" (worst {distance:.1f} um, {farthest}, from {name})")
-
-print(f"{passed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+        text = f"{unit}: every kind within {reach[unit]:.0f} um of its {size} cells (worst {distance:.1f} um, {farthest}, from {name})"
+    verdict.judge("spare_reach", not missed, text, (unit,))
+verdict.close()

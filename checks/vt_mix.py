@@ -8,14 +8,13 @@ import sessions
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
 parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share of the cells, %%")
+sessions.add_part(parser)
 parser.add_argument("--pending", default="tb/pending")
 arguments = parser.parse_args(sys.argv[1:])
 
 
 def fail(text):
-    print(f"FAIL vt_mix: {text}")
-    print("0 passed, 1 failed")
-    sys.exit(1)
+    sessions.fail("vt_mix", text)
 
 
 try:
@@ -65,17 +64,7 @@ with_physical = 100 * slvt / (cells + sum(physical.values()))
 print(f"SLVT share {share:.1f}% of the cells with a function; {with_physical:.1f}% if taps, fillers and decaps were counted")
 print("the share leaves out taps, fillers and decaps, whose number follows the free area rather than the logic")
 
-try:
-    pending = sessions.pending_keys(arguments.pending)
-except OSError as error:
-    fail(f"cannot read {arguments.pending}: {error}")
-text = f"{slvt} of {cells} cells are SLVT, {share:.1f}% (at most {arguments.limit:.0f}%)"
-if share <= arguments.limit:
-    print(f"PASS vt_mix: {text}")
-elif "vt_mix" in pending:
-    print(f"OPEN vt_mix: {text} (listed in {arguments.pending})")
-else:
-    print(f"FAIL vt_mix: {text}")
-    print("0 passed, 1 failed")
-    sys.exit(1)
-print("1 passed, 0 failed")
+verdict = sessions.Verdict(arguments.pending, arguments.part)
+verdict.judge("vt_mix", share <= arguments.limit,
+              f"{slvt} of {cells} cells are SLVT, {share:.1f}% (at most {arguments.limit:.0f}%)")
+verdict.close()

@@ -56,7 +56,7 @@ eco-equivalence: $(ECO_BUILD)/views/$(DESIGN).v $(ECO_NETLIST)
 
 # the ECO's routed design, held to tb/pending like release 1.0's
 check-eco-route: $(ECO_BUILD)/8_eco.odb
-	$(PYTHON) checks/route_check.py $(ECO_BUILD)/8_eco.log tb/pending
+	$(PYTHON) checks/route_check.py $(ECO_BUILD)/8_eco.log tb/pending --part $(PART)
 
 # what CI runs of the ECO: its stages, the routed design's checks, the proof against the 1.1 rtl,
 # the late-resolution crossing runs, the spare cells and the sign-off's frozen check

@@ -91,7 +91,7 @@ $(BUILD_DIR)/checks/id_paths.tsv: $(BUILD_DIR)/9_final.odb eco/id_check.tcl
 
 # the routed design's checks, held to tb/pending like the other layouts
 check-eco-route: $(ECO_BUILD)/8_eco_check.log
-	$(PYTHON) checks/route_check.py $< tb/pending
+	$(PYTHON) checks/route_check.py $< tb/pending --part $(PART)
 
 # equivalence of the ECO's netlist and the patched rtl, and the proof must tell it from release 2.0's rtl
 eco-equivalence: $(ECO_BUILD)/views/$(DESIGN).v $(ECO_NETLIST) $(NETLIST)

@@ -23,9 +23,6 @@ check-place-power: $(BUILD_DIR)/3_place.odb $(NETLIST)
 	  --limits signoff/$(PART).limits.toml --work $(PLACE_POWER) --runner '$(PNR_TOOL) -exit -no_splash -threads 4' --max-mw 241.9
 	rm -f $(PLACE_POWER)/sim/activity.vcd
 
-# release 1.2's spare reach may stand open in tb/pending, where the other parts' must pass
-SPARE_PENDING := --pending tb/pending
-
 # release 1.2's own checks beside those of every part, and its sign-off rebuilds the released layouts
 PART_CHECKS := check-macro-gates check-place-power
 PART_CI := check-macro-gates check-place-power

@@ -3,6 +3,7 @@
 # floorplan check to fail on exactly that item.
 set -euo pipefail
 build=${1:?build folder}
+part=${2:?part}
 work=$build/floorplan_faults
 mkdir -p "$work"
 
@@ -11,7 +12,7 @@ expect_failure() {
     shift 2
     local log=$work/$name.log
     if openroad -python -exit checks/floorplan_check.py --floorplan "$build/1_floorplan.def" \
-        --pending /dev/null "$@" > "$log" 2>&1; then
+        --part "$part" --pending /dev/null "$@" > "$log" 2>&1; then
         echo "fault $name: the check passed"; exit 1
     fi
     grep -q "^FAIL $item:" "$log" || { echo "fault $name: $item did not fail"; tail -5 "$log"; exit 1; }

@@ -4,12 +4,14 @@
 set -euo pipefail
 def=${1:?DEF with spare cells}
 work=${2:?work folder}
+part=${3:?part}
 mkdir -p "$work"
 
 expect_failure() {
     local name=$1 pattern=$2
     local log=$work/$name.log
-    if openroad -python -exit -no_splash checks/spare_cells.py --def "$work/$name.def" > "$log" 2>&1; then
+    if openroad -python -exit -no_splash checks/spare_cells.py --def "$work/$name.def" --part "$part" \
+        --pending /dev/null > "$log" 2>&1; then
         echo "fault $name: the check passed"; exit 1
     fi
     grep -q "$pattern" "$log" || { echo "fault $name: no line matches '$pattern'"; tail -5 "$log"; exit 1; }
