@@ -13,9 +13,11 @@ COUNT_SIZES := 1 2 3
 
 SOURCE_FILES := $(sort $(wildcard rtl/*.sv))
 BASE_SRC := build/base/src
+GRADE_SRC := build/base_1200/src
 
-# release 1.0's layout is built from the rtl as it stood, which is rtl/ with the ECO's patch
-# taken out again. The grade keeps the outline of release 1.1, times the scan enable tree free
+# release 1.0's layout is built from the rtl as it stood, which is rtl/ with the patches of releases
+# 1.1 and 1.3 taken out again, and release 2.0's from rtl/ without that of release 2.2. The grade
+# keeps the outline of release 1.1, times the scan enable tree free
 # in repair, balances hclk to clk and places the spare cells itself.
 ifeq ($(PART),lillebaelt_oc)
 CLK_PERIOD_PS := 952
@@ -27,8 +29,8 @@ PART_ENV :=
 else ifeq ($(PART),lillebaelt_oc_1200)
 CLK_PERIOD_PS := 833
 CLK_PERIOD_NS := 0.833
-RTL_FILES := $(SOURCE_FILES)
-RTL_READY :=
+RTL_FILES := $(SOURCE_FILES:%=$(GRADE_SRC)/%)
+RTL_READY := $(GRADE_SRC)/applied
 # the grade's crossing closure drains the fabric's requests (rtl/lillebaelt_oc.sv)
 RTL_DEFINES := OC_DRAIN_CROSSINGS
 PART_ENV := DIE_WIDTH_UM=360.342 DIE_HEIGHT_UM=320.490 SCAN_ENABLE_FREE=1 HCLK_BALANCE=1 SPARE_CELLS=1
@@ -108,14 +110,24 @@ define run_logged
 	@$(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
 endef
 
-# release 1.0's rtl
+# the rtl of releases 1.0 and 2.0
 $(BASE_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(SOURCE_FILES) eco/rtl.patch,release 1.0 sources)
+	$(call stamp,$(SOURCE_FILES) eco/rtl_status.patch eco/rtl.patch,release 1.0 sources)
 
 $(BASE_SRC)/applied: $(BASE_SRC)/inputs.sha256
 	rm -rf $(BASE_SRC)/rtl
 	cp -r rtl $(BASE_SRC)/
+	patch -s -R -p1 -d $(BASE_SRC) < eco/rtl_status.patch
 	patch -s -R -p1 -d $(BASE_SRC) < eco/rtl.patch
+	touch $@
+
+$(GRADE_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(SOURCE_FILES) eco/rtl_status.patch,release 2.0 sources)
+
+$(GRADE_SRC)/applied: $(GRADE_SRC)/inputs.sha256
+	rm -rf $(GRADE_SRC)/rtl
+	cp -r rtl $(GRADE_SRC)/
+	patch -s -R -p1 -d $(GRADE_SRC) < eco/rtl_status.patch
 	touch $@
 
 # synthesis
@@ -302,10 +314,10 @@ BENCH_LATE_DIR := build/bench_late_$(PART)
 tb_holds_patch = patch -s -R --dry-run -p1 -d $(1) < eco/tb_1200.patch || { echo "$(1)/tb does not hold eco/tb_1200.patch"; exit 1; }
 
 # the grade's releases also run the locked bench at the part's clock and at a clk of 3.3 ns for the
-# fabric resets of DR-24: release 2.0 on rtl/ reads ID revision 0x01, release 2.1 (rtl/ with
+# fabric resets of DR-24: rtl/ reads ID revision 0x01, release 2.2 (rtl/ with
 # eco/rtl_1200.patch) reads 0x11. A fabric reset of 10 ns, under 4 clk cycles, must lose a CTRL copy, and the
 # other release's ID and a word-0 term outside the read gating (DR-25) must fail
-RELEASE_21_SRC := $(BENCH_LATE_DIR)/release_2.1_src
+RELEASE_22_SRC := $(BENCH_LATE_DIR)/release_2.2_src
 ID_UNGATED_SRC := $(BENCH_LATE_DIR)/id_ungated_src
 
 # $(1) the release, $(2) its rtl, $(3) its ID revision
@@ -327,6 +339,7 @@ bench-late:
 	rm -rf $(BENCH_LATE_DIR)/release_1.0_src
 	mkdir -p $(BENCH_LATE_DIR)/release_1.0_src
 	cp -r rtl $(BENCH_LATE_DIR)/release_1.0_src/
+	patch -s -R -p1 -d $(BENCH_LATE_DIR)/release_1.0_src < eco/rtl_status.patch
 	patch -s -R -p1 -d $(BENCH_LATE_DIR)/release_1.0_src < eco/rtl.patch
 	$(BENCH_LATE) --self-test -r rtl -o $(BENCH_LATE_DIR)/self $(if $(ID_REVISION),-a +id_revision=$(ID_REVISION))
 	$(BENCH_LATE) -j 4 -r rtl -a '+period_ns=$(CLK_PERIOD_NS)$(if $(ID_REVISION), +id_revision=$(ID_REVISION))' \
@@ -340,25 +353,25 @@ bench-late:
 	@echo "bench late: release 1.0 shows both races, and the rtl at $(CLK_PERIOD_PS) ps is counted above"
 ifeq ($(PART),lillebaelt_oc_1200)
 	$(call tb_holds_patch,.)
-	rm -rf $(RELEASE_21_SRC) $(ID_UNGATED_SRC)
-	mkdir -p $(RELEASE_21_SRC) $(ID_UNGATED_SRC)
-	cp -r rtl $(RELEASE_21_SRC)/
-	patch -s -p1 -d $(RELEASE_21_SRC) < eco/rtl_1200.patch
+	rm -rf $(RELEASE_22_SRC) $(ID_UNGATED_SRC)
+	mkdir -p $(RELEASE_22_SRC) $(ID_UNGATED_SRC)
+	cp -r rtl $(RELEASE_22_SRC)/
+	patch -s -p1 -d $(RELEASE_22_SRC) < eco/rtl_1200.patch
 	cp -r rtl $(ID_UNGATED_SRC)/
 	patch -s -p1 -d $(ID_UNGATED_SRC) < tests/cases/bench_late_id_ungated.patch
-	$(call bench_late_release,2.0,rtl,0x01)
-	$(call bench_late_release,2.1,$(RELEASE_21_SRC)/rtl,0x11)
-	$(BENCH_LATE) -r $(RELEASE_21_SRC)/rtl -o $(BENCH_LATE_DIR)/release_2.1_id_01 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x01' \
-	  > $(BENCH_LATE_DIR)/release_2.1_id_01.txt; test $$? -eq 1
-	grep -q '^FAIL .*read of 0x000 returned 0x4f4311' $(BENCH_LATE_DIR)/release_2.1_id_01.txt
-	$(BENCH_LATE) -r rtl -o $(BENCH_LATE_DIR)/release_2.0_id_11 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x11' \
-	  > $(BENCH_LATE_DIR)/release_2.0_id_11.txt; test $$? -eq 1
-	grep -q '^FAIL .*read of 0x000 returned 0x4f4301' $(BENCH_LATE_DIR)/release_2.0_id_11.txt
+	$(call bench_late_release,rtl,rtl,0x01)
+	$(call bench_late_release,2.2,$(RELEASE_22_SRC)/rtl,0x11)
+	$(BENCH_LATE) -r $(RELEASE_22_SRC)/rtl -o $(BENCH_LATE_DIR)/release_2.2_id_01 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x01' \
+	  > $(BENCH_LATE_DIR)/release_2.2_id_01.txt; test $$? -eq 1
+	grep -q '^FAIL .*read of 0x000 returned 0x4f4311' $(BENCH_LATE_DIR)/release_2.2_id_01.txt
+	$(BENCH_LATE) -r rtl -o $(BENCH_LATE_DIR)/rtl_id_11 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x11' \
+	  > $(BENCH_LATE_DIR)/rtl_id_11.txt; test $$? -eq 1
+	grep -q '^FAIL .*read of 0x000 returned 0x4f4301' $(BENCH_LATE_DIR)/rtl_id_11.txt
 	$(BENCH_LATE) -r $(ID_UNGATED_SRC)/rtl -o $(BENCH_LATE_DIR)/id_ungated \
 	  '+test=reset_fabric +seed=1 +late_sync=50 +period_ns=$(CLK_PERIOD_NS) +id_revision=0x11' > $(BENCH_LATE_DIR)/id_ungated.txt; test $$? -eq 1
 	grep -q '^MISS .*ahb_hrdata 0x00001000 while hresetn is low' $(BENCH_LATE_DIR)/id_ungated/*.log
 	grep -q '^MISS .*ahb_hrdata 0x00001000 in the data phase of an IDLE transfer to 0x00[0-3]' $(BENCH_LATE_DIR)/id_ungated/*.log
-	@echo "bench late: releases 2.0 and 2.1 pass the bench, and the short fabric reset, the other ID and the ungated word 0 fail as they must"
+	@echo "bench late: rtl/ and release 2.2 pass the bench, and the short fabric reset, the other ID and the ungated word 0 fail as they must"
 endif
 ifeq ($(PART),lillebaelt_oc_lp)
 	$(BENCH_LATE) -r rtl -o $(BENCH_LATE_DIR)/release_1.2_id_01 '+test=latency +period_ns=$(CLK_PERIOD_NS) +id_revision=0x01' \
@@ -485,19 +498,23 @@ check-vt: $(CHECK_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_ARGS :=
 
-# release 1.1: the whole sign-off of the ECO on a clean build of release 1.0, then the project's own checks.
-# The grade: its whole sign-off, then the same checks on its own layout.
+# the 1.05 GHz part and the grade: the whole sign-off of releases 1.3 and 2.2 on clean builds of the
+# releases below them, then the project's own checks. Release 1.2: its whole sign-off, then the same
+# checks on its own layout.
 ifeq ($(PART),lillebaelt_oc)
-signoff: eco-views $(ECO_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff
-	$(MAKE) eco-checks
+signoff: status-signoff
 
 part-ci: bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
-	check-route equivalence equivalence-fault eco-ci
+	check-route equivalence equivalence-fault bench-late eco-ci status-ci
+	bash tools/reset_four_state.sh $(STATUS_DIR) $(STATUS_SRC)/rtl
+else
+ifeq ($(PART),lillebaelt_oc_1200)
+signoff: status-signoff
 else
 signoff: views $(BUILD_DIR)/handoff/SHA256SUMS $(or $(SIGNOFF_LAYOUTS),release-1.1-layout)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_$(PART)
 	$(MAKE) PART=$(PART) part-checks
+endif
 
 part-checks: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/views/$(DESIGN).v
 	$(MAKE) PART=$(PART) check-clock check-bank-slack check-utilization check-vt
@@ -515,14 +532,14 @@ check-frozen: release-1.1-layout $(BUILD_DIR)/9_final.def
 endif
 
 # spare cells of each kind within reach of every unit, and a layout without them must fail
-SPARE_DEF = $(if $(filter lillebaelt_oc,$(PART)),$(ECO_BUILD),$(BUILD_DIR))/9_final.def
+SPARE_DEF = $(if $(filter lillebaelt_oc,$(PART)),$(STATUS_BUILD),$(BUILD_DIR))/9_final.def
 
 check-spares: $(SPARE_DEF)
 	bash tests/cases/spare_cells_faults.sh $(SPARE_DEF) $(dir $(SPARE_DEF))checks/spare_faults $(PART)
 	openroad -python -exit -no_splash checks/spare_cells.py --def $(SPARE_DEF) --part $(PART) $(SPARE_REACH)
 
-# the three layouts side by side, each on its own build folder, release 2.1's ECO after the grade's,
-# then the frozen checks of the grade and of release 1.2 against the release 1.1 layout, and the DEF
+# the three layouts side by side, each on its own build folder, the ECOs of releases 2.1 and 2.2 after
+# the grade's, then the frozen checks of the grade and of release 1.2 against the release 1.1 layout, and the DEF
 # checksums of the released layouts
 ci: model
 	@echo "ci: layouts started at $$(date +%T)"
@@ -540,21 +557,21 @@ ci-%:
 ci-lillebaelt_oc_1200:
 	$(MAKE) PART=lillebaelt_oc_1200 part-ci
 	@echo "ci: lillebaelt_oc_1200 finished at $$(date +%T)"
-	$(MAKE) PART=lillebaelt_oc_1200 eco-ci
-	@echo "ci: release 2.1 finished at $$(date +%T)"
+	$(MAKE) PART=lillebaelt_oc_1200 status-ci
+	@echo "ci: release 2.2 finished at $$(date +%T)"
 
 # the frozen check of a part whose layout and release 1.1's are built, without make's stamps of
 # release 1.1, which two of these side by side would write at once
 frozen-%:
 	signoff run signoff/$*.toml --only frozen --out build/signoff_frozen_$*
 
-# the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against the checksums of their runs of record
+# the final DEFs of the released layouts against the checksums of their runs of record
 released-layouts:
 	$(MAKE) -j2 released-layout-lillebaelt_oc released-layout-lillebaelt_oc_1200
 	$(MAKE) check-released-defs
 
 released-layout-%:
-	$(MAKE) PART=$* build/$*_eco/9_final.def
+	$(MAKE) PART=$* build/$*_status/9_final.def
 
 check-released-defs:
 	sed 's|  |  build/|' runs/released_defs.md5 | md5sum -c

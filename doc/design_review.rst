@@ -242,7 +242,7 @@ Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with a c
      - Making release 2.1's bench the locked bench leaves every hunk of ``eco/tb_1200.patch`` already present, so release 2.1's clean build stops at its patch step. An ID change on the word-0 line of ``oc_ahb_regs`` breaks ``eco/rtl_1200.patch`` the same way. A flow step of release 1.2 written into a script that release 2.0's stages stamp moves release 2.0's DEF off beb9e32b, from which release 2.1 starts.
      - serious
      - Release 2.1's build takes the folded ``tb/`` and checks that it contains the patch. Release 2.1's RTL patch is made again where its context changes, with the same netlist. Release 1.2's flow steps go into files or settings that only its ``PART`` selects. CI compares the released DEF checksums.
-     - a clean ``make signoff``, ``grade-signoff``, ``grade-eco-signoff`` and ``lp-signoff`` in one run, with every DEF checksum of record (421bda72, bd0414c3, beb9e32b, eea65cf4); CI's checksum comparison (``make check-released-defs`` against ``runs/released_defs.md5``), seen to fail once on a changed stamped script
+     - a clean ``make signoff``, ``grade-signoff`` and ``lp-signoff`` in one run, with every DEF checksum of record (421bda72, bd0414c3, beb9e32b, eea65cf4); CI's checksum comparison (``make check-released-defs`` against ``runs/released_defs.md5``), seen to fail once on a changed stamped script
      - passes (runs 32 and 34): ``make lp-signoff`` from a clean checkout rebuilt releases 1.0, 1.1, 2.0 and 2.1 bit for bit, with release 2.1's build checking the folded bench and its remade RTL patch; ``make check-released-defs`` failed on release 1.0's DEF rebuilt with a changed ``flow/final.tcl`` (c2badbcb) and passed the other three
    * - DR-31
      - The plan's fallback of one gate for each element bank drives four macro clock pins, 100 fF, beyond the 92 fF maximum load of an ``ICGx2`` or ``ICGx4``, and the buffer stage that it would need costs 40 to 70 ps at SS against 21 ps of insertion margin.

@@ -12,7 +12,7 @@ What the integration sees:
 
 - At the ports and registers only the ID changes. ``ahb_hrdata[12]`` reads 1 in the data phase of an ID read and 0 in reset and in every other data phase, as the other bits do. The function is otherwise that of release 2.0, and ``hresetn`` keeps its minimum of 4 ``clk`` and 2 ``hclk`` cycles.
 - The LEF abstract is byte for byte that of release 2.0 (and so of release 1.1): ``cmp`` of the two LEF files of runs 23 and 24 found no difference. Pins, pin order, outline, the M9 supply straps and the blockages are unchanged.
-- The masks that change are M1 to M5 and V1 to V4, from a comparison of the two GDS files by layer (``make grade-eco-masks``, runs 23 and 24). Base layers, M6 to M9 and V5 to V8 are unchanged, which the sign-off's ``frozen`` check holds as well (``base_layers``, and ``layers`` for M6 to M9 and V6 to V8).
+- The masks that change are M1 to M5 and V1 to V4, from a comparison of the two GDS files by layer (``make grade-eco-masks`` at commit a27d826, runs 23 and 24). Base layers, M6 to M9 and V5 to V8 are unchanged, which the sign-off's ``frozen`` check holds as well (``base_layers``, and ``layers`` for M6 to M9 and V6 to V8).
 
   ======  ===========================  ======  ===========================
   layer   shapes changed, run 24       layer   shapes changed, run 24

@@ -180,13 +180,15 @@ release  part                      ID[15:8]
 1.0      1.05 GHz                  0x01
 1.1      1.05 GHz                  0x01
 1.2      1.05 GHz                  0x02
+1.3      1.05 GHz                  0x01
 2.0      1.2 GHz grade             0x01
 2.1      1.2 GHz grade             0x11
+2.2      1.2 GHz grade             0x11
 =======  ========================  ========
 
 CTRL resets to 0 in its enable and clear bits and to all ones in the mask bits of the present collectors. Mask bits of collectors that are not present (bit 8+c with c ≥ ``NUM_COLLECTORS``) read as 0 and are ignored. All other bits read as 0.
 
-CTRL is held in the fabric domain and copied to the main domain, where it takes effect within 2 ``hclk`` cycles plus 4 ``clk`` cycles after the write completes. A CTRL write while an earlier copy is still in flight holds ``ahb_hreadyout`` low until that copy has been acknowledged, and then completes and sends the new value. So every CTRL value written reaches the main domain, in order. While STATUS[0] is low (the main domain in reset or its crossing ends still closed after one), a CTRL write completes at once and its value is sent when STATUS[0] is high again.
+CTRL is held in the fabric domain and copied to the main domain, where it takes effect within 2 ``hclk`` cycles plus 4 ``clk`` cycles after the write completes. A CTRL write while an earlier copy is still in flight holds ``ahb_hreadyout`` low until that copy has been acknowledged, and then completes and sends the new value. So every CTRL value written reaches the main domain, in order. While STATUS[0] is low (the main domain in reset or its crossing ends still closed after one), a CTRL write completes at once and its value is sent when STATUS[0] is high again, so every STATUS read that gives bit 0 low gives bit 2 high. Releases 1.0, 1.1, 2.0 and 2.1 read bit 2 low for the first ``hclk`` cycle in which bit 0 reads low when no copy was in flight.
 
 A SNAPSHOT write copies the 13 counters at one ``clk`` edge, and the snapshot registers take the copy when it returns. STATUS[1] is high from the write until the snapshot registers are updated. A SNAPSHOT write while a snapshot is busy holds ``ahb_hreadyout`` low until the earlier one completes. While STATUS[0] is low, a SNAPSHOT write completes at once and has no effect. The snapshot registers read 0 after a fabric reset.
 

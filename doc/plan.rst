@@ -599,7 +599,7 @@ The west units (request queue, dispatch and the writeback registers) take 24 clu
 Release 2.1: the grade's ID
 ---------------------------
 
-Release 2.1 sets ID[15:8] of the grade to 0x11 (doc/interface.rst) as a metal-only change on release 2.0's routed database, which make rebuilds from the same commit. Every cell of release 2.0 keeps its master and place, fill and decaps included, and the change uses one spare cell of the AHB unit and metal below M6. The RTL change is ``eco/rtl_1200.patch``, which make applies to a copy in ``build/eco_1200/src``, so that ``rtl/`` stays that of release 2.0. Where the patch's context in ``rtl/`` changes, as when the word-0 line of ``oc_ahb_regs`` came to read ``ID_REVISION``, the patch is made again and must give the same netlist (DR-30). The bench's change, ``eco/tb_1200.patch``, was first applied the same way and is now folded into ``tb/``, which became the locked bench of record. The patch is kept as the record of that change, and release 2.1's build checks that ``tb/`` contains every hunk of it. The sign-off configuration, ``signoff/lillebaelt_oc_1200_eco.toml``, takes the grade's locked limits and the patched RTL.
+Release 2.1 sets ID[15:8] of the grade to 0x11 (doc/interface.rst) as a metal-only change on release 2.0's routed database, which make rebuilds from the same commit. Every cell of release 2.0 keeps its master and place, fill and decaps included, and the change uses one spare cell of the AHB unit and metal below M6. The RTL change is ``eco/rtl_1200.patch``, which make applies to a copy in ``build/eco_1200/src`` (with ``eco/rtl_status.patch`` taken out first, see Releases 1.3 and 2.2). Where the patch's context in ``rtl/`` changes, as when the word-0 line of ``oc_ahb_regs`` came to read ``ID_REVISION``, the patch is made again and must give the same netlist (DR-30). The bench's change, ``eco/tb_1200.patch``, was first applied the same way and is now folded into ``tb/``, which became the locked bench of record. The patch is kept as the record of that change, and release 2.1's build checks that ``tb/`` contains every hunk of it. The sign-off configuration, ``signoff/lillebaelt_oc_1200_eco.toml``, takes the grade's locked limits and the patched RTL.
 
 Only bit 12 changes, from 0 to 1. In release 2.0's netlist ``ahb_hrdata[12]`` is the inverse, through an inverter and the port buffer, of an OR2 whose inputs are the inverted read data and the inverted ``hresetn & phase_read``. The new term must enter ahead of that gating, since ``phase_word`` has no reset (DR-25), so the inverted data is ANDed with the decode that is low on word 0. That is one ``AO22`` spare with its second pair left on the tie net, about 20 ps, where a bit from 1 to 0 would have needed the decode ANDed out in two gates. The decode already exists (the OR4 ``_072168_`` of the address register bits, found by its function by ``eco/word_decode.py``), so no gate is spent on it.
 
@@ -607,13 +607,30 @@ Only bit 12 changes, from 0 to 1. In release 2.0's netlist ``ahb_hrdata[12]`` is
 stage         work
 ============  =====================================================================================
 fix           ``eco/id_fix.tcl``: from the port back through buffers and inverters to the gating OR2, which must be an OR2 behind an odd number of inversions, with the input that carries no ``hresetn`` as the data. The free ``AO22`` of the AHB unit nearest the data and decode drivers takes the data and the decode, and drives the OR2's data input
-check         ``eco/id_check.tcl``: placement, wiring, router markers, unrouted nets, supplies, unconstrained endpoints against release 2.0's, limits, slack, and the ID bit's register path and ``hresetn`` feedthrough at SS and FF
+check         ``eco/read_check.tcl``: placement, wiring, router markers, unrouted nets, supplies, unconstrained endpoints against release 2.0's, limits, slack, and the ID bit's register path and ``hresetn`` feedthrough at SS and FF
 final         ``flow/final.tcl`` as for the other layouts, then the GDS merge, the SPEF and Liberty of each corner and the hand-off folder
 ============  =====================================================================================
 
-The router's incremental pass reroutes every net whose pins change and may move neighbours aside. The decode net runs on M6 as well, so it takes its new pin before the incremental session opens and without a layer range: the router then keeps its wire and adds a branch. The data net, the new net into the OR2 and the cluster's tie net are routed anew on M2 to M5. The sign-off's ``frozen`` check holds ``base_layers``, pins, pin order and outline, and M6 to M9 with V6 to V8, to release 2.0's DEF, and ``make grade-eco-masks`` lists the layers whose shapes differ in the GDS.
+The router's incremental pass reroutes every net whose pins change and may move neighbours aside. The decode net runs on M6 as well, so it takes its new pin before the incremental session opens and without a layer range: the router then keeps its wire and adds a branch. The data net, the new net into the OR2 and the cluster's tie net are routed anew on M2 to M5. The sign-off's ``frozen`` check holds ``base_layers``, pins, pin order and outline, and M6 to M9 with V6 to V8, to release 2.0's DEF.
 
 Scan ports take 40% of the ``clk`` period in func mode, which is 333 ps at 0.833 ns. Releases 1.1 and 2.0 were built and signed off with 380 ps, 40% of 0.952 ns, and their layouts must rebuild bit for bit, so ``constraints/func.sdc`` keeps 380 ps and release 2.1 reads a copy with 333 ps that make writes (``build/lillebaelt_oc_1200_eco/constraints/func.sdc``). The value carries no data path, because scan ports carry no data while ``scan_en`` is low, and it keeps the chain ends constrained. The chains that end in the north-east corner (0 to 4) reach the scan pins at x = 45 to 60 um through 8 or 9 repair buffers and about 550 um of wire around the north band macros, so at 380 ps the worst scan output keeps +13.5 ps flat and reads -5.5 ps on release 2.0's SS model, which cannot hold the clock reconvergence credit (run 22). A metal-only change cannot shorten these paths.
+
+Releases 1.3 and 2.2: STATUS[2] after a main reset
+--------------------------------------------------
+
+STATUS[2] reads 1 whenever STATUS[0] reads 0, since from the cycle in which the fabric sees the main ends closed its CTRL value waits to be sent (doc/interface.rst). ``oc_ahb_regs`` took bit 2 from ``ctrl_dirty | ctrl_busy``, and ``main_reset_seen`` sets ``ctrl_dirty`` only at the next ``hclk`` edge, so for one ``hclk`` cycle a STATUS read gave bit 0 low with bit 2 low. Bit 2 now also takes ``main_reset_seen``. The change is ``eco/rtl_status.patch`` and stands in ``rtl/``, which every part builds. Release 1.2, a new layout, carries it from its first run. Releases 1.1 and 2.1 get it as metal-only changes on their routed databases, which make rebuilds from the same commit: release 1.3 of the 1.05 GHz part and release 2.2 of the grade. The builds of releases 1.0, 1.1, 2.0 and 2.1 take the patch out of their copies of ``rtl/`` (``build/base/src``, ``build/eco/src``, ``build/base_1200/src``, ``build/eco_1200/src``), so that their layouts still rebuild bit for bit. ID[15:8] does not change (0x01 and 0x11).
+
+The term enters ``ahb_hrdata[2]`` as release 2.1's ID term entered bit 12: ahead of the gating by ``hresetn & phase_read``. In both netlists the port is driven through its buffer by a NOR2 of the inverted read data and the inverted gating. One free ``AO22`` spare of the AHB unit takes the inverted data on both pairs, the decode that is low on word 2 (``eco/word_decode.py``) on one and the QN of ``u_main_reset_seen``'s second flip-flop, which is low while the fabric sees the main ends closed, on the other, and drives the NOR2's data input. Equivalence with the release's RTL proves the connection and the polarity.
+
+============  =====================================================================================
+stage         work
+============  =====================================================================================
+fix           ``eco/status_fix.tcl``: from the port back to the gating NOR2 (or an OR2 behind an odd number of inversions), the data input found as the one whose combinational fan-in carries no ``hresetn``, the free ``AO22`` of the AHB unit nearest the data, decode and flip-flop, and the edit. The decode and flip-flop nets keep their wires and get a branch, and the data, new and tie nets are routed anew on M2 to M5
+check         ``eco/read_check.tcl``: the checks of release 2.1's stage, with the path from the flip-flop beside those from the address register and ``hresetn``
+final         ``flow/final.tcl``, then the GDS, the SPEF and Liberty of each corner and the hand-off folder
+============  =====================================================================================
+
+Each release has the limits of its part and a sign-off configuration whose ``frozen`` table holds ``base_layers``, pins, pin order, outline and M6 to M9 with V6 to V8 to the DEF of the release below: ``signoff/lillebaelt_oc.toml`` for release 1.3 against release 1.1, and ``signoff/lillebaelt_oc_1200_eco.toml`` for release 2.2 against release 2.1. The configurations of releases 1.1 and 2.1 ran at commit a27d826. The proof that the fix's netlist differs from the RTL of the release below did not finish within its budget, since the two differ only in a state after a main reset, so the locked bench tells them apart: its STATUS check fails on the RTL of releases 1.1 and 2.1 (``test=reset_main``), and the sign-off runs it on the fix's netlist too (``gatesim``).
 
 Release 1.2: power recovery
 ---------------------------
@@ -702,16 +719,19 @@ Make targets
 
 Every target builds the 1.05 GHz part by default. ``make grade-TARGET`` builds the same target for the grade and ``make lp-TARGET`` for release 1.2, as ``make PART=NAME TARGET`` does.
 
-=======  ======================  =================================  =======================================  ====================
-release  ``PART``                build folder                       sign-off configuration                   ``frozen`` against
-=======  ======================  =================================  =======================================  ====================
-1.1      ``lillebaelt_oc``       ``build/lillebaelt_oc_eco/``       ``signoff/lillebaelt_oc.toml``           release 1.0
-1.2      ``lillebaelt_oc_lp``    ``build/lillebaelt_oc_lp/``        ``signoff/lillebaelt_oc_lp.toml``        release 1.1
-2.0      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200/``      ``signoff/lillebaelt_oc_1200.toml``      release 1.1
-2.1      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200_eco/``  ``signoff/lillebaelt_oc_1200_eco.toml``  release 2.0
-=======  ======================  =================================  =======================================  ====================
+=======  ======================  ====================================  =======================================  ====================
+release  ``PART``                build folder                          sign-off configuration                   ``frozen`` against
+=======  ======================  ====================================  =======================================  ====================
+1.0      ``lillebaelt_oc``       ``build/lillebaelt_oc/``              (at commit 0570508)
+1.1      ``lillebaelt_oc``       ``build/lillebaelt_oc_eco/``          (at commit a27d826)                      release 1.0
+1.2      ``lillebaelt_oc_lp``    ``build/lillebaelt_oc_lp/``           ``signoff/lillebaelt_oc_lp.toml``        release 1.1
+1.3      ``lillebaelt_oc``       ``build/lillebaelt_oc_status/``       ``signoff/lillebaelt_oc.toml``           release 1.1
+2.0      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200/``         ``signoff/lillebaelt_oc_1200.toml``      release 1.1
+2.1      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200_eco/``     (at commit a27d826)                      release 2.0
+2.2      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200_status/``  ``signoff/lillebaelt_oc_1200_eco.toml``  release 2.1
+=======  ======================  ====================================  =======================================  ====================
 
-Release 1.0's layout, on which release 1.1 is made, is built in ``build/lillebaelt_oc/``.
+``signoff/lillebaelt_oc_1200.toml`` judges ``rtl/`` with the grade's define, which holds the STATUS change, so release 2.0's layout is judged by it only in ``frozen``, and its whole sign-off is that of run 22.
 
 .. list-table::
    :header-rows: 1
@@ -755,27 +775,27 @@ Release 1.0's layout, on which release 1.1 is made, is built in ``build/lillebae
      - the release 1.1 hand-off views, and their read-back
    * - ``make grade-eco``, ``grade-eco-handoff``, ``grade-eco-check-views``
      - release 2.1: the ID fix on the release 2.0 database, its GDS and views in ``build/lillebaelt_oc_1200_eco/``, the hand-off and its read-back
-   * - ``make grade-eco-masks``
-     - the layers whose shapes differ between the GDS of releases 2.0 and 2.1, with M6 to M9 held, after a comparison with release 1.1's GDS that must fail
+   * - ``make status``, ``status-handoff``, ``status-check-views``
+     - release 1.3: the STATUS fix on the release 1.1 database, its GDS, views and hand-off in ``build/lillebaelt_oc_status/``, and their read-back; ``make grade-status`` and the rest do the same for release 2.2 on release 2.1
+   * - ``make status-equivalence``, ``status-frozen``
+     - equivalence of release 1.3's netlist and ``rtl/``, or for the grade of release 2.2's netlist and ``rtl/`` with ``eco/rtl_1200.patch``, and the sign-off's ``frozen`` check against the release below
    * - ``make grade-check-path-classes CHECK_SPEF=FILE``
      - the worst path of each class of the budget table at 0.833 ns
    * - ``make bench-late``
-     - the crossing tests with late-resolving synchronizers on the RTL at the part's clock, and the two races on the release 1.0 RTL, which must fail. For the grade also the bench on the RTL of releases 2.0 and 2.1, the DR-24 test at ``clk`` 3.3 ns, and a fabric reset under the minimum, the other release's ID and an ungated word-0 term, which must fail
+     - the crossing tests with late-resolving synchronizers on the RTL at the part's clock, and the two races on the release 1.0 RTL, which must fail. For the grade also the bench on ``rtl/`` and on the RTL of release 2.2, the DR-24 test at ``clk`` 3.3 ns, and a fabric reset under the minimum, the other release's ID and an ungated word-0 term, which must fail
    * - ``make check-spares``
      - every unit within reach of a spare of each kind (50 um, for the grade's west units 30 um), after three planted faults
    * - ``make eco-equivalence``
-     - equivalence of the ECO's netlist and the 1.1 RTL, or for the grade of release 2.1's netlist and the patched RTL, which must differ from release 2.0's
+     - equivalence of release 1.1's netlist and its RTL
    * - ``make signoff``
-     - the whole sign-off of a clean build, then the project's own checks: on release 1.1's ECO layout, or as ``make grade-signoff`` and ``make lp-signoff`` on the layout of the grade or of release 1.2, with release 1.1's layout built beside it for ``frozen``
-   * - ``make grade-eco-signoff``
-     - the whole sign-off of release 2.1, then the project's own checks on its layout
+     - the whole sign-off of a clean build, then the project's own checks: on release 1.3's layout, or as ``make grade-signoff`` on release 2.2's, or as ``make lp-signoff`` on release 1.2's, with the other released layouts built beside it and compared with their checksums
    * - ``make check-macro-gates``
      - release 1.2: every macro behind a placed gate of its own of SLVT ``ICGx4`` drive or more, after a small layout with an ``ICGx1`` gate and an ungated macro, which must fail
    * - ``make check-released-defs``
-     - the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against the checksums of their runs (``runs/released_defs.md5``)
+     - the final DEFs of the released layouts against the checksums of their runs (``runs/released_defs.md5``)
    * - ``make picture``
      - redraws ``doc/floorplan.png``, ``doc/layout.png`` and ``flow/place.png``, and for the grade ``doc/layout_1200.png``
    * - ``make ci``
      - the test command, below
 
-``make ci`` is the test command, which ``.ci/run`` calls after installing what it needs. It runs the model's self-test, then the three parts side by side, each in its own build folder. For the 1.05 GHz part it runs the sign-off's lock, design, bench, coverage and mutants checks, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that ``tb/pending`` does not list), the equivalence proof of the final netlist with its planted fault, the ECO stages of release 1.1 with their routed-design check, the proof of the ECO's netlist against the RTL, ``make bench-late``, ``make check-spares``, the four-state reset simulation of the RTL and the sign-off's ``frozen`` check of release 1.1. For the grade and for release 1.2 it runs the same sign-off checks of the bench at the part's period, the full flow through detailed routing with the same checks, equivalence, the spare cells and ``make bench-late``, and for release 1.2 also the macro gate check. After the grade come release 2.1's ECO stages on its layout, their routed-design check, the proofs against the patched RTL and against release 2.0's, and its ``frozen`` check against release 2.0. Last come the sign-off's ``frozen`` checks of the grade and of release 1.2 against the release 1.1 layout, and ``make check-released-defs``, which compares the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 with the checksums of their runs in ``runs/released_defs.md5``. The whole sign-offs (``make signoff``, ``grade-signoff``, ``grade-eco-signoff`` and ``lp-signoff``) run outside CI.
+``make ci`` is the test command, which ``.ci/run`` calls after installing what it needs. It runs the model's self-test, then the three parts side by side, each in its own build folder. For the 1.05 GHz part it runs the sign-off's lock, design, bench, coverage and mutants checks, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that ``tb/pending`` does not list), the equivalence proof of the final netlist with its planted fault, ``make bench-late``, the ECO stages of release 1.1 with their routed-design check, release 1.3's fix on that layout with its routed-design check, spare cells, proof against ``rtl/`` and ``frozen`` check against release 1.1, and the four-state reset simulation of the RTL. For the grade and for release 1.2 it runs the same sign-off checks of the bench at the part's period, the full flow through detailed routing with the same checks, equivalence, the spare cells and ``make bench-late``, and for release 1.2 also the macro gate check. After the grade come release 2.1's ECO stages on its layout and release 2.2's fix on theirs, with the same checks as release 1.3's. Last come the sign-off's ``frozen`` checks of the grade and of release 1.2 against the release 1.1 layout, and ``make check-released-defs``, which compares the final DEFs of the released layouts with the checksums of their runs in ``runs/released_defs.md5``. The whole sign-offs (``make signoff``, ``grade-signoff`` and ``lp-signoff``) run outside CI.

@@ -1,15 +1,25 @@
-# release 1.1: the rtl of rtl/ synthesized as the reference of the proofs, and the ECO stages on
-# the routed database of release 1.0
+# release 1.1: its rtl, rtl/ without the patch of release 1.3, synthesized as the reference of the
+# proofs, and the ECO stages on the routed database of release 1.0
 ECO_DIR := build/eco
 ECO_BUILD := build/$(DESIGN)_eco
-ECO_RTL_FILES := $(SOURCE_FILES)
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_FILES := $(SOURCE_FILES:%=$(ECO_SRC)/%)
 ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_ENV := DESIGN=$(DESIGN) BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 ECO_SHARED := flow/setup.tcl flow/rail_cuts.tcl eco/free_sites.tcl eco/route_changes.tcl $(SDC_FILES)
 
-.PHONY: eco-synth eco eco-checks eco-equivalence eco-ci check-eco-route check-spares
+.PHONY: eco-synth eco eco-equivalence eco-ci check-eco-route
 
-$(ECO_DIR)/synth/inputs.sha256: FORCE
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(SOURCE_FILES) eco/rtl_status.patch,release 1.1 sources)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl
+	cp -r rtl $(ECO_SRC)/
+	patch -s -R -p1 -d $(ECO_SRC) < eco/rtl_status.patch
+	touch $@
+
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_SRC)/applied FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILE) $(SYNTH_INPUTS),$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTH_VERSION))
 
 $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
@@ -58,20 +68,14 @@ eco-equivalence: $(ECO_BUILD)/views/$(DESIGN).v $(ECO_NETLIST)
 check-eco-route: $(ECO_BUILD)/8_eco.odb
 	$(PYTHON) checks/route_check.py $(ECO_BUILD)/8_eco.log tb/pending --part $(PART)
 
-# what CI runs of the ECO: its stages, the routed design's checks, the proof against the 1.1 rtl,
-# the late-resolution crossing runs, the spare cells and the sign-off's frozen check
-eco-ci: $(ECO_BUILD)/views/$(DESIGN).v
-	$(MAKE) check-eco-route eco-equivalence bench-late check-spares
-	bash tools/reset_four_state.sh $(ECO_DIR) rtl
-	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff_frozen
+# what CI runs of the ECO: the routed design's checks. Its DEF is held to the checksum of record,
+# and release 1.3 is built on it
+eco-ci: $(ECO_BUILD)/8_eco.odb
+	$(MAKE) check-eco-route
 
-# the project's own checks on the ECO's layout and rtl
-ECO_CHECKS := CHECK_DEF=$(ECO_BUILD)/9_final.def CHECK_DIR=$(ECO_BUILD)/checks
-
-eco-checks: $(ECO_BUILD)/9_final.def $(ECO_BUILD)/1_floorplan.def $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/views/$(DESIGN).v
-	$(MAKE) $(ECO_CHECKS) check-clock check-bank-slack check-utilization check-vt
-	$(PYTHON) checks/scan_shift.py --netlist $(ECO_BUILD)/views/$(DESIGN).v --chains $(ECO_BUILD)/scan_chains.txt \
-	  --work $(ECO_BUILD)/scan_shift --threads $(THREADS)
-	bash tools/reset_four_state.sh $(ECO_DIR) rtl
-	bash tools/reset_four_state_netlist.sh $(ECO_BUILD)/views/$(DESIGN).v $(ECO_BUILD)/reset_four_state_netlist
-	$(MAKE) check-spares bench-late eco-equivalence
+# release 1.3 on this database
+STATUS_PATCHES :=
+STATUS_BASE_CHECK := $(ECO_BUILD)/8_eco.odb
+STATUS_RELEASE := 1.3
+STATUS_ID := 0x01
+include eco/status.mk

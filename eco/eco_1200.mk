@@ -1,6 +1,7 @@
 # release 2.1: the grade's own ID, set by spare cells and metal on the routed database of release 2.0.
-# The rtl of release 2.1 is a copy of rtl/ with eco/rtl_1200.patch. Its bench change, eco/tb_1200.patch,
-# is folded into tb/, the locked bench of record, and stays as the record of that change.
+# The rtl of release 2.1 is a copy of rtl/ without eco/rtl_status.patch and with eco/rtl_1200.patch. Its
+# bench change, eco/tb_1200.patch, is folded into tb/, the locked bench of record, and stays as the
+# record of that change.
 ECO_DIR := build/eco_1200
 ECO_BUILD := build/$(PART)_eco
 ECO_SRC := $(ECO_DIR)/src
@@ -15,14 +16,15 @@ ECO_SHARED := flow/setup.tcl flow/rail_cuts.tcl eco/route_changes.tcl $(ECO_SDC_
 ECO_ID_BITS := 12
 ECO_LAYERS := M2-M5
 
-.PHONY: eco-synth eco eco-checks eco-equivalence eco-ci check-eco-route check-eco-spares check-eco-frozen eco-masks eco-signoff
+.PHONY: eco-synth eco check-eco-route
 
 $(ECO_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(SOURCE_FILES) $(sort $(wildcard tb/*)) eco/rtl_1200.patch eco/tb_1200.patch,release 2.1 sources)
+	$(call stamp,$(SOURCE_FILES) $(sort $(wildcard tb/*)) eco/rtl_status.patch eco/rtl_1200.patch eco/tb_1200.patch,release 2.1 sources)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	cp -r rtl tb $(ECO_SRC)/
+	patch -s -R -p1 -d $(ECO_SRC) < eco/rtl_status.patch
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl_1200.patch
 	$(call tb_holds_patch,$(ECO_SRC))
 	touch $@
@@ -54,15 +56,15 @@ $(ECO_BUILD)/id_decode.tsv: $(BUILD_DIR)/views/$(DESIGN).v eco/word_decode.py
 
 # the fix on release 2.0's final database, then the routed design's checks and the final views
 $(ECO_BUILD)/8_eco.sha256: $(BUILD_DIR)/9_final.odb $(ECO_BUILD)/id_decode.tsv $(ECO_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/9_final.odb $(ECO_BUILD)/id_decode.tsv eco/id_fix.tcl $(ECO_SHARED),$(PNR_VERSION) $(PART_ENV) ECO_ID_BITS=$(ECO_ID_BITS) ECO_LAYERS=$(ECO_LAYERS))
+	$(call stamp,$(BUILD_DIR)/9_final.odb $(ECO_BUILD)/id_decode.tsv eco/id_fix.tcl eco/netlist.tcl $(ECO_SHARED),$(PNR_VERSION) $(PART_ENV) ECO_ID_BITS=$(ECO_ID_BITS) ECO_LAYERS=$(ECO_LAYERS))
 
 $(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/8_eco.sha256
 	$(call run_logged,ECO_IN=$(BUILD_DIR)/9_final.odb ECO_OUT=$@ ECO_REPORT=$(ECO_BUILD)/8_eco.tsv ECO_DECODE=$(ECO_BUILD)/id_decode.tsv \
 	  ECO_ID_BITS='$(ECO_ID_BITS)' ECO_LAYERS=$(ECO_LAYERS) $(ECO_ENV) $(PNR_RUN) eco/id_fix.tcl,$(ECO_BUILD)/8_eco.log)
 
-$(ECO_BUILD)/8_eco_check.log: $(ECO_BUILD)/8_eco.odb eco/id_check.tcl $(ECO_SDC)
-	$(call run_logged,ECO_IN=$< ECO_BASE=$(BUILD_DIR) ECO_PATHS=$(ECO_BUILD)/id_paths.tsv ECO_ID_BITS='$(ECO_ID_BITS)' \
-	  $(ECO_ENV) $(PNR_RUN) eco/id_check.tcl,$@.new)
+$(ECO_BUILD)/8_eco_check.log: $(ECO_BUILD)/8_eco.odb eco/read_check.tcl $(ECO_SDC)
+	$(call run_logged,ECO_IN=$< ECO_BASE=$(BUILD_DIR) ECO_PATHS=$(ECO_BUILD)/id_paths.tsv ECO_BITS='$(ECO_ID_BITS)' \
+	  $(ECO_ENV) $(PNR_RUN) eco/read_check.tcl,$@.new)
 	mv $@.new $@
 
 $(ECO_BUILD)/9_final.sha256: $(ECO_BUILD)/8_eco.odb $(ECO_SDC) FORCE
@@ -83,60 +85,13 @@ $(eval $(call release_views,$(ECO_BUILD),eco-,$(ECO_SDC_FILES)))
 
 eco: eco-views
 
-# the same ID path figures on release 2.0's layout, for the run record
-$(BUILD_DIR)/checks/id_paths.tsv: $(BUILD_DIR)/9_final.odb eco/id_check.tcl
-	@mkdir -p $(BUILD_DIR)/checks/id_paths
-	$(call run_logged,ECO_IN=$< ECO_BASE=$(BUILD_DIR) ECO_PATHS=$@ ECO_ID_BITS='$(ECO_ID_BITS)' DESIGN=$(DESIGN) \
-	  BUILD_DIR=$(BUILD_DIR)/checks/id_paths PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(PART_ENV) $(PNR_RUN) eco/id_check.tcl,$(BUILD_DIR)/checks/id_paths.log)
-
 # the routed design's checks, held to tb/pending like the other layouts
 check-eco-route: $(ECO_BUILD)/8_eco_check.log
 	$(PYTHON) checks/route_check.py $< tb/pending --part $(PART)
 
-# equivalence of the ECO's netlist and the patched rtl, and the proof must tell it from release 2.0's rtl
-eco-equivalence: $(ECO_BUILD)/views/$(DESIGN).v $(ECO_NETLIST) $(NETLIST)
-	DESIGN=$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) RTL_FILES='$(ECO_RTL_FILES)' SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out \
-	  $(EQUIV_RUN) $(ECO_BUILD)/views/$(DESIGN).v $(ECO_DIR)/synth $(ECO_BUILD)/equivalence
-	! DESIGN=$(DESIGN) NUM_COLLECTORS=$(NUM_COLLECTORS) RTL_FILES='$(RTL_FILES)' SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out \
-	  $(EQUIV_RUN) $(ECO_BUILD)/views/$(DESIGN).v $(BUILD_DIR)/synth $(ECO_BUILD)/equivalence_2.0 > $(ECO_BUILD)/equivalence_2.0.log 2>&1
-	grep -q '^verdict NOT-EQUIVALENT' $(ECO_BUILD)/equivalence_2.0/summary.txt
-	@echo "eco equivalence: the ECO's netlist equals the patched rtl and differs from release 2.0's"
-
-# the spare cells left after the fix, the used ones counted as used
-check-eco-spares: $(ECO_BUILD)/9_final.def
-	openroad -python -exit -no_splash checks/spare_cells.py --def $< $(SPARE_REACH)
-
-# the layers whose shapes differ from release 2.0's GDS: the masks of the revision. M6 to M9 and
-# their vias must not change, and release 1.1's layout against release 2.0's must show that they do
-ECO_HELD_LAYERS := M6 V6 M7 V7 M8 V8 M9
-
-eco-masks: $(ECO_BUILD)/9_final.gds $(BUILD_DIR)/9_final.gds
-	$(MAKE) PART=lillebaelt_oc build/lillebaelt_oc_eco/9_final.gds
-	! $(KLAYOUT_PYTHON) checks/gds_layers.py --before $(BUILD_DIR)/9_final.gds --after build/lillebaelt_oc_eco/9_final.gds \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --held $(ECO_HELD_LAYERS) > $(ECO_BUILD)/masks_bad.txt
-	grep -q '^FAIL gds_layers: ' $(ECO_BUILD)/masks_bad.txt
-	$(KLAYOUT_PYTHON) checks/gds_layers.py --before $(BUILD_DIR)/9_final.gds --after $(ECO_BUILD)/9_final.gds \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --held $(ECO_HELD_LAYERS) | tee $(ECO_BUILD)/masks.txt
-
-check-eco-frozen: $(ECO_BUILD)/9_final.def $(BUILD_DIR)/9_final.def
-	signoff run signoff/$(PART)_eco.toml --only frozen --out build/signoff_frozen_$(PART)_eco
-
-# what CI runs of release 2.1: its stages, the routed design's checks, the proof against the patched rtl
-# and the sign-off's frozen check
-eco-ci: $(ECO_BUILD)/views/$(DESIGN).v
-	$(MAKE) PART=$(PART) check-eco-route eco-equivalence check-eco-frozen
-
-# the whole sign-off of release 2.1, then the project's own checks on its layout and rtl
-ECO_CHECKS := CHECK_DEF=$(ECO_BUILD)/9_final.def CHECK_DIR=$(ECO_BUILD)/checks
-
-eco-signoff: eco-views $(ECO_BUILD)/handoff/SHA256SUMS $(ECO_NETLIST) $(ECO_BUILD)/1_floorplan.def $(ECO_BUILD)/scan_chains.txt
-	signoff run signoff/$(PART)_eco.toml $(SIGNOFF_ARGS) --out build/signoff_$(PART)_eco
-	$(MAKE) PART=$(PART) eco-checks
-
-eco-checks: $(ECO_BUILD)/9_final.def $(ECO_BUILD)/1_floorplan.def $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/views/$(DESIGN).v
-	$(MAKE) PART=$(PART) $(ECO_CHECKS) BANK_SLACK_TABLE=$(ECO_BUILD)/checks/bank_slack.rst check-clock check-bank-slack check-utilization check-vt
-	$(PYTHON) checks/scan_shift.py --netlist $(ECO_BUILD)/views/$(DESIGN).v --chains $(ECO_BUILD)/scan_chains.txt \
-	  --work $(ECO_BUILD)/scan_shift --threads $(THREADS)
-	ID_REVISION=0x11 bash tools/reset_four_state.sh $(ECO_DIR) $(ECO_SRC)/rtl
-	ID_REVISION=0x11 bash tools/reset_four_state_netlist.sh $(ECO_BUILD)/views/$(DESIGN).v $(ECO_BUILD)/reset_four_state_netlist
-	$(MAKE) PART=$(PART) check-eco-route check-eco-spares eco-masks bench-late eco-equivalence eco-check-views $(BUILD_DIR)/checks/id_paths.tsv
+# release 2.2 on this database
+STATUS_PATCHES := eco/rtl_1200.patch
+STATUS_BASE_CHECK := $(ECO_BUILD)/8_eco_check.log
+STATUS_RELEASE := 2.2
+STATUS_ID := 0x11
+include eco/status.mk

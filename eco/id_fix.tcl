@@ -11,97 +11,11 @@ design_settings
 set block [ord::get_db_block]
 source flow/rail_cuts.tcl
 source eco/route_changes.tcl
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc inputs_of {inst} {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs $iterm
-        }
-    }
-    return $inputs
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-# true where the port's net lies in the fan-in of net within depth cells
-proc reaches_port {net port depth} {
-    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $port} {
-        return 1
-    }
-    set driver [driver_of $net]
-    if {$depth == 0 || $driver eq ""} {
-        return 0
-    }
-    foreach iterm [inputs_of $driver] {
-        if {[reaches_port [$iterm getNet] $port [expr {$depth - 1}]]} {
-            return 1
-        }
-    }
-    return 0
-}
+source eco/netlist.tcl
 
 # the decode of word 0, found by its function in the released netlist
-set decode_file [open $::env(ECO_DECODE)]
-gets $decode_file
-set word_net ""
-while {[gets $decode_file line] >= 0} {
-    lassign [split $line \t] name polarity
-    if {$polarity eq "not_equal"} {
-        set word_net [$block findNet $name]
-    }
-}
-close $decode_file
-if {$word_net eq "" || $word_net eq "NULL"} {
-    error "id fix: $::env(ECO_DECODE) names no net that is low on word 0"
-}
+set word_net [word_low_net $block $::env(ECO_DECODE)]
 puts "id fix: word 0 decode [$word_net getName] (low on word 0)"
-
-# free spares of the AHB unit: every input on a tie net, the output open
-proc free_spares {block kind} {
-    set free {}
-    foreach inst [$block getInsts] {
-        if {![string match spare_ahb_${kind}_* [$inst getName]]} {
-            continue
-        }
-        set output [output_of $inst]
-        if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-            continue
-        }
-        set tied 1
-        foreach iterm [inputs_of $inst] {
-            set driver [driver_of [$iterm getNet]]
-            if {$driver eq "" || ![string match spare_*_tie_* [$driver getName]]} {
-                set tied 0
-            }
-        }
-        if {$tied} {
-            lappend free $inst
-        }
-    }
-    return $free
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set edits {}
 set report [open $::env(ECO_REPORT) w]
@@ -110,28 +24,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 foreach bit $::env(ECO_ID_BITS) {
     set port "ahb_hrdata\[$bit\]"
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-        error "id fix: no port $port"
-    }
 
     # back from the port through its buffers and inverters to the gate that applies hresetn & phase_read
-    set net [$bterm getNet]
-    set inversions 0
-    while 1 {
-        set gate [driver_of $net]
-        if {$gate eq ""} {
-            error "id fix: [$net getName] on the way to $port has no driver"
-        }
-        set inputs [inputs_of $gate]
-        if {[llength $inputs] != 1} {
-            break
-        }
-        if {[string match INV* [[$gate getMaster] getName]]} {
-            incr inversions
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
+    lassign [port_gate $block $port] gate inversions
+    set inputs [inputs_of $gate]
     set master [[$gate getMaster] getName]
     if {![string match OR2x* $master] || $inversions % 2 != 1} {
         error "id fix: $port comes from $master through $inversions inversions, where an OR2 of the inverted data and\
@@ -152,7 +48,7 @@ foreach bit $::env(ECO_ID_BITS) {
     set data_net [$data_iterm getNet]
 
     # the inverted data ANDed with the word-0 decode, by an AO22 with its second pair tied low
-    set candidates [free_spares $block ao22]
+    set candidates [free_spares $block ahb ao22]
     if {![llength $candidates]} {
         error "id fix: no free AO22 spare in the AHB unit"
     }

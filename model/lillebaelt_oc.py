@@ -244,7 +244,7 @@ class LillebaeltOC:
         if offset == CTRL_OFFSET:
             return self.fabric_ctrl
         if offset == STATUS_OFFSET:
-            return self._sync[1] | (1 << 2 if self._copies else 0)
+            return self._sync[1] | (1 << 2 if self._copies or not self._sync[1] else 0)
         if ELEMENT_COUNTER_OFFSET <= offset < ELEMENT_COUNTER_OFFSET + 4 * ELEMENT_BANKS:
             return self.snapshots[(offset - ELEMENT_COUNTER_OFFSET) // 4]
         if SCALE_COUNTER_OFFSET <= offset < SCALE_COUNTER_OFFSET + 4 * SCALE_BANKS:

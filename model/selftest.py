@@ -396,6 +396,7 @@ def main_reset_in_traffic():
     check(all(not (cycle.accepted or cycle.wb_accepted is not None or cycle.delivered) for cycle in held),
           'transfer while the main domain is in reset')
     check(all((cycle.req_ready, cycle.wb_ready, cycle.feed_valid) == (0, 0, 0) for cycle in held), 'ports in reset')
+    equal(model.read(0x008), 0b100, 'STATUS in reset, with CTRL waiting to be sent')
 
     release = model.step(feed_ready=1, rst_n=1)
     r1 = model.step(feed_ready=1)

@@ -22,12 +22,13 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [files]
-synth = "build/eco/synth/lillebaelt_oc.v"
-def = "build/lillebaelt_oc_eco/9_final.def"
-gds = "build/lillebaelt_oc_eco/9_final.gds"
+synth = "build/status_lillebaelt_oc/synth/lillebaelt_oc.v"
+def = "build/lillebaelt_oc_status/9_final.def"
+gds = "build/lillebaelt_oc_status/9_final.gds"
 
-# release 1.1 is an ECO on the routed layout of release 1.0, built by make from the same commit
+# release 1.3 is a metal-only change on the routed layout of release 1.1, built by make from the same commit
 [frozen]
-start = "build/lillebaelt_oc/9_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the fix's cells and the spare cells take sites of fillers and decaps of release 1.0, which the check does not count as cells, so no exception is listed"
+start = "build/lillebaelt_oc_eco/9_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the fix uses a spare cell of release 1.1 and metal below M6 only, so every cell, fill and decap stays in place, and M6 to M9 with their vias keep every shape"

@@ -168,6 +168,9 @@
     end
     if ((data & mask) !== (value & mask))
       miss($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h under mask 0x%08h", addr, data, value, mask));
+    // once the fabric sees the ends closed, CTRL waits to be sent until they open again
+    if (addr[11:2] == A_STATUS[11:2] && data[0] === 1'b0 && data[2] !== 1'b1)
+      miss($sformatf("STATUS read 0x%08h: STATUS[0] is 0, so CTRL waits to be sent and STATUS[2] must be 1", data));
     if (addr[11:2] == A_STATUS[11:2] && data[2] === 1'b0 && main_stable_up(now) && rr_up && ctrl_pending.size() > 0)
       ctrl_settled();
     if (addr[11:2] == A_STATUS[11:2] && data[1] === 1'b0 && dp_start_h > snap_done_h) snap_finish();

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-foreach name {ECO_IN ECO_BASE ECO_PATHS ECO_ID_BITS} {
+foreach name {ECO_IN ECO_BASE ECO_PATHS ECO_BITS} {
     if {![info exists ::env($name)]} {
         error "environment variable $name is not set"
     }
@@ -40,7 +40,7 @@ check_power_grid -net VSS
 # endpoints without constraints, against those of the released layout
 proc unconstrained_in {path} {
     if {![file exists $path]} {
-        error "id check: $path is missing"
+        error "read check: $path is missing"
     }
     set gaps [open $path]
     set section ""
@@ -81,21 +81,26 @@ report_checks -path_delay min -group_path_count 5 -corner fast > $reports/8_eco_
 puts "timing: setup wns [format %.1f [expr {min(0, [worst_slack -max])}]] ps, tns [format %.1f [total_negative_slack -max]] ps,\
     hold worst slack [format %.1f [worst_slack -min]] ps (extracted)"
 
-# the changed ID bits: the path from the address register and the hresetn feedthrough, each corner
+# the changed read data bits: the path from the address register, the hresetn feedthrough and
+# the path from the registers that the fix adds (ECO_FROM), each corner
 set paths [open $::env(ECO_PATHS) w]
 puts $paths "port\tpath\tcorner\tsetup_ps\thold_ps"
 set address [get_pins -of_objects [get_cells u_ahb_regs.phase_word*] -filter "direction == output"]
-foreach bit $::env(ECO_ID_BITS) {
+set sources [list register $address feedthrough [get_ports hresetn]]
+if {[info exists ::env(ECO_FROM)]} {
+    lappend sources added [get_pins -of_objects [get_cells $::env(ECO_FROM)] -filter "direction == output"]
+}
+foreach bit $::env(ECO_BITS) {
     set port [get_ports "ahb_hrdata\[$bit\]"]
-    foreach {path from} [list register $address feedthrough [get_ports hresetn]] {
+    foreach {path from} $sources {
         foreach corner {slow fast} {
             set setup [get_property [lindex [find_timing_paths -from $from -to $port -path_delay max -corner $corner] 0] slack]
             set hold [get_property [lindex [find_timing_paths -from $from -to $port -path_delay min -corner $corner] 0] slack]
             puts $paths [join [list "ahb_hrdata\[$bit\]" $path $corner [format %.1f $setup] [format %.1f $hold]] \t]
-            puts "id path: ahb_hrdata\[$bit\] $path $corner setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+            puts "read path: ahb_hrdata\[$bit\] $path $corner setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
         }
         report_checks -from $from -to $port -path_delay max -corner slow -fields {slew cap fanout} \
-            >> $reports/8_eco_id_paths.rpt
+            >> $reports/8_eco_read_paths.rpt
     }
 }
 close $paths
