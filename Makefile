@@ -14,10 +14,11 @@ COUNT_SIZES := 1 2 3
 SOURCE_FILES := $(sort $(wildcard rtl/*.sv))
 BASE_SRC := build/base/src
 GRADE_SRC := build/base_1200/src
+LP_SRC := build/base_lp/src
 
 # release 1.0's layout is built from the rtl as it stood, which is rtl/ with the patches of releases
-# 1.1 and 1.3 taken out again, and release 2.0's from rtl/ without that of release 2.2. The grade
-# keeps the outline of release 1.1, times the scan enable tree free
+# 1.1 and 1.3 taken out again, and the layouts of releases 2.0 and 1.2 from rtl/ without the STATUS
+# change, which they take as ECOs (eco/status.mk). The grade keeps the outline of release 1.1, times the scan enable tree free
 # in repair, balances hclk to clk and places the spare cells itself.
 ifeq ($(PART),lillebaelt_oc)
 CLK_PERIOD_PS := 952
@@ -48,8 +49,8 @@ STAGE_ENV_eco := ROUTED_CLOCK_SLEW_PS=64 SCAN_PORT_BUFFERS=1
 else ifeq ($(PART),lillebaelt_oc_lp)
 CLK_PERIOD_PS := 952
 CLK_PERIOD_NS := 0.952
-RTL_FILES := $(SOURCE_FILES)
-RTL_READY :=
+RTL_FILES := $(SOURCE_FILES:%=$(LP_SRC)/%)
+RTL_READY := $(LP_SRC)/applied
 # release 1.2, the power recovery of the 1.05 GHz part: a clock gate at each macro, the writeback word
 # loaded only when a writeback is taken, and ID revision 0x02 (rtl/oc_sram_64x256.sv, rtl/oc_writeback.sv)
 RTL_DEFINES := OC_LOW_POWER
@@ -89,7 +90,7 @@ grade-%:
 lp-%:
 	$(MAKE) PART=lillebaelt_oc_lp $*
 
-.PHONY: release-1.1-layout released-layouts check-released-defs part-ci part-checks check-spares bench-late check-frozen check-path-classes
+.PHONY: release-1.1-layout released-layouts check-released-defs part-ci check-spares bench-late check-path-classes
 .PHONY: all synth floorplan pdn place scan scan_stitch cts grt route eco_shift eco final views handoff check-views count clean FORCE model bench early check-floorplan check-floorplan-faults check-place-timing check-scan check-route reset-four-state reset-four-state-netlist equivalence equivalence-fault tools-check check-clock check-bank-slack check-utilization check-vt signoff ci picture
 .DELETE_ON_ERROR:
 .NOTPARALLEL: count
@@ -121,14 +122,20 @@ $(BASE_SRC)/applied: $(BASE_SRC)/inputs.sha256
 	patch -s -R -p1 -d $(BASE_SRC) < eco/rtl.patch
 	touch $@
 
-$(GRADE_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(SOURCE_FILES) eco/rtl_status.patch,release 2.0 sources)
+# rtl/ without the STATUS change, each part in a folder of its own, since CI builds them side by side
+define status_free_copy
+$(1)/inputs.sha256: FORCE
+	$$(call stamp,$$(SOURCE_FILES) eco/rtl_status.patch,$(2))
 
-$(GRADE_SRC)/applied: $(GRADE_SRC)/inputs.sha256
-	rm -rf $(GRADE_SRC)/rtl
-	cp -r rtl $(GRADE_SRC)/
-	patch -s -R -p1 -d $(GRADE_SRC) < eco/rtl_status.patch
-	touch $@
+$(1)/applied: $(1)/inputs.sha256
+	rm -rf $(1)/rtl
+	cp -r rtl $(1)/
+	patch -s -R -p1 -d $(1) < eco/rtl_status.patch
+	touch $$@
+endef
+
+$(eval $(call status_free_copy,$(GRADE_SRC),release 2.0 sources))
+$(eval $(call status_free_copy,$(LP_SRC),release 1.2 layout sources))
 
 # synthesis
 define synthesis
@@ -306,7 +313,7 @@ early: $(BUILD_DIR)/3_place.def
 
 # the crossing tests with late-resolving synchronizers on the rtl at the part's clock, after the
 # injector's self-test. The same bench on the rtl of release 1.0, built without the part's defines
-# as release 1.0 was, must show both races.
+# as release 1.0 was, must show both races among the misses of its runs, after its STATUS[2] misses.
 BENCH_LATE := bash tools/bench_late.sh -b .
 BENCH_LATE_DIR := build/bench_late_$(PART)
 
@@ -348,8 +355,8 @@ bench-late:
 	@tail -1 $(BENCH_LATE_DIR)/rtl.txt
 	RTL_DEFINES= $(BENCH_LATE) -j 2 -r $(BENCH_LATE_DIR)/release_1.0_src/rtl -l tests/cases/bench_late_races.list -o $(BENCH_LATE_DIR)/release_1.0 \
 	  > $(BENCH_LATE_DIR)/release_1.0.txt; test $$? -eq 1
-	grep -q '^FAIL .*seed=2,late_sync=25 .*counter 0 read' $(BENCH_LATE_DIR)/release_1.0.txt
-	grep -q '^FAIL .*seed=3,late_sync=50 .*req_ready seen high' $(BENCH_LATE_DIR)/release_1.0.txt
+	grep -q '^MISS .*counter 0 read' '$(BENCH_LATE_DIR)/release_1.0/test=reset_min,seed=2,late_sync=25.log'
+	grep -q '^MISS .*req_ready seen high' '$(BENCH_LATE_DIR)/release_1.0/test=reset_min,seed=3,late_sync=50.log'
 	@echo "bench late: release 1.0 shows both races, and the rtl at $(CLK_PERIOD_PS) ps is counted above"
 ifeq ($(PART),lillebaelt_oc_1200)
 	$(call tb_holds_patch,.)
@@ -498,37 +505,17 @@ check-vt: $(CHECK_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_ARGS :=
 
-# the 1.05 GHz part and the grade: the whole sign-off of releases 1.3 and 2.2 on clean builds of the
-# releases below them, then the project's own checks. Release 1.2: its whole sign-off, then the same
-# checks on its own layout.
-ifeq ($(PART),lillebaelt_oc)
+# the whole sign-off of the part's release (1.3, 2.2 or 1.2) on a clean build of the layouts below it,
+# then the project's own checks (eco/status.mk)
 signoff: status-signoff
 
+ifeq ($(PART),lillebaelt_oc)
 part-ci: bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
 	check-route equivalence equivalence-fault bench-late eco-ci status-ci
 	bash tools/reset_four_state.sh $(STATUS_DIR) $(STATUS_SRC)/rtl
 else
-ifeq ($(PART),lillebaelt_oc_1200)
-signoff: status-signoff
-else
-signoff: views $(BUILD_DIR)/handoff/SHA256SUMS $(or $(SIGNOFF_LAYOUTS),release-1.1-layout)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_$(PART)
-	$(MAKE) PART=$(PART) part-checks
-endif
-
-part-checks: $(BUILD_DIR)/9_final.def $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/views/$(DESIGN).v
-	$(MAKE) PART=$(PART) check-clock check-bank-slack check-utilization check-vt
-	$(PYTHON) checks/scan_shift.py --netlist $(BUILD_DIR)/views/$(DESIGN).v --chains $(BUILD_DIR)/scan_chains.txt \
-	  --work $(BUILD_DIR)/scan_shift_final --threads $(THREADS)
-	bash tools/reset_four_state.sh $(BUILD_DIR) rtl
-	bash tools/reset_four_state_netlist.sh $(BUILD_DIR)/views/$(DESIGN).v $(BUILD_DIR)/reset_four_state_netlist
-	$(MAKE) PART=$(PART) check-spares bench-late equivalence $(PART_CHECKS)
-
 part-ci: bench place early check-floorplan check-floorplan-faults check-scan check-place-timing \
 	check-route equivalence equivalence-fault check-spares bench-late $(PART_CI)
-
-check-frozen: release-1.1-layout $(BUILD_DIR)/9_final.def
-	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff_frozen_$(PART)
 endif
 
 # spare cells of each kind within reach of every unit, and a layout without them must fail
@@ -568,7 +555,6 @@ frozen-%:
 # the final DEFs of the released layouts against the checksums of their runs of record
 released-layouts:
 	$(MAKE) -j2 released-layout-lillebaelt_oc released-layout-lillebaelt_oc_1200
-	$(MAKE) check-released-defs
 
 released-layout-%:
 	$(MAKE) PART=$* build/$*_status/9_final.def

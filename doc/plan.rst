@@ -615,12 +615,12 @@ The router's incremental pass reroutes every net whose pins change and may move 
 
 Scan ports take 40% of the ``clk`` period in func mode, which is 333 ps at 0.833 ns. Releases 1.1 and 2.0 were built and signed off with 380 ps, 40% of 0.952 ns, and their layouts must rebuild bit for bit, so ``constraints/func.sdc`` keeps 380 ps and release 2.1 reads a copy with 333 ps that make writes (``build/lillebaelt_oc_1200_eco/constraints/func.sdc``). The value carries no data path, because scan ports carry no data while ``scan_en`` is low, and it keeps the chain ends constrained. The chains that end in the north-east corner (0 to 4) reach the scan pins at x = 45 to 60 um through 8 or 9 repair buffers and about 550 um of wire around the north band macros, so at 380 ps the worst scan output keeps +13.5 ps flat and reads -5.5 ps on release 2.0's SS model, which cannot hold the clock reconvergence credit (run 22). A metal-only change cannot shorten these paths.
 
-Releases 1.3 and 2.2: STATUS[2] after a main reset
---------------------------------------------------
+Releases 1.3, 2.2 and 1.2: STATUS[2] after a main reset
+-------------------------------------------------------
 
-STATUS[2] reads 1 whenever STATUS[0] reads 0, since from the cycle in which the fabric sees the main ends closed its CTRL value waits to be sent (doc/interface.rst). ``oc_ahb_regs`` took bit 2 from ``ctrl_dirty | ctrl_busy``, and ``main_reset_seen`` sets ``ctrl_dirty`` only at the next ``hclk`` edge, so for one ``hclk`` cycle a STATUS read gave bit 0 low with bit 2 low. Bit 2 now also takes ``main_reset_seen``. The change is ``eco/rtl_status.patch`` and stands in ``rtl/``, which every part builds. Release 1.2, a new layout, carries it from its first run. Releases 1.1 and 2.1 get it as metal-only changes on their routed databases, which make rebuilds from the same commit: release 1.3 of the 1.05 GHz part and release 2.2 of the grade. The builds of releases 1.0, 1.1, 2.0 and 2.1 take the patch out of their copies of ``rtl/`` (``build/base/src``, ``build/eco/src``, ``build/base_1200/src``, ``build/eco_1200/src``), so that their layouts still rebuild bit for bit. ID[15:8] does not change (0x01 and 0x11).
+STATUS[2] reads 1 whenever STATUS[0] reads 0, since from the cycle in which the fabric sees the main ends closed its CTRL value waits to be sent (doc/interface.rst). ``oc_ahb_regs`` took bit 2 from ``ctrl_dirty | ctrl_busy``, and ``main_reset_seen`` sets ``ctrl_dirty`` only at the next ``hclk`` edge, so for one ``hclk`` cycle a STATUS read gave bit 0 low with bit 2 low. Bit 2 now also takes ``main_reset_seen``. The change is ``eco/rtl_status.patch`` and stands in ``rtl/``. Each part takes it as a metal-only change on a routed database that make rebuilds from the same commit: release 1.3 of the 1.05 GHz part on release 1.1, release 2.2 of the grade on release 2.1, and release 1.2 on run 34's layout of ``lillebaelt_oc_lp``. A new layout of release 1.2 with the change came out with its ``clk`` tree about 50 ps later at SS than run 34's on a placement that the change had moved (run 35), so the layout of record stays run 34's. The builds of the layouts below take the patch out of their copies of ``rtl/`` (``build/base/src``, ``build/eco/src``, ``build/base_1200/src``, ``build/eco_1200/src``, ``build/base_lp/src``), so that they still rebuild bit for bit. ID[15:8] does not change (0x01, 0x11 and 0x02).
 
-The term enters ``ahb_hrdata[2]`` as release 2.1's ID term entered bit 12: ahead of the gating by ``hresetn & phase_read``. In both netlists the port is driven through its buffer by a NOR2 of the inverted read data and the inverted gating. One free ``AO22`` spare of the AHB unit takes the inverted data on both pairs, the decode that is low on word 2 (``eco/word_decode.py``) on one and the QN of ``u_main_reset_seen``'s second flip-flop, which is low while the fabric sees the main ends closed, on the other, and drives the NOR2's data input. Equivalence with the release's RTL proves the connection and the polarity.
+The term enters ``ahb_hrdata[2]`` as release 2.1's ID term entered bit 12: ahead of the gating by ``hresetn & phase_read``. In every netlist the port is driven through its buffer by a NOR2 of the inverted read data and the inverted gating. One free ``AO22`` spare of the AHB unit takes the inverted data on both pairs, the decode that is low on word 2 (``eco/word_decode.py``) on one and the QN of ``u_main_reset_seen``'s second flip-flop, which is low while the fabric sees the main ends closed, on the other, and drives the NOR2's data input. Equivalence with the release's RTL proves the connection and the polarity.
 
 ============  =====================================================================================
 stage         work
@@ -630,12 +630,12 @@ check         ``eco/read_check.tcl``: the checks of release 2.1's stage, with th
 final         ``flow/final.tcl``, then the GDS, the SPEF and Liberty of each corner and the hand-off folder
 ============  =====================================================================================
 
-Each release has the limits of its part and a sign-off configuration whose ``frozen`` table holds ``base_layers``, pins, pin order, outline and M6 to M9 with V6 to V8 to the DEF of the release below: ``signoff/lillebaelt_oc.toml`` for release 1.3 against release 1.1, and ``signoff/lillebaelt_oc_1200_eco.toml`` for release 2.2 against release 2.1. The configurations of releases 1.1 and 2.1 ran at commit a27d826. The proof that the fix's netlist differs from the RTL of the release below did not finish within its budget, since the two differ only in a state after a main reset, so the locked bench tells them apart: its STATUS check fails on the RTL of releases 1.1 and 2.1 (``test=reset_main``), and the sign-off runs it on the fix's netlist too (``gatesim``).
+Each release has the limits of its part and a sign-off configuration. Those of releases 1.3 (``signoff/lillebaelt_oc.toml``) and 2.2 (``signoff/lillebaelt_oc_1200_eco.toml``) hold ``base_layers``, pins, pin order, outline and M6 to M9 with V6 to V8 in ``frozen`` to the DEF of the release below. That of release 1.2 (``signoff/lillebaelt_oc_lp.toml``) holds its pins, pin order and outline to release 1.1, as before. The configurations of releases 1.1 and 2.1 ran at commit a27d826. The proof that the fix's netlist differs from the RTL of the release below did not finish within its budget, since the two differ only in a state after a main reset, so the locked bench tells them apart: its STATUS check fails on the RTL of releases 1.1 and 2.1 (``test=reset_main``), and the sign-off runs it on the fix's netlist too (``gatesim``).
 
 Release 1.2: power recovery
 ---------------------------
 
-Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with the function of release 1.1 cycle for cycle and the same pins, outline and M9 straps, built to draw at most 241.9 mW at TT over the workload run, 20% below release 1.1's 302.4 mW. Its RTL is ``rtl/`` built with ``OC_LOW_POWER``, which adds the clock gates and sets ID[15:8] to 0x02, and its flow steps are selected by ``make PART=lillebaelt_oc_lp``: the grade's flow settings at the part's period, and ``lp/floorplan.tcl``, which runs the floorplan of ``flow/`` and then sizes and places the macro clock gates. No script that an earlier release stamps was changed, so releases 1.0 to 2.1 rebuild bit for bit (``make check-released-defs``).
+Release 1.2, ``lillebaelt_oc_lp``, is a new layout of the 1.05 GHz part with the function of release 1.1 cycle for cycle and the same pins, outline and M9 straps, built to draw at most 241.9 mW at TT over the workload run, 20% below release 1.1's 302.4 mW. Its RTL is ``rtl/`` built with ``OC_LOW_POWER``, which adds the clock gates and sets ID[15:8] to 0x02 (the layout is built without the STATUS change, which it takes as an ECO, see Releases 1.3, 2.2 and 1.2), and its flow steps are selected by ``make PART=lillebaelt_oc_lp``: the grade's flow settings at the part's period, and ``lp/floorplan.tcl``, which runs the floorplan of ``flow/`` and then sizes and places the macro clock gates. No script that an earlier release stamps was changed, so releases 1.0 to 2.1 rebuild bit for bit (``make check-released-defs``).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -724,7 +724,7 @@ release  ``PART``                build folder                          sign-off 
 =======  ======================  ====================================  =======================================  ====================
 1.0      ``lillebaelt_oc``       ``build/lillebaelt_oc/``              (at commit 0570508)
 1.1      ``lillebaelt_oc``       ``build/lillebaelt_oc_eco/``          (at commit a27d826)                      release 1.0
-1.2      ``lillebaelt_oc_lp``    ``build/lillebaelt_oc_lp/``           ``signoff/lillebaelt_oc_lp.toml``        release 1.1
+1.2      ``lillebaelt_oc_lp``    ``build/lillebaelt_oc_lp_status/``    ``signoff/lillebaelt_oc_lp.toml``        release 1.1
 1.3      ``lillebaelt_oc``       ``build/lillebaelt_oc_status/``       ``signoff/lillebaelt_oc.toml``           release 1.1
 2.0      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200/``         ``signoff/lillebaelt_oc_1200.toml``      release 1.1
 2.1      ``lillebaelt_oc_1200``  ``build/lillebaelt_oc_1200_eco/``     (at commit a27d826)                      release 2.0
@@ -776,7 +776,7 @@ release  ``PART``                build folder                          sign-off 
    * - ``make grade-eco``, ``grade-eco-handoff``, ``grade-eco-check-views``
      - release 2.1: the ID fix on the release 2.0 database, its GDS and views in ``build/lillebaelt_oc_1200_eco/``, the hand-off and its read-back
    * - ``make status``, ``status-handoff``, ``status-check-views``
-     - release 1.3: the STATUS fix on the release 1.1 database, its GDS, views and hand-off in ``build/lillebaelt_oc_status/``, and their read-back; ``make grade-status`` and the rest do the same for release 2.2 on release 2.1
+     - release 1.3: the STATUS fix on the release 1.1 database, its GDS, views and hand-off in ``build/lillebaelt_oc_status/``, and their read-back; ``make grade-status`` and the rest do the same for release 2.2 on release 2.1, and ``make lp-status`` for release 1.2 on run 34's layout in ``build/lillebaelt_oc_lp/``
    * - ``make status-equivalence``, ``status-frozen``
      - equivalence of release 1.3's netlist and ``rtl/``, or for the grade of release 2.2's netlist and ``rtl/`` with ``eco/rtl_1200.patch``, and the sign-off's ``frozen`` check against the release below
    * - ``make grade-check-path-classes CHECK_SPEF=FILE``

@@ -74,6 +74,7 @@ eco-ci: $(ECO_BUILD)/8_eco.odb
 	$(MAKE) check-eco-route
 
 # release 1.3 on this database
+STATUS_BASE := $(ECO_BUILD)
 STATUS_PATCHES :=
 STATUS_BASE_CHECK := $(ECO_BUILD)/8_eco.odb
 STATUS_RELEASE := 1.3

@@ -90,6 +90,7 @@ check-eco-route: $(ECO_BUILD)/8_eco_check.log
 	$(PYTHON) checks/route_check.py $< tb/pending --part $(PART)
 
 # release 2.2 on this database
+STATUS_BASE := $(ECO_BUILD)
 STATUS_PATCHES := eco/rtl_1200.patch
 STATUS_BASE_CHECK := $(ECO_BUILD)/8_eco_check.log
 STATUS_RELEASE := 2.2

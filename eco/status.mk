@@ -1,7 +1,7 @@
-# releases 1.3 and 2.2: STATUS[2] high whenever STATUS[0] is low, set by a spare cell and metal on the
-# routed database of release 1.1 (the 1.05 GHz part) or 2.1 (the grade). rtl/ holds the change as the rtl
-# of record, and the earlier releases' builds take eco/rtl_status.patch out of their copies.
-STATUS_BASE := $(ECO_BUILD)
+# releases 1.3, 2.2 and 1.2: STATUS[2] high whenever STATUS[0] is low, set by a spare cell and metal on
+# the routed database of release 1.1 (the 1.05 GHz part), 2.1 (the grade) or of run 34's layout
+# (lillebaelt_oc_lp), STATUS_BASE. rtl/ holds the change as the rtl of record, and the builds below
+# take eco/rtl_status.patch out of their copies.
 STATUS_BUILD := build/$(PART)_status
 STATUS_DIR := build/status_$(PART)
 STATUS_SRC := $(STATUS_DIR)/src
@@ -12,6 +12,7 @@ STATUS_ENV := DESIGN=$(DESIGN) BUILD_DIR=$(STATUS_BUILD) PLATFORM_DIR=$(PLATFORM
 	SDC_FILE=$(firstword $(STATUS_SDC_FILES)) $(PART_ENV)
 STATUS_SHARED := flow/setup.tcl flow/rail_cuts.tcl eco/route_changes.tcl $(STATUS_SDC_FILES)
 STATUS_CONFIG := signoff/$(PART)$(if $(filter lillebaelt_oc_1200,$(PART)),_eco).toml
+STATUS_FROZEN := $(if $(filter lillebaelt_oc_lp,$(PART)),,status-frozen)
 STATUS_LAYERS := M2-M5
 
 .PHONY: status-synth status status-checks status-equivalence status-ci check-status-route status-frozen status-signoff
@@ -83,19 +84,22 @@ status-frozen: $(STATUS_BUILD)/9_final.def $(STATUS_BASE)/9_final.def
 	signoff run $(STATUS_CONFIG) --only frozen --out build/signoff_frozen_$(PART)_status
 
 # what CI runs of the release: the fix, the routed design's checks, the spare cells left, the proofs
-# and the frozen check
+# and the frozen check against the release below. Release 1.2's frozen check holds it to release 1.1,
+# whose layout CI builds beside it, and runs after the three parts
 status-ci: $(STATUS_BUILD)/views/$(DESIGN).v
-	$(MAKE) PART=$(PART) SPARE_DEF=$(STATUS_BUILD)/9_final.def check-status-route check-spares status-equivalence status-frozen
+	$(MAKE) PART=$(PART) SPARE_DEF=$(STATUS_BUILD)/9_final.def check-status-route check-spares status-equivalence $(STATUS_FROZEN)
 
 # the whole sign-off of the release, then the project's own checks on its layout and rtl
 STATUS_CHECKS := CHECK_DEF=$(STATUS_BUILD)/9_final.def CHECK_DIR=$(STATUS_BUILD)/checks
 
-status-signoff: status-views $(STATUS_BUILD)/handoff/SHA256SUMS $(STATUS_NETLIST) $(STATUS_BUILD)/1_floorplan.def $(STATUS_BUILD)/scan_chains.txt
+status-signoff: status-views $(STATUS_BUILD)/handoff/SHA256SUMS $(STATUS_NETLIST) $(STATUS_BUILD)/1_floorplan.def $(STATUS_BUILD)/scan_chains.txt \
+	$(SIGNOFF_LAYOUTS)
 	signoff run $(STATUS_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_$(PART)_status
 	$(MAKE) PART=$(PART) status-checks
 
 status-checks: $(STATUS_BUILD)/9_final.def $(STATUS_BUILD)/1_floorplan.def $(STATUS_BUILD)/scan_chains.txt $(STATUS_BUILD)/views/$(DESIGN).v
-	$(MAKE) PART=$(PART) $(STATUS_CHECKS) BANK_SLACK_TABLE=$(STATUS_BUILD)/checks/bank_slack.rst check-clock check-bank-slack check-utilization check-vt
+	$(MAKE) PART=$(PART) $(STATUS_CHECKS) BANK_SLACK_TABLE=$(STATUS_BUILD)/checks/bank_slack.rst check-clock check-bank-slack \
+	  check-utilization check-vt $(PART_CHECKS)
 	$(PYTHON) checks/scan_shift.py --netlist $(STATUS_BUILD)/views/$(DESIGN).v --chains $(STATUS_BUILD)/scan_chains.txt \
 	  --work $(STATUS_BUILD)/scan_shift --threads $(THREADS)
 	ID_REVISION=$(STATUS_ID) bash tools/reset_four_state.sh $(STATUS_DIR) $(STATUS_SRC)/rtl

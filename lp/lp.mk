@@ -23,7 +23,16 @@ check-place-power: $(BUILD_DIR)/3_place.odb $(NETLIST)
 	  --limits signoff/$(PART).limits.toml --work $(PLACE_POWER) --runner '$(PNR_TOOL) -exit -no_splash -threads 4' --max-mw 241.9
 	rm -f $(PLACE_POWER)/sim/activity.vcd
 
-# release 1.2's own checks beside those of every part, and its sign-off rebuilds the released layouts
-PART_CHECKS := check-macro-gates check-place-power
-PART_CI := check-macro-gates check-place-power
+# release 1.2's own checks beside those of every part. Its sign-off rebuilds the other released
+# layouts and compares every released DEF with its checksum
+PART_CHECKS := check-macro-gates check-place-power check-released-defs
+PART_CI := check-macro-gates check-place-power status-ci
 SIGNOFF_LAYOUTS := released-layouts
+
+# the STATUS change on run 34's layout
+STATUS_BASE := $(BUILD_DIR)
+STATUS_PATCHES :=
+STATUS_BASE_CHECK := $(BUILD_DIR)/8_eco.odb
+STATUS_RELEASE := 1.2
+STATUS_ID := 0x02
+include eco/status.mk

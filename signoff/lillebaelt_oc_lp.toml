@@ -21,10 +21,11 @@ output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# release 1.2 is run 34's layout with the STATUS change by a spare cell and metal (eco/status.mk)
 [files]
-synth = "build/lillebaelt_oc_lp/synth/lillebaelt_oc.v"
-def = "build/lillebaelt_oc_lp/9_final.def"
-gds = "build/lillebaelt_oc_lp/9_final.gds"
+synth = "build/status_lillebaelt_oc_lp/synth/lillebaelt_oc.v"
+def = "build/lillebaelt_oc_lp_status/9_final.def"
+gds = "build/lillebaelt_oc_lp_status/9_final.gds"
 
 # release 1.2 is pin compatible with release 1.1, whose layout make builds from the same commit
 [frozen]
