@@ -1,7 +1,31 @@
 Lillebaelt-OC integration notes
 ===============================
 
-Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM, in parts with the same pins: the 1.05 GHz part (release 1.1), the 1.2 GHz grade ``lillebaelt_oc_1200`` (release 2.1, a metal-only revision of release 2.0), and ``lillebaelt_oc_lp`` (release 1.2), a new layout of the 1.05 GHz part with gated macro clocks. Each runs on the SM's main clock and on the 500 MHz fabric clock for its AHB-Lite registers. Its outline is 360.3 by 320.5 um, with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
+Lillebaelt-OC is delivered as one hardened block, ``lillebaelt_oc``, for each tensor sub-partition of the SM, in parts with the same pins: the 1.05 GHz part (release 1.3), the 1.2 GHz grade ``lillebaelt_oc_1200`` (release 2.2), and ``lillebaelt_oc_lp`` (release 1.2), a layout of the 1.05 GHz part with gated macro clocks. Each runs on the SM's main clock and on the 500 MHz fabric clock for its AHB-Lite registers. Its outline is 360.3 by 320.5 um, with requests and writebacks on the west edge, the tensor feed on the east edge, and the AHB-Lite, fabric clock and scan pins on the north edge. Behaviour at the ports and registers is specified in doc/interface.rst, and the structure and floorplan in doc/plan.rst.
+
+Releases 1.3, 2.2 and 1.2: STATUS[2] after a main reset
+-------------------------------------------------------
+
+Releases 1.3 and 2.2 are metal-only revisions of releases 1.1 and 2.1, and release 1.2 is run 34's layout with the same revision. In each, STATUS[2] reads 1 whenever STATUS[0] reads 0 (doc/interface.rst, AHB-Lite registers), where the earlier layouts read 0 in bit 2 for the first ``hclk`` cycle in which bit 0 reads 0 after a main reset when no CTRL copy was in flight. One spare ``AO22`` of the AHB unit makes the change, with three nets routed anew below M6 and a branch on each of two more (doc/plan.rst, Releases 1.3, 2.2 and 1.2). The views are built by ``make status-handoff``, ``make grade-status-handoff`` and ``make lp-status-handoff`` into ``build/PART_status/handoff/`` and read back by the matching ``status-check-views`` targets.
+
+What the integration sees:
+
+- At the ports only ``ahb_hrdata[2]`` changes, in the data phase of a STATUS read. ID[15:8] does not change (0x01, 0x11 and 0x02), so software cannot tell these releases from the layouts below them by the ID. Software that waits for STATUS[2] low before it trusts CTRL as read over AHB no longer sees a false low in that cycle.
+- The LEF abstract is byte for byte that of the release below (``cmp``), and pins, pin order, outline, the M9 straps and the blockages are unchanged. The sign-off's ``frozen`` check holds base layers, M6 to M9 and V6 to V8 of releases 1.3 and 2.2 to the release below.
+- In the timing models only the AHB out group moves, by about 1 ps at SS: 235.2 ps in release 1.3 against 234.3 ps in release 1.1, 152.7 ps in release 2.2 as in release 2.1, and 148.5 ps in release 1.2 against 147.4 ps in run 34. Every view check passed 18 of 18 (runs 36, 37 and 38), and release 1.2's FF model still reads the feed outputs 0.4 ps short of hold (see Release 1.2).
+- The fix's own paths to ``ahb_hrdata[2]``, flat with the flow's extraction (``status_paths.tsv``), in ps:
+
+  ============  =================  ==================  =======================  ================
+  release       address register   ``hresetn``         ``u_main_reset_seen``    worst hold
+                setup at SS        feedthrough at SS   setup at SS              at FF
+  ============  =================  ==================  =======================  ================
+  1.3, run 36   +413.1             +239.7              +939.1                   +29.3
+  2.2, run 37   +446.0             +153.7              +916.9                   +27.0
+  1.2, run 38   +361.0             +161.8              +916.3                   +23.1
+  ============  =================  ==================  =======================  ================
+
+- Clock insertion and skew in the project's clock check, power and IR drop in the sign-off are those of the release below.
+- The integration must take again the routed database, DEF, GDS, netlists, SPEF, clock tables and Liberty models. The LEF and the constraints are unchanged.
 
 Release 2.1: the grade's ID
 ---------------------------

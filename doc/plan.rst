@@ -689,7 +689,7 @@ channel wire to the macro clock pin                about 50 um  20.6
 total                                                           353.2
 =================================================  ===========  ===========
 
-The gated branch behind the last leaf buffer costs 52.7 ps here, where the ``ICGx4`` of run 25 took 85.5 ps and its wire 21.1 ps on the same branch (106.6 ps). Release 1.1 had 21 ps of insertion in hand at SS (358.6 ps, run 15), which a gate as slow as a leaf buffer would have kept. The tree builder, however, balances the registers to its own estimate of the gated branches, which is pessimistic for the outer rows, so the whole tree came later, and run 32 reads 383.8 ps at SS on a collector slot register of slice 2, with the macros at 340.0 to 380.8 ps (``tb/pending``, ``clock_insertion``).
+The gated branch behind the last leaf buffer costs 52.7 ps here, where the ``ICGx4`` of run 25 took 85.5 ps and its wire 21.1 ps on the same branch (106.6 ps). Release 1.1 had 21 ps of insertion in hand at SS (358.6 ps, run 15), which a gate as slow as a leaf buffer would have kept. The tree builder, however, balances the registers to its own estimate of the gated branches, which is pessimistic for the outer rows, so the whole tree came later, and run 32 reads 383.8 ps at SS on a collector slot register of slice 2, with the macros at 340.0 to 380.8 ps (``tb/pending``, ``lillebaelt_oc_lp/clock_insertion/clk/SS``).
 
 The gate's enable is the bank enable, and it must meet the gate's setup at the gate's clock pin, which lies ahead of the macro's by the gate's delay. The bank table (runs/bank_slack_lp.rst) gives the gate enable paths of each bank at SS and their hold at FF.
 
@@ -702,7 +702,7 @@ Release 1.2 takes the grade's flow settings where they serve the part: the outli
 
 The tree builder balances every pin to the macros behind their gates on its own estimate, which puts the outer-row macros 59 ps after their routed arrival and the registers 42 ps after theirs (run 27). The routed tree is then later than the macros need, and its latest pins are registers on the collector slot gates' branches. ``lp/cts.tcl`` therefore runs the clock tree stage of ``flow/`` and then tries each clock cell up to five levels above the latest registers a size larger, judged on the registers alone, and keeps it if it brings the latest register forward or takes registers out of the last 5 ps. The grade's sizing before global routing judges every pin, macros among them, and stopped on the outer-row macros that were not late once routed (runs 27 and 30), and a sizing on the extracted wires after routing found four cells in 94 that helped (run 29), so neither is used.
 
-Run 32, a clean build of ef6f5c8, met the power goal: 229.4 mW at TT against 302.4 mW for release 1.1, 24.1% less, with the macros' clock pins at 40.9 mW (14.5 macros clocked a cycle on average) and every other share within 0.6 mW of release 1.1's. The placement check read 215.4 mW before routing. Its sign-off failed only the clock pin slew at TT, 60.7 ps on four scale slot registers against 60 ps, so release 1.2 takes the grade's leaf split in the eco stage (``ROUTED_CLOCK_SLEW_PS``, 64 ps at SS in the flow's extraction). Run 34, a clean build of d96e0a3 with 78 leaves split, ended SIGNOFF PASS with 29 checks at 229.6 mW and 49.7 ps of clock pin slew, and the split took the insertion at SS from 383.8 to 391.2 ps. Two project checks stand in ``tb/pending``: ``clock_insertion`` and ``spare_reach`` (the AHB unit up to 52.3 um from a spare, where the grade took a second AHB cluster). runs/README.rst (runs 25 to 34) gives the runs and figures.
+Run 32, a clean build of ef6f5c8, met the power goal: 229.4 mW at TT against 302.4 mW for release 1.1, 24.1% less, with the macros' clock pins at 40.9 mW (14.5 macros clocked a cycle on average) and every other share within 0.6 mW of release 1.1's. The placement check read 215.4 mW before routing. Its sign-off failed only the clock pin slew at TT, 60.7 ps on four scale slot registers against 60 ps, so release 1.2 takes the grade's leaf split in the eco stage (``ROUTED_CLOCK_SLEW_PS``, 64 ps at SS in the flow's extraction). Run 34, a clean build of d96e0a3 with 78 leaves split, ended SIGNOFF PASS with 29 checks at 229.6 mW and 49.7 ps of clock pin slew, and the split took the insertion at SS from 383.8 to 391.2 ps. Two project checks stand in ``tb/pending``: ``lillebaelt_oc_lp/clock_insertion/clk/SS`` and ``lillebaelt_oc_lp/spare_reach/*`` (the AHB unit up to 52.3 um from a spare, where the grade took a second AHB cluster). Release 1.2 is run 34's layout with the STATUS change made by a spare cell and metal (run 38). runs/README.rst (runs 25 to 38) gives the runs and figures.
 
 Runs
 ----
@@ -798,4 +798,4 @@ release  ``PART``                build folder                          sign-off 
    * - ``make ci``
      - the test command, below
 
-``make ci`` is the test command, which ``.ci/run`` calls after installing what it needs. It runs the model's self-test, then the three parts side by side, each in its own build folder. For the 1.05 GHz part it runs the sign-off's lock, design, bench, coverage and mutants checks, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that ``tb/pending`` does not list), the equivalence proof of the final netlist with its planted fault, ``make bench-late``, the ECO stages of release 1.1 with their routed-design check, release 1.3's fix on that layout with its routed-design check, spare cells, proof against ``rtl/`` and ``frozen`` check against release 1.1, and the four-state reset simulation of the RTL. For the grade and for release 1.2 it runs the same sign-off checks of the bench at the part's period, the full flow through detailed routing with the same checks, equivalence, the spare cells and ``make bench-late``, and for release 1.2 also the macro gate check. After the grade come release 2.1's ECO stages on its layout and release 2.2's fix on theirs, with the same checks as release 1.3's. Last come the sign-off's ``frozen`` checks of the grade and of release 1.2 against the release 1.1 layout, and ``make check-released-defs``, which compares the final DEFs of the released layouts with the checksums of their runs in ``runs/released_defs.md5``. The whole sign-offs (``make signoff``, ``grade-signoff`` and ``lp-signoff``) run outside CI.
+``make ci`` is the test command, which ``.ci/run`` calls after installing what it needs. It runs the model's self-test, then the three parts side by side, each in its own build folder. For the 1.05 GHz part it runs the sign-off's lock, design, bench, coverage and mutants checks, the full-size flow of release 1.0 through detailed routing and the final netlist, the early sign-off on the placed DEF, the floorplan and scan checks with their planted faults, the scan shift simulation, the placed-slack and routed-design checks (which fail on a miss that ``tb/pending`` does not list), the equivalence proof of the final netlist with its planted fault, ``make bench-late``, the ECO stages of release 1.1 with their routed-design check, release 1.3's fix on that layout with its routed-design check, spare cells, proof against ``rtl/`` and ``frozen`` check against release 1.1, and the four-state reset simulation of the RTL. For the grade and for release 1.2 it runs the same sign-off checks of the bench at the part's period, the full flow through detailed routing with the same checks, equivalence, the spare cells and ``make bench-late``, and for release 1.2 also the macro gate check, the power at placement and release 1.2's fix on run 34's layout with the checks of release 1.3's. After the grade come release 2.1's ECO stages on its layout and release 2.2's fix on theirs, with the same checks as release 1.3's. Last come the sign-off's ``frozen`` checks of the grade and of release 1.2 against the release 1.1 layout, and ``make check-released-defs``, which compares the final DEFs of the released layouts with the checksums of their runs in ``runs/released_defs.md5``. The whole sign-offs (``make signoff``, ``grade-signoff`` and ``lp-signoff``) run outside CI.

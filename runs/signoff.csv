@@ -23,9 +23,9 @@ lillebaelt_oc,max_delays_ns,2.856
 lillebaelt_oc,period_ns,0.952
 lillebaelt_oc,power_mw,302.396
 lillebaelt_oc,setup_slack_ns,0.020194
-lillebaelt_oc,synth_cells,58894
+lillebaelt_oc,synth_cells,58886
 lillebaelt_oc,timed_endpoints,80830
-lillebaelt_oc,wire_length_um,2.93948e+06
+lillebaelt_oc,wire_length_um,2.93955e+06
 lillebaelt_oc_1200,bench_feed_gbps,2765.9
 lillebaelt_oc_1200,bench_latency_element_bank_0_cycles,4
 lillebaelt_oc_1200,bench_latency_element_bank_1_cycles,4
@@ -77,9 +77,9 @@ lillebaelt_oc_1200_eco,max_delays_ns,2.499
 lillebaelt_oc_1200_eco,period_ns,0.833
 lillebaelt_oc_1200_eco,power_mw,345.979
 lillebaelt_oc_1200_eco,setup_slack_ns,0.017247
-lillebaelt_oc_1200_eco,synth_cells,58894
+lillebaelt_oc_1200_eco,synth_cells,58841
 lillebaelt_oc_1200_eco,timed_endpoints,80838
-lillebaelt_oc_1200_eco,wire_length_um,2.96962e+06
+lillebaelt_oc_1200_eco,wire_length_um,2.96973e+06
 lillebaelt_oc_lp,bench_feed_gbps,2420.2
 lillebaelt_oc_lp,bench_latency_element_bank_0_cycles,4
 lillebaelt_oc_lp,bench_latency_element_bank_1_cycles,4
@@ -104,6 +104,6 @@ lillebaelt_oc_lp,max_delays_ns,2.856
 lillebaelt_oc_lp,period_ns,0.952
 lillebaelt_oc_lp,power_mw,229.584
 lillebaelt_oc_lp,setup_slack_ns,0.080571
-lillebaelt_oc_lp,synth_cells,58936
+lillebaelt_oc_lp,synth_cells,58907
 lillebaelt_oc_lp,timed_endpoints,80920
-lillebaelt_oc_lp,wire_length_um,3.02163e+06
+lillebaelt_oc_lp,wire_length_um,3.02176e+06
